@@ -244,6 +244,8 @@ while the core domain is in reset.
      - 512 words, see Weights and biases
 
 An access to any other address ends with ``apb_pslverr`` and changes nothing.
+A write of ``EDGE_COUNT`` above 2,048 or of ``NODE_COUNT`` above 1,024 ends
+with ``apb_pslverr`` and changes nothing.
 A read of ``COMMAND`` returns 0 without an error. A read of the weight window
 ends with ``apb_pslverr`` and returns 0.
 
@@ -257,6 +259,9 @@ the operation code is not 1 to 4, or for START with iteration 3.
 START
   Copies ``EDGE_COUNT`` and the iteration into the core's pass registers,
   clears ``PASS_CYCLES``, ``STALL_CYCLES`` and the done bit, and runs the pass.
+  START does not compare ``LOAD_COUNT`` with ``EDGE_COUNT``: a slot that was
+  not loaded is processed with whatever it holds. Only START and the core
+  reset clear the done bit.
   The pass ends when every tile has written back its last edge and the
   aggregator has added every message and taken all four end markers. The done
   bit is then set and the running bit cleared.
@@ -626,7 +631,10 @@ core's registers hold their reset values (``EDGE_COUNT``, ``NODE_COUNT`` and
 ``LOAD_COUNT`` 0, ``STATUS`` 0, counters 0). The APB domain keeps working:
 ``ID`` and ``BRIDGE`` answer, and every other access ends with
 ``apb_pslverr`` until ``BRIDGE`` bit 0 is set again. An access that was waiting
-for the core domain when the reset came ends with ``apb_pslverr``.
+for the core domain when the reset came ends with ``apb_pslverr``, and may or
+may not have taken effect, so software repeats it after the reset. The core
+side of the crossing leaves reset waiting for the request to be low, so a
+request raised before the reset is never carried out afterwards.
 
 An APB reset alone leaves the core domain untouched, so a running pass goes on
 to its end. An access that was in its handshake when the reset came has either
