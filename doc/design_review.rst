@@ -1,0 +1,160 @@
+Wavellite-EUE design review
+===========================
+
+The architecture plan was reviewed against the statement of work before any
+design work, by working concrete cases through it. Each finding below gives the
+failing case, its severity, the fix that the plan and the interface now hold,
+and the run that covers it. A second review of the interface found three more
+cases, listed after the first thirteen.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A 12-lane array needs 32 + 11 = 43 cycles an edge, which is 10.75 for
+       the block against the limit of 8.0. At 16 lanes a single lost array
+       cycle an edge breaks the limit.
+     - high
+     - Every lane count runs a dense schedule of ceil(384/MACS) +
+       ceil(128/MACS) cycles. The lane count is fixed at 16 (finding 16), and
+       a stall counter must read zero.
+     - ``workload`` (``FIGURE edge_cycles``, stall counter)
+   * - 2
+     - The 2,048-edge pass ends with four messages to one receiver and the
+       1,024-edge pass with four to different banks, so the measured figure
+       picks up the tail and reads 8.006.
+     - medium
+     - The figure comes from ``PASS_CYCLES``, which stops at the last
+       write-back, and the long pass is the short graph twice over.
+     - ``workload``
+   * - 3
+     - In layer 2 the single activation byte reaches group 2 two cycles after
+       group 0 with the same ``h[c]``, so lanes 8 to 15 multiply the wrong
+       input and every new state is wrong.
+     - high
+     - A second activation byte enters the row at group 2 in layer 2.
+     - ``workload``, and ``random`` with the model compared on every edge
+   * - 4
+     - Software writes word 0x800 and then 0x804. With 64-bit macro words and
+       no write mask, the second write erases the first half in all four
+       tiles.
+     - medium
+     - The tile holds the even word and writes both halves when the odd word
+       arrives. The pairing rule is in the interface.
+     - ``iterations`` (results depend on every weight row), ``apb_errors``
+   * - 5
+     - ``rs_ready`` falls in cycle t and the pin register shows it in t + 1, so
+       a sum is dropped or taken twice, with four more in flight behind it.
+     - high
+     - Every output stage holds two entries, a ready input drives only its
+       load enables, and the readout issues reads only against credits.
+     - ``backpressure``
+   * - 6
+     - After power-up or a scan shift, the reset is held for its minimum
+       length but the MAC array's clock gate stays closed. The first pass
+       starts in a random phase and ``msg_valid`` is unknown.
+     - high
+     - The clock-gate wrapper opens every gate while its domain's reset is
+       asserted, and the minimum reset length counts the gate latency.
+     - ``scan_start``, ``reset_both``, and the four-state run through the
+       first pass
+   * - 7
+     - With a pruning threshold of 64, 700 of 2,048 messages are dropped, and
+       a top that counts messages waits forever. A tile with no edges never
+       reports.
+     - high
+     - Every tile sends one end marker after its last edge, also when that
+       message is pruned or the tile has no edges. The pass ends when all four
+       markers have drained.
+     - ``counts`` (0, 1, 3 and 2,048 edges), and the ECO revision's pruning
+       run
+   * - 8
+     - A weight write during a pass steals a read slot from the array. An APB
+       reset alone in mid-pass returns the edge count to 0.
+     - medium
+     - Counts and iteration are copied into core registers at START. During a
+       pass ``el_ready`` and ``nl_ready`` are low, and weight and window writes
+       end with ``apb_pslverr``.
+     - ``apb_errors``, ``ordering``, ``reset_apb``
+   * - 9
+     - A message arrives while the clear is at row 115 and is lost. After a
+       clear, the first message to node 5 is forwarded the previous pass's sum
+       of node 5.
+     - medium
+     - ``msg_ready`` stays low until the clear ends, a clear is refused during
+       a pass, and forwarding needs a message in the preceding read slot, with
+       its valid bit cleared by clear and reset.
+     - ``ordering`` (START in the first cycle after a clear), and the Murphi
+       pipeline model
+   * - 10
+     - With one feed point a bump on a 50 um pitch, the top's IR drop reaches
+       2.7% against 2.4%.
+     - medium
+     - Each bump is the strap points under a 16 um pad, with M8 and M9 straps
+       of at least 1.6 um, and a grid-only IR run comes before placement.
+     - grid-only IR run and the sign-off IR check, neither run yet
+   * - 11
+     - The aggregator's height is fixed by the 84 um macro and its width by
+       the tiles' message pins. At about 10,000 cells it sits at 47% in
+       171 x 88 um against 56%.
+     - medium
+     - The aggregator's width follows its synthesis at 56%, the top region
+       takes the rest of the band, and messages that miss it pass one top
+       register stage.
+     - utilization check on the placed aggregator, not run yet
+   * - 12
+     - A tile message register drives an aggregator input register 10 um
+       away. At the fast corner about 45 ps of arrival meets about 52 ps of
+       required hold with the 40 ps clock spread.
+     - medium
+     - Every partition input has a minimum input delay of -55 ps, so the
+       receiving partition pads its port paths. Flat hold at the fast corner
+       runs from the first clock-tree views.
+     - flat timing script at the fast corner, not run yet
+   * - 13
+     - Routing at -62 ps of WNS leaves -17 to -42 ps at sign-off, because
+       routing gives back only 20 to 45 ps on similar blocks.
+     - medium
+     - WNS within 5% of the period at placement before RTL freeze, and at
+       least 0 after the clock tree before global routing.
+     - run records at each level, none yet
+   * - 14
+     - A registered ready input can reorder or repeat beats, because the
+       logic behind it acts on a ready one cycle old.
+     - high
+     - A ready input drives only the load enables of a two-entry output
+       stage, and a ready output comes from a register loaded from the next
+       state, so it is exact.
+     - ``backpressure``
+   * - 15
+     - A clear or a new edge load can overwrite sums or states that a readout
+       or drain is still delivering.
+     - medium
+     - Every command is refused while any other runs, and ``el_ready`` is low
+       during a drain.
+     - ``ordering``
+   * - 16
+     - With the 128-row weight layout, a row holds one input's weights for
+       all 16 hidden units. A 12-lane array would need weights from two rows
+       in one cycle, so it cannot run the dense schedule.
+     - high
+     - The lane count is fixed at 16.
+     - trial synthesis record, ``workload``
+
+Status of the covering runs
+---------------------------
+
+The testbench runs named above are being written from the specification. None
+of them has been run yet, and neither have the Murphi pipeline model, the
+four-state run, the trial synthesis, the IR runs, the utilization check or the
+flat timing script, so no finding is closed by a run yet. The reference model
+and its test cases exist, and the model's self-test passes.

@@ -1,0 +1,766 @@
+Wavellite-EUE specification
+===========================
+
+Wavellite-EUE is the edge-update engine of a graph-network accelerator for
+track reconstruction. In one pass it takes a graph of up to 1,024 nodes and
+2,048 edges, computes a new state for every edge with a two-layer MLP from the
+edge's own state and the states of its sender and receiver, writes the new
+state back in place, and adds it as a message into the receiver's sum. The
+block runs at 800 MHz in ASAP7 and sustains one edge every 8 cycles.
+
+The ports, the register map and the exact arithmetic are given in the
+*Wavellite-EUE interface* document. This specification describes how the block
+meets them, and how you program, integrate and verify it.
+
+Design
+------
+
+The block is built from three levels. Two of them are hardened partitions, and
+the top places them and holds the rest of the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module and instances
+     - content
+   * - edge tile
+     - ``eue_tile``, placed four times as ``u_tile0`` to ``u_tile3``
+     - edge lists and edge states of 512 edges, weights of three iterations,
+       the MAC array and the write-back stage
+   * - aggregator
+     - ``eue_agg``, instance ``u_agg``
+     - four banks of receiver sums behind a 4x4 crossbar, clear and readout
+   * - top
+     - ``eue_top``
+     - four node-state banks and their gather crossbar, the edge loader and
+       drain, the APB register file and the pass sequencer
+
+Edge ``e`` of a pass is held by tile ``e mod 4`` in slot ``e div 4``. The four
+tiles work on their own edges in parallel, each at one edge every 32 cycles.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - format
+   * - node and edge state
+     - eight signed INT8 features, 64 bits, feature ``k`` in bits ``[8k+7:8k]``
+   * - weight
+     - signed INT8
+   * - bias
+     - signed INT32
+   * - accumulator
+     - 32-bit two's complement, wrapping
+   * - requantization
+     - unsigned 16-bit multiplier M and shift S (0 to 31) per layer and
+       iteration
+   * - new edge state, message
+     - eight features of 0 to 127
+   * - receiver sum
+     - eight saturating signed INT16 features, 128 bits
+
+After each layer the tile applies ReLU, multiplies by M, shifts right by S with
+rounding half up and clamps to 127. The formulas are given in the *Edge
+update* section of the interface. Because every message feature is 0 to 127, a
+receiver sum only grows, and its final value is min(32767, total) whatever the
+order of the adds.
+
+Edge tile
+---------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - macros
+     - layout
+   * - edge lists
+     - two ``fakeram7_256x32``
+     - slot ``s`` in bank ``s[8]``, row ``s[7:0]``, bits ``[9:0]`` sender and
+       ``[19:10]`` receiver
+   * - edge states
+     - two ``fakeram_256x64``
+     - slot ``s`` in bank ``s[8]``, row ``s[7:0]``
+   * - weights and biases
+     - two ``fakeram7_128x64``
+     - one 128-bit row across both macros, low half in the first
+
+The weight rows of iteration ``i`` are rows ``32i`` to ``32i + 31`` (24 rows
+of W1, then 8 rows of W2). Biases and requantization parameters of iteration
+``i`` are rows ``96 + 8i`` to ``96 + 8i + 6``. The byte and word positions in
+each row are given in the *Weights and biases* section of the interface.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - fetch
+     - read the edge-list entry and the edge state of the next slot
+   * - gather
+     - request the sender's state, then the receiver's, each with a tag that
+       names its entry in the operand buffer
+   * - operand buffer
+     - hold the 24-byte inputs of two edges until the array takes them
+   * - layer 1
+     - 24 array cycles, ``a1`` of 16 hidden units
+   * - requantize 1
+     - ``h`` from ``a1`` with M1 and S1
+   * - layer 2
+     - 8 array cycles, then the two half sums of each output are added
+   * - requantize 2
+     - new state ``y`` from ``a2`` with M2 and S2
+   * - write-back
+     - write ``y`` in place and push the message into a four-entry FIFO
+
+Gathers for edge ``n + 1`` are issued while edge ``n`` computes. The two-edge
+operand buffer hides up to 25 cycles of gather latency, against a budget of 7.
+The tile reserves buffer space before it requests, so it can always take a
+response. At pass start the tile copies the biases and requantization
+parameters of the pass's iteration into registers.
+
+Both edge-state macros are single-port. The fetch and the write-back each need
+one access an edge, so they use different cycles of the 32-cycle frame.
+
+MAC array
+~~~~~~~~~
+
+The array is a systolic row of 16 lanes in four groups of four. The activation
+byte and the weight row enter at group 0 and step one group per cycle, so no
+net in the array drives more than four lanes. Lane ``b`` multiplies by byte
+``b`` of the weight row. The 128-bit weight row comes from both weight macros
+in the same cycle.
+
+The array alternates layer 1 of edge ``n`` with layer 2 of edge ``n - 1``.
+Each edge takes one 32-cycle frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame cycle at group 0
+     - work
+     - weight row
+     - activation at group 0
+     - activation at group 2
+   * - 0 to 23 (``c`` = cycle)
+     - layer 1 of edge ``n``
+     - ``32i + c``
+     - ``x[c]``
+     - stepped from group 1
+   * - 24 to 31 (``c`` = cycle - 24)
+     - layer 2 of edge ``n - 1``
+     - ``32i + 24 + c``
+     - ``h[c]``
+     - ``h[c + 8]``
+
+Group ``g`` does the same work ``g`` cycles later than group 0. In layer 2,
+lanes 0 to 7 take inputs 0 to 7 and lanes 8 to 15 take inputs 8 to 15, so a
+second activation byte enters the row at group 2. Without it, lanes 8 to 15
+would multiply ``h[c]`` instead of ``h[c + 8]``. The output is then
+``a2[k] = B2[k] + sum(lane k) + sum(lane k + 8)``.
+
+The schedule is dense: every lane does useful work in each of the 32 cycles,
+and a weight row is read in every cycle of a pass. This is why weight writes
+are refused while a pass runs.
+
+Lane count
+~~~~~~~~~~
+
+The lane count ``MACS`` is fixed at 16, and slot 0 of the tile configuration
+window reads it. A dense schedule takes ceil(384/``MACS``) + ceil(128/``MACS``)
+cycles an edge. A 12-lane array would need 43 cycles, but each weight row holds
+the weights of one input for all 16 hidden units. With 12 lanes a cycle's
+weights would straddle two rows, which the single-port weight macros cannot
+read in one cycle, so the array would idle lanes and miss the throughput limit.
+
+With 16 lanes a tile finishes one edge every 32 cycles, and the four tiles
+together give 32 / 4 = 8.0 cycles an edge. This is the throughput limit, and
+any lost array cycle breaks it, so the tile counts every stalled cycle in
+``STALL_CYCLES``.
+
+Write-back and messages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back stage sits beside the edge-state macros. It writes the new
+state, then presents the message through a four-entry FIFO. A full FIFO stalls
+the array. After its last edge, or at once when it has no edges, the tile sends
+one end marker. The end of a pass is defined by the four end markers and not
+by a count of messages.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration reaches the tile on its fill bus (see the *Fill bus* section of
+the interface). The tile holds an even weight word and writes the 64-bit macro
+word when the odd word arrives. It decodes all 16 slots of the configuration
+window. Spare slots read as zero and ignore writes, and the top forwards every
+access to the window, spare slots included.
+
+Aggregator
+----------
+
+Each tile's message link enters a four-entry FIFO. A 4x4 crossbar takes the
+head of each FIFO to the bank of its receiver, with a round-robin arbiter in
+each bank. The receiver sums lie in four ``fakeram_256x128`` banks, node ``n``
+in bank ``n[1:0]`` at row ``n[9:2]``.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+A bank accepts one message every two cycles. Reads use even cycles and writes
+odd ones. For message ``n`` accepted in cycle ``2n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - ``2n``
+     - read the receiver's row
+   * - ``2n + 1``
+     - add the message to the macro output, into the sum register
+   * - ``2n + 2``
+     - read for message ``n + 1``, and register whether its receiver equals
+       that of message ``n``
+   * - ``2n + 3``
+     - write the sum of ``n`` from the sum register, and add ``n + 1``
+
+Message ``n + 1`` is read before ``n`` is written. When both have the same
+receiver, the add of ``n + 1`` in cycle ``2n + 3`` takes the sum register
+instead of the stale macro output. The compare forwards only when the
+preceding read slot held a message, and its valid bit is cleared by reset and
+by clear. One level of forwarding is enough, because the read of message
+``n + 2`` comes after the write of ``n``. The block's demand is one message
+every 8 cycles, against a capacity of two a cycle.
+
+Clear, readout and end of pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear writes zero to all 256 rows of every bank in 256 cycles, and every
+``msg_ready`` stays low until it ends. A readout reads the sums of nodes 0 to
+N - 1 in order and issues each read only against a credit for space in the
+output stage, so a falling ``rs_ready`` never loses a sum. The aggregator
+counts end markers as they leave its FIFOs, and pulses ``pass_done`` once it
+has taken four and every bank pipeline is empty.
+
+Top
+---
+
+Node states
+~~~~~~~~~~~
+
+The node states lie in four ``fakeram_256x64`` banks, node ``n`` in bank
+``n[1:0]`` at row ``n[9:2]``. The gather crossbar takes requests from the four
+tiles to the banks, with a round-robin arbiter in each bank, and returns each
+response with its tag. Responses to one tile can return out of order. Node
+loads from ``nl_*`` write one state a cycle and never run during a pass.
+
+Without contention a gather returns within 7 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - 0
+     - request register in the tile
+   * - 1
+     - input register in the top
+   * - 2
+     - bank address
+   * - 3
+     - bank data
+   * - 4
+     - response register in the top
+   * - 5
+     - input register in the tile
+   * - 6, 7
+     - spare, for wire pipelining
+
+Edge loader and drain
+~~~~~~~~~~~~~~~~~~~~~
+
+The loader takes one edge a cycle from ``el_*`` and sends edge ``e`` to tile
+``e mod 4`` as three fill beats (``EDGE_LIST``, ``STATE_LO``, ``STATE_HI``), so
+each tile's fill bus is busy three cycles in four. The drain reads two 32-bit
+beats from each tile in turn and presents the edges in order on ``ed_*``.
+
+Register file and pass sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB register file runs on ``pclk``. The register map and the outcome of
+every access are given in the *Register map* section of the interface. At
+START the sequencer copies ``EDGE_COUNT`` and the iteration into its own
+registers and gives each tile its edge count (``edge_count`` of tile ``t`` is
+the number of edges ``e`` with ``e mod 4 = t``). Weight and window writes are
+broadcast to all four tiles over their fill buses.
+
+Programming
+-----------
+
+You load the weights and the edges once, and then run one pass for each
+iteration of the network:
+
+#. Write the 512 words of the weight window, each even word before its odd
+   word. Ascending order does this.
+#. Write ``EDGE_COUNT``, then stream the edges on ``el_*`` in order.
+   ``LOAD_COUNT`` shows the progress.
+#. Load the node states of this iteration on ``nl_*``.
+#. Write CLEAR to ``COMMAND`` and wait until ``STATUS`` bit 1 is low.
+#. Write START with the iteration in bits ``[5:4]`` and wait until ``STATUS``
+   bit 4 (pass done) is set.
+#. Write ``NODE_COUNT``, write READOUT and take the sums on ``rs_*``.
+#. When you want the new edge states, write DRAIN and take them on ``ed_*``.
+
+Repeat steps 3 to 7 for the next iteration. Each pass reads the edge states
+that the previous pass wrote, and leaves the node states as they were. Every
+command is refused while another runs, so wait for the running bit of one
+command before you write the next. Note that step 3 of the next iteration can
+overlap the readout, because ``nl_ready`` is low only during a pass.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional mode
+     - period, shift mode
+     - reaches
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - every core register, the tiles and the aggregator
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the APB register file and the APB side of the crossing
+
+The top's clock tree drives the ``clk`` pins of the four tiles and of the
+aggregator and is balanced against their own insertion delay. Registers that
+talk across a partition boundary are kept within 40 ps of each other at every
+corner. Clock gates sit behind the clock-gate wrapper and cover the MAC array,
+the configuration registers, the bank pipelines and idle pipeline stages. Every
+gate is open while its domain's reset is asserted and while ``scan_en`` is
+high.
+
+APB crossing
+~~~~~~~~~~~~
+
+An access to a core register crosses by a four-phase request and acknowledge.
+The APB side holds the address, write data and direction in registers and
+raises the request. The core side sees it through a two-stage synchronizer,
+carries out the access once, stores the read data and the error, and raises
+the acknowledge. The APB side sees it through its own two-stage synchronizer,
+ends the APB transfer and drops the request, and the core side then drops the
+acknowledge. The held fields are stable while the request is high, so they
+cross without synchronizers. An access to the core domain therefore takes a
+few ``pclk`` cycles of wait states, and software must not rely on their
+number.
+
+Resets
+------
+
+Each reset pin passes a two-stage synchronizer in its own domain. Every other
+register has a synchronous reset, since the ASAP7 scan flops have no
+asynchronous one. A synchronous reset acts only at a clock edge, so every
+clock gate opens while its domain's reset is asserted. The core reset reaches
+the partitions through one register stage in the top and one in each
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - the core domain, the partitions and the core side of the APB crossing
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB side of the crossing and ``apb_pready``
+
+The core reset must last until the APB domain has seen it, so that an access
+waiting for the core ends with an error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk`` cycles
+   * - two-stage synchronizer
+     - 2
+   * - register stage in the top
+     - 1
+   * - register stage in the partition
+     - 1
+   * - clock-gate latency
+     - 1
+   * - three ``pclk`` cycles for the APB side to see the reset
+     - 24
+   * - total
+     - 29, rounded up to 32
+
+The APB reset covers its own two-stage synchronizer and one register stage,
+plus one ``pclk`` cycle in which the core side sees the request fall and drops
+its acknowledge (3 ``clk`` cycles), so 4 ``pclk`` cycles in all.
+
+Neither reset clears a memory (node states, edges, weights, sums).
+
+A core reset alone stops any pass, clear, readout or drain. The core registers
+return to their reset values, and every ``ready`` and ``valid`` output of the
+core domain is low from the first edge at which the synchronized reset is
+active until it ends. The APB domain keeps working: ``ID`` and ``BRIDGE``
+answer, and every other access ends with ``apb_pslverr`` until ``BRIDGE`` bit
+0 is set again. An access that was waiting for the core domain when the reset
+came ends with ``apb_pslverr``. The core side of the crossing leaves reset
+waiting for the request to be low, so a request from before the reset is never
+carried out afterwards. Because a weight write that was waiting may already
+have reached the macros, repeat it after the reset.
+
+An APB reset alone leaves the core domain as it is, so a running pass goes on
+to its end. An access that was in its handshake when the reset came has taken
+effect in the core domain exactly once or not at all.
+
+Scan
+----
+
+Every flop is scanned. Each partition has four chains, and the top has three
+on ``clk`` and one on ``pclk``. The 24 chains reach the top ports without
+concatenation, numbered as in the *Scan* section of the interface. No chain
+mixes clocks or ends on the first stage of a synchronizer. Clock gates take
+``scan_en`` on their test enable. In shift mode both clocks run at 100 MHz.
+
+Power
+-----
+
+The static IR-drop analysis takes fixed powers for the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power
+     - per tile
+     - aggregator
+     - top
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     - 3.0 mW
+     -
+     -
+   * - ``fakeram7_128x64``
+     - 1.5 mW
+     - 3.0 mW
+     -
+     -
+   * - ``fakeram_256x64``
+     - 2.5 mW
+     - 5.0 mW
+     -
+     - 10.0 mW
+   * - ``fakeram_256x128``
+     - 4.0 mW
+     -
+     - 16.0 mW
+     -
+   * - total
+     -
+     - 11.0 mW
+     - 16.0 mW
+     - 10.0 mW
+
+The four tiles, the aggregator and the top region together hold 32 macros
+and 70 mW of macro power. The standard-cell power comes from the activity of
+the workload run. Static IR drop is held to 0.6% in each partition and 2.4% at
+the top, since the drops of the two levels add to at most 3%.
+
+Partitions route on M1 to M6, with M1 and M2 rails, M5 and M6 straps and
+supply pins on M6. The top routes signals on M1 to M7, and M8 and M9 carry
+power only. The top's M7 straps drop onto the partitions' M6, at a pitch that
+leaves at least 70% of the M7 tracks for signals. The grid is fed from a bump
+array on a 50 um pitch for each rail. Each bump is modelled as the points on
+the M8 and M9 straps under a 16 um pad, with straps of at least 1.6 um there,
+because a single point on thin M9 crowds the current. A grid-only IR run with
+the macro powers above comes before placement.
+
+Floorplan
+---------
+
+The die is about 300 x 254 um (1.18:1). The tiles sit in two rows, and a band
+between the rows holds the top region at the west and the aggregator at the
+east. The band touches the west edge, so the node-state load and the readout
+stay inside the top, and every tile touches the band.
+
+.. code-block:: text
+
+    y=254 +----------------------+---+----------------------+
+          | u_tile0 (R0)         |   | u_tile1 (R0)         |  north: APB, scan
+    y=181 +----------------------+---+----------------------+
+          |   10 um channel                                 |
+    y=171 +-----------------+----+--------------------------+
+    west  | top region      |    | u_agg                    |
+    nl_*  | node banks,     |    | four sum banks,          |
+    rs_*  | gather, loader, |    | crossbar, readout        |
+    clk   | APB             |    |                          |
+    y=83  +-----------------+----+--------------------------+
+          |   10 um channel                                 |
+    y=73  +----------------------+---+----------------------+
+          | u_tile2 (MX)         |   | u_tile3 (MX)         |  south: el_*, ed_*
+    y=0   +----------------------+---+----------------------+
+          x=0                  145 155                    300
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - use
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 702.2
+     - edge states (two a tile), node states (four in the top)
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 351.1
+     - edge lists (two a tile)
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 361.2
+     - weights (two a tile)
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1,404.5
+     - receiver sums (four in the aggregator)
+
+Each outline takes the cell estimate at 0.14 um2 a cell, adds the macro area,
+and divides by the 56% utilization. Utilization counts standard cells and
+macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area (um2)
+     - macro area (um2)
+     - area at 56% (um2)
+     - outline (um)
+     - utilization
+   * - ``eue_tile``
+     - 22,000
+     - 3,080
+     - 2,829
+     - 10,552
+     - 145 x 73
+     - 55.8%
+   * - ``eue_agg``, first estimate
+     - 20,000
+     - 2,800
+     - 5,618
+     - 15,032
+     - 171 x 88
+     - 55.9%
+   * - top region
+     - 11,000
+     - 1,540
+     - 2,809
+     -
+     - 119 x 88
+     - 41.5%
+
+The die width is two tiles and one channel (145 + 10 + 145 = 300 um). The
+height is two tile rows, the band and two channels (73 + 10 + 88 + 10 + 73 =
+254 um). The band's 88 um are set by the 84 um sum macro. The aggregator's
+width follows its own synthesis at 56%, as (0.14 x cells + 5,618) / (0.56 x
+88) um, which gives 171 um at 20,000 cells and 142 um at 10,000. The top region
+takes the rest of the band less the 10 um channel. The outlines are derived
+again from the first synthesis and fixed at RTL freeze.
+
+Partition layout
+~~~~~~~~~~~~~~~~
+
+In ``u_tile0`` (outer face north), the six macros stand in a row along the
+outer face as three facing pairs, each pair with its pin edges toward a shared
+channel. The edge-list pair is at the west end above the gather-request logic,
+the weight pair in the middle above the MAC array, and the edge-state pair at
+the east end above the write-back stage. The macros are 83.6 um wide in all
+(2 x 8.36 + 4 x 16.72), which leaves 61.4 um of the tile's 145 um for the three
+pin channels and the halos. The 42 um macros leave 31 um of full-width rows
+along the inner face, and the 21.6 um weight pair leaves 51.4 um below it for
+the array, into which the 128-bit weight bus drops straight from the middle
+channel.
+
+Inside the aggregator the four sum macros stand as two facing pairs, with each
+pair's two bank pipelines in the channel between them. In the top region the
+node banks stand as two facing pairs around the gather crossbar, with the APB
+logic to the north and the loader to the south.
+
+Pins and channels
+~~~~~~~~~~~~~~~~~
+
+Channels between partitions are 10 um. A tile has all its pins on its inner
+face, which faces the band. Gather, fill, response, control, clock and scan
+pins sit at the face's west end, and message pins at its east end. The
+orientations (R0 in the north row, MX in the south row) keep these ends in
+place. Where a tile's message pins do not land on the aggregator, the messages
+run along the channel through one top register stage, which the aggregator's
+FIFOs absorb. ``u_tile1`` and ``u_tile3`` reach the top region along the
+channel, over 30 to 90 um. The APB and scan wires from the north edge cross
+``u_tile0``, and the ``el_*`` and ``ed_*`` wires from the south edge cross
+``u_tile2``, on M7, which runs vertically and is free over the partitions.
+
+Timing budgets
+--------------
+
+Every partition port is registered. Each partition's constraints give the
+outside 60% of the period, so a port path inside a partition has 0.5 ns less
+the uncertainty. A path between two partitions is then two short port paths
+and one top wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - reason
+   * - partition input and output delay (max)
+     - 0.75 ns
+     - 60% of 1.25 ns for the outside
+   * - partition input delay (min)
+     - -55 ps
+     - covers the 40 ps clock spread, the OCV on two trees and the 10 ps hold
+       uncertainty, so the receiving partition pads its own port paths
+   * - setup and hold uncertainty
+     - 35 ps and 10 ps
+     -
+   * - macro clock to output
+     - 218 ps (240 ps with the 10% derate on a typical-only view)
+     - the aggregator's add from the macro output is the tightest path
+       through a macro
+   * - macro input hold
+     - 50 ps
+     -
+   * - placement before RTL freeze
+     - WNS within 5% of the period (62.5 ps)
+     - slow corner, with scan flops, clock gates, OCV and uncertainty
+   * - after the clock tree
+     - WNS at least 0
+     - before global routing
+
+The top ports have their own budgets (see the integration notes). Every input
+port is captured by a register. A ``ready`` input drives only the load
+enables of a two-entry output stage, and a ``ready`` output comes from a
+register loaded from the next state, so that it is exact in the cycle in which
+the sender sees it. Flat hold across the hierarchy at the fast corner runs from
+the first clock-tree views.
+
+Functional ECO
+--------------
+
+The ECO revision can prune messages of low-scoring edges. It adds an 8-bit
+threshold in slot 1 of the tile configuration window (bits ``[7:0]``, reset
+value 0). A write reaches all four tiles, and a read returns ``u_tile0``'s
+value. In the write-back stage the tile compares the threshold with feature 0
+of the new state as unsigned numbers. A message whose feature 0 is below the
+threshold is not sent, but its edge state is still written. A threshold of 0
+sends every message, as the base revision does, and a threshold above 127
+sends none. The end marker is sent after the last edge whatever happens to
+that edge's message, so the aggregator and the top need no change. The ECO
+revision reports revision 2 in ``CAPS``, so that software can tell whether
+slot 1 holds a threshold.
+
+The ECO adds at most 200 cells to the routed tile, and its new flops join
+existing clock leaves and scan chains. The base revision leaves room for it:
+the spare slot decode and the write-back stage sit beside the edge-state
+macros, the configuration registers' clock gate has a free leaf, and a scan
+chain ends near that stage.
+
+Verification
+------------
+
+The reference model (``model/eue_model.py``) computes every new state and sum
+bit for bit from this specification. Its generator writes the test cases in
+``tests/cases``, and its self-test checks the arithmetic against hand-worked
+examples.
+
+The self-checking testbench ``eue_tb`` runs at the top and checks the
+partitions where they stand. Each run fails on any mismatch with the model's
+expected values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``workload``
+     - passes over ``workload1024`` and ``workload2048``, every state and sum
+       checked. Prints ``FIGURE edge_cycles X``, where X is the difference of
+       the two ``PASS_CYCLES`` values divided by 1,024, and fails if X is above
+       8.0 or ``STALL_CYCLES`` is not zero. Gives the activity for power.
+   * - ``backpressure``
+     - random ``ready`` and ``valid`` gaps on ``nl_*``, ``el_*``, ``rs_*`` and
+       ``ed_*``, with no beat lost or repeated
+   * - ``counts``
+     - passes of 0, 1, 3 and 2,048 edges, each ending with pass done
+   * - ``saturation``
+     - the ``saturation`` case, with sums that saturate at 32,767 and back to
+       back messages to one receiver from one tile
+   * - ``apb_errors``
+     - every error outcome of the register map, and the pairing of even and
+       odd weight words
+   * - ``reset_core``
+     - ``rst_n`` alone at its minimum length in mid-traffic, in each phase of
+       the APB crossing, and an access in the first cycle after it ends
+   * - ``reset_apb``
+     - ``presetn`` alone at its minimum length in each cycle of an access's
+       handshake and during a pass, and an access in the first cycle after it
+       ends
+   * - ``reset_both``
+     - both resets at their minimum length from a random start state, then a
+       pass
+   * - ``scan_start``
+     - a pass right after a scan shift of random data and a reset
+   * - ``ordering``
+     - commands and writes in every phase of another command, with each
+       refusal checked, and a START in the first cycle after a clear ends
+   * - ``iterations``
+     - passes of iterations 0, 1 and 2 on one edge list, each reading the
+       states that the previous pass wrote, and the ``iteration2`` case
+   * - ``random``
+     - random graphs and weights, every edge compared with the model
+
+Beside the testbench, a four-state simulation runs from power-up through the
+first pass and fails if any control output is unknown after reset, and a scan
+simulation shifts a pattern through every chain.
+
+Before the aggregator's RTL, two Murphi models in ``model/murphi`` check the
+protocols at the smallest size at which requests collide. The first covers the
+message links through the FIFOs and the crossbar with their end markers, and
+treats a message that a state does not expect as an error. The second follows
+the bank's read-modify-write pipeline cycle by cycle, with its forwarding,
+clear and reset. Both check ownership, data, order and freedom from deadlock.
+You run them with ``make model``.
+
+Findings of the protocol models
+-------------------------------
+
+The findings of the protocol models, and the decisions that their writing
+required, are recorded in this section. Each counterexample becomes a
+testbench case.
