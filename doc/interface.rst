@@ -281,7 +281,15 @@ Writes during a pass
 
 While a pass or a drain runs, writes of ``EDGE_COUNT``, the tile window and
 the weight window end with ``apb_pslverr`` and change nothing. While a readout
-runs, writes of ``NODE_COUNT`` do the same. All reads are allowed at any time.
+runs, writes of ``NODE_COUNT`` do the same. A write of a read-only register
+ends with ``apb_pslverr`` and changes nothing.
+
+All reads are allowed at any time. A read of the tile window during a pass or
+a drain is held with wait states until the pass or drain ends, because the
+tiles take no fill operation while they work. START, DRAIN and writes of
+``EDGE_COUNT`` are held with wait states until every edge already taken from
+``el_*`` has reached its tile, and ``el_ready`` and ``nl_ready`` are low while
+they wait.
 
 Counters
 ~~~~~~~~
