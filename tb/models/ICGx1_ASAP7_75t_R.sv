@@ -9,10 +9,12 @@ module ICGx1_ASAP7_75t_R (
 
   logic enable_latched;
 
-  // Latch the enable while the clock is low
-  always_latch begin
+  // Latch the enable while the clock is low. An event list stands in for
+  // always_latch, which some simulators open ahead of the flops on the same
+  // edge, so that those flops would take the new enable.
+  always @(CLK or ENA or SE) begin
     if (!CLK) begin
-      enable_latched = ENA | SE;
+      enable_latched <= ENA | SE;
     end
   end
 
