@@ -1,0 +1,124 @@
+# Project checks beside the sign-off command
+
+CHECK_PYTHON ?= /usr/bin/python3
+CHECK_BUILD ?= build
+CHECK_WORK ?= $(CHECK_BUILD)/checks
+CHECK_LEVELS := eue_tile eue_agg eue_top
+STA ?= sta
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+OWN_CHECKS := check-fourstate $(addprefix check-scan-shift-,$(CHECK_LEVELS)) check-slvt check-outline \
+  $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split
+BAD_CHECKS := check-fourstate-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
+  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist \
+  $(addprefix check-slvt-,$(CHECK_LEVELS))
+
+# Run every check, and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# Four-state run of the first pass, on the RTL and on the netlists
+check-fourstate: check-fourstate-rtl check-fourstate-netlist
+
+check-fourstate-rtl:
+	$(CHECK_PYTHON) scripts/check_fourstate.py rtl --build $(CHECK_BUILD) --work $(CHECK_WORK)
+
+check-fourstate-netlist:
+	$(CHECK_PYTHON) scripts/check_fourstate.py netlist --build $(CHECK_BUILD) --work $(CHECK_WORK)
+
+# Scan shift through every chain
+$(addprefix check-scan-shift-,$(CHECK_LEVELS)): check-scan-shift-%:
+	$(CHECK_PYTHON) scripts/check_scan_shift.py $* --build $(CHECK_BUILD) --work $(CHECK_WORK)
+
+# SLVT share of each level
+check-slvt:
+	$(CHECK_PYTHON) scripts/check_slvt.py $(CHECK_LEVELS) --build $(CHECK_BUILD)
+
+$(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%:
+	$(CHECK_PYTHON) scripts/check_slvt.py $* --build $(CHECK_BUILD)
+
+# Die outline and channels between partitions
+check-outline:
+	$(CHECK_PYTHON) scripts/check_outline.py --build $(CHECK_BUILD)
+
+# Overflow in macro channels and pin access at SRAM pins
+$(addprefix check-route-,$(CHECK_LEVELS)): check-route-%:
+	$(CHECK_PYTHON) scripts/check_route_reports.py $* --build $(CHECK_BUILD)
+
+# Flat timing in each mode and corner, one session each
+check-flat-timing:
+	@mkdir -p $(CHECK_WORK)/flat; failed=""; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat: $$mode $$corner"; \
+	  FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(CHECK_BUILD)/signoff FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_OUT=$(CHECK_WORK)/flat timeout 3600 $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl \
+	    > $(CHECK_WORK)/flat/$${mode}_$${corner}.log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	  grep '^flat:' $(CHECK_WORK)/flat/$${mode}_$${corner}.log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
+
+# Clock spread across partition boundaries, from flat timing where it has run
+check-clock-skew:
+	$(CHECK_PYTHON) scripts/check_clock_skew.py --flat $(CHECK_WORK)/flat --build $(CHECK_BUILD)
+
+# Static IR drop shared out between the levels
+check-ir-split:
+	$(CHECK_PYTHON) scripts/check_ir_split.py --signoff $(CHECK_BUILD)/signoff
+
+# Each check must fail on its bad input
+own-checks-bad:
+	@failed=""; \
+	for target in $(BAD_CHECKS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks that did not fail on their bad input:$$failed"; exit 1; fi; \
+	echo "every check failed on its bad input"
+
+# Pass only when the command fails and prints the expected miss
+expect_miss = output=$$($(1) 2>&1); status=$$?; echo "$$output" | tail -n 12; \
+  if [ $$status -eq 0 ]; then echo "the check passed a bad input"; exit 1; fi; \
+  echo "$$output" | grep -q -- '$(2)' || { echo "the check failed without '$(2)'"; exit 1; }; \
+  echo "the check failed on its bad input, as it must"
+
+check-fourstate-bad:
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_fourstate.py rtl --work $(CHECK_WORK)/bad \
+	  --files tests/cases/bad_fourstate/eue_top.sv,unknown control output)
+
+check-scan-shift-bad:
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_scan_shift.py eue_tile --work $(CHECK_WORK)/bad \
+	  --netlist tests/cases/bad_scan_shift/eue_tile_broken_chain.v,FAIL shift/1)
+
+check-slvt-bad:
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_slvt.py eue_tile \
+	  --netlist tests/cases/bad_slvt/eue_tile_slvt.v,FAIL slvt/eue_tile)
+
+check-outline-bad:
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_outline.py --def tests/cases/bad_outline/eue_top.def \
+	  --lef tests/cases/bad_outline/partitions.lef,FAIL outline/aspect)
+
+check-route-bad:
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_route_reports.py eue_tile --reports tests/cases/bad_route \
+	  --def tests/cases/bad_route/layout.def --log tests/cases/bad_route/none.log,FAIL overflow/eue_tile)
+
+check-clock-skew-bad:
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_clock_skew.py --flat tests/cases/bad_clock_skew,FAIL skew/slow)
+
+check-ir-split-bad:
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_ir_split.py --signoff tests/cases/bad_ir,FAIL ir/eue_tile)
+
+# Needs each level's final netlist, as the real run does
+check-flat-timing-bad:
+	@mkdir -p $(CHECK_WORK)/bad/flat
+	@$(call expect_miss,env FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(CHECK_BUILD)/signoff FLAT_MODE=func \
+	  FLAT_CORNER=slow FLAT_OUT=$(CHECK_WORK)/bad/flat FLAT_SDC=tests/cases/bad_flat_timing/eue_top_func_late.sdc \
+	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl,negative setup slack)

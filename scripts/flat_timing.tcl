@@ -1,0 +1,183 @@
+# Flat timing across the hierarchy
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLAT_BUILD)
+set signoff $::env(FLAT_SIGNOFF)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out_dir $::env(FLAT_OUT)
+set path_limit 20000
+file mkdir $out_dir
+set partitions {u_tile0 eue_tile u_tile1 eue_tile u_tile2 eue_tile u_tile3 eue_tile u_agg eue_agg}
+set problems {}
+
+# Read the cells and macros of the corner
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_${corner_tag}_nldm] $group]
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram_256x128} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Read each level's final netlist, the one that sign-off extracted
+foreach level {eue_tile eue_agg eue_top} {
+  set netlist $signoff/$level/layout/final.v
+  if {![file exists $netlist]} {
+    set netlist $build/$level/6_final.v
+  }
+  if {[info exists ::env(FLAT_NETLIST_$level)]} {
+    set netlist $::env(FLAT_NETLIST_$level)
+  }
+  if {![file exists $netlist]} {
+    puts "flat: FAIL no final netlist of $level"
+    exit 1
+  }
+  puts "flat: reading $netlist"
+  read_verilog $netlist
+}
+link_design eue_top
+
+# Read parasitics, one file for each partition copy
+set spef_count 0
+foreach {instance level} $partitions {
+  set spef $signoff/$level/parasitics/$corner.spef
+  if {[file exists $spef]} {
+    puts "flat: reading $spef for $instance"
+    read_spef -path $instance $spef
+    incr spef_count
+  } else {
+    lappend problems "no parasitics $spef for $instance"
+  }
+}
+set spef $signoff/eue_top/parasitics/$corner.spef
+if {[file exists $spef]} {
+  puts "flat: reading $spef for the top"
+  read_spef $spef
+  incr spef_count
+} else {
+  lappend problems "no parasitics $spef"
+}
+
+# Read the top constraints of the mode with the clock tree built
+set ::clock_tree_built 1
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/eue_top_$mode.sdc"}]
+puts "flat: reading $sdc"
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The partitions' SRAMs have only a typical view, so their delays take 10% each way, as in their own constraints.
+set partition_srams [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64 */fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $partition_srams
+set_timing_derate -late 1.10 -cell_delay $partition_srams
+
+# Side of a pin: a partition copy or the top
+proc side {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_tile[0-3]|u_agg)/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+# Whole-design slack
+set report [open $out_dir/flat_${mode}_$corner.rpt w]
+puts $report "mode $mode, corner $corner, $spef_count parasitic files"
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "flat: $mode $corner worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps"
+puts $report "worst setup slack [format %.1f $worst_setup] ps"
+puts $report "worst hold slack [format %.1f $worst_hold] ps"
+
+# Boundary paths, through any port of a partition copy
+set boundary_pins {}
+foreach {instance level} $partitions {
+  set boundary_pins [concat $boundary_pins [get_pins $instance/*]]
+}
+set table [open $out_dir/boundary_${mode}_$corner.tsv w]
+puts $table "check\tfrom\tto\tfrom_side\tto_side\tslack_ps\tlaunch_clock_ps\tcapture_clock_ps"
+set boundary_worst {max {} min {}}
+foreach {check kind} {max setup min hold} {
+  set ends [find_timing_paths -through $boundary_pins -path_delay $check -group_path_count $path_limit \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set count 0
+  foreach path_end $ends {
+    set end_pin [$path_end pin]
+    # Take the launching register's clock pin, the last clock pin before the data starts
+    set pins [[$path_end path] pins]
+    if {[get_full_name [lindex $pins 0]] eq [get_full_name $end_pin]} {
+      set pins [lreverse $pins]
+    }
+    set start_pin [lindex $pins 0]
+    foreach pin $pins {
+      if {![sta::is_clock $pin]} {
+        break
+      }
+      set start_pin $pin
+    }
+    set from_side [side $start_pin]
+    set to_side [side $end_pin]
+    if {$from_side eq $to_side} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set launch [sta::time_sta_ui [$path_end source_clk_latency]]
+    set capture [sta::time_sta_ui [$path_end target_clk_delay]]
+    puts $table [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $kind [get_full_name $start_pin] \
+      [get_full_name $end_pin] $from_side $to_side $slack $launch $capture]
+    set key "$from_side -> $to_side"
+    if {![dict exists $boundary_worst $check $key] || $slack < [dict get $boundary_worst $check $key]} {
+      dict set boundary_worst $check $key $slack
+    }
+    incr count
+  }
+  puts "flat: $mode $corner $count boundary $kind paths"
+  if {[llength $ends] >= $path_limit} {
+    lappend problems "boundary $kind paths reached the limit of $path_limit"
+  }
+}
+close $table
+
+# Summary by boundary
+foreach {check kind} {max setup min hold} {
+  dict for {key slack} [dict get $boundary_worst $check] {
+    puts $report [format "boundary %-5s %-22s %8.1f ps" $kind $key $slack]
+    puts [format "flat: boundary %-5s %-22s %8.1f ps" $kind $key $slack]
+  }
+}
+
+# Worst paths in full
+puts $report "\nWorst boundary paths"
+close $report
+foreach check {max min} {
+  with_output_to_variable text {
+    report_checks -through $boundary_pins -path_delay $check -group_path_count 3 -format full_clock_expanded -digits 1
+  }
+  set report [open $out_dir/flat_${mode}_$corner.rpt a]
+  puts $report $text
+  close $report
+}
+with_output_to_variable text {
+  report_checks -path_delay min_max -group_path_count 3 -format full_clock_expanded -digits 1
+}
+set report [open $out_dir/flat_${mode}_$corner.rpt a]
+puts $report "\nWorst paths of the whole design\n$text"
+close $report
+
+# Judge
+if {$worst_setup < 0} {
+  lappend problems "negative setup slack [format %.1f $worst_setup] ps"
+}
+if {$worst_hold < 0} {
+  lappend problems "negative hold slack [format %.1f $worst_hold] ps"
+}
+foreach problem $problems {
+  puts "flat: FAIL $mode $corner: $problem"
+}
+if {[llength $problems] > 0} {
+  exit 1
+}
+puts "flat: PASS $mode $corner"
+exit 0
