@@ -1,0 +1,536 @@
+Wavellite-EUE floorplan
+=======================
+
+Wavellite-EUE is laid out in three levels. The edge tile ``eue_tile`` and the
+aggregator ``eue_agg`` are hardened partitions, and the top ``eue_top`` places
+them as hard macros around its own logic: four tiles in two rows, with a band
+between the rows that holds the top region at the west and the aggregator at
+the east. The plan behind this arrangement is in the *Wavellite-EUE
+specification*, section Floorplan. This guide covers how the layout flow turns
+that plan into a placed design at each level, up to and including placement.
+
+Running the layout
+------------------
+
+Each stage is one Tcl script in ``flow/`` that reads the previous stage's
+checkpoint and writes its own, as a router database and as a DEF. The settings
+of each level are in ``flow/eue_tile.tcl``, ``flow/eue_agg.tcl`` and
+``flow/eue_top.tcl``, arranged by stage. The router and its options are named
+in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - stage
+     - output in ``build/LEVEL/``
+   * - ``make floorplan-LEVEL``
+     - outline, macros, halos, channel blockages, pins
+     - ``2_floorplan.odb``, ``2_floorplan.def``
+   * - ``make power-LEVEL``
+     - power grid and grid-only drop estimate
+     - ``3_power.*``, ``reports/grid_ir_VDD.rpt``, ``reports/grid_ir_VSS.rpt``
+   * - ``make taps-LEVEL``
+     - well taps and row-end taps
+     - ``4_taps.*``
+   * - ``make scan-LEVEL``
+     - scan flops in place of plain flops
+     - ``5_scan.*``
+   * - ``make place-LEVEL``
+     - global placement, scan stitching, repair, legalization, slow-corner timing
+     - ``6_place.*``, ``reports/place_*.rpt``
+   * - ``make abstract-LEVEL``
+     - abstract and one timing view per corner of a partition
+     - ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+   * - ``make check-floorplan-LEVEL``
+     - floorplan and scan check of the placed design
+     - printed
+   * - ``make picture``
+     - picture of the placed top
+     - ``eue_top/reports/placed.png``
+
+A stage runs again only when its script, its input checkpoint or, for the
+floorplan, the level's settings or netlist have changed. The top's floorplan
+waits for the partitions' abstracts, so ``make place-eue_top`` builds the whole
+layout. The stages read the netlist ``build/LEVEL/1_synth.v`` and the
+functional constraints ``constraints/LEVEL_func.sdc``. You can point a level at
+other files with ``NETLIST_LEVEL=`` and ``SDC_LEVEL=`` on the make command line.
+The router runs with a fixed thread count (``PNR_THREADS``, 8), so that a run
+repeats exactly.
+
+Outlines
+--------
+
+A partition's height is fixed by its tallest macros, 73 um for the tile and
+88 um for the aggregator. Its width is derived at every floorplan from the
+synthesized netlist, so that cells and macros fill 56% of the core. The
+floorplan stage counts each plain flop at the area of the scan flop that will
+replace it, and adds an allowance for the taps. The core is inset by about
+0.6 um from the die on every side, so that it holds a whole number of rows and
+sites, and its width is rounded up to a whole site.
+
+.. code-block:: text
+
+   core width = (cells + scan extra + macros + taps) / 0.56 / core height
+
+The first synthesis of each partition gives the figures below. The floorplan
+log prints them again at every run, and the outline is frozen with the RTL by
+setting ``outline_width`` in the level's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (um2)
+     - scan extra (um2)
+     - macros (um2)
+     - taps (um2)
+     - core (um)
+     - die (um)
+     - placed utilization
+   * - ``eue_tile``
+     - 2,560.2
+     - 342.4 (4,697 flops)
+     - 2,829.0
+     - 62.1
+     - 144.07 x 71.82
+     - 145.26 x 73
+     - 56.8%
+   * - ``eue_agg``
+     - 1,366.0
+     - 162.9 (2,234 flops)
+     - 5,617.9
+     - 74.9
+     - 148.82 x 86.67
+     - 150.01 x 88
+     - 56.6%
+
+Placed utilization counts standard cells, taps and macros over the core, after
+repair has added its buffers. The aggregator comes out 21 um narrower than the
+171 um first estimate of the plan, because its first synthesis has about
+10,000 cells rather than 20,000.
+
+The top has no utilization target. Its die is two tiles and one channel wide,
+and two tiles, the band and two channels high.
+
+.. code-block:: text
+
+   width  = 145.260 + 9.828 + 145.260 = 300.348 um
+   height = 73 + 10 + 88 + 10 + 73, rounded up to whole rows = 254.07 um
+
+The partitions' corners are placed on a 0.432 um grid in x and a 0.192 um grid
+in y, which are common multiples of the M4, M5 and M6 track pitches and of the
+site width. Their pins then land on the top's routing tracks. Each corner is
+rounded down, so no channel exceeds 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - ``u_tile0``
+     - R0
+     - 0, 180.864
+     - 145.260, 253.864
+   * - ``u_tile1``
+     - R0
+     - 155.088, 180.864
+     - 300.348, 253.864
+   * - ``u_tile2``
+     - MX
+     - 0, 0
+     - 145.260, 73
+   * - ``u_tile3``
+     - MX
+     - 155.088, 0
+     - 300.348, 73
+   * - ``u_agg``
+     - R0
+     - 150.336, 82.944
+     - 300.348, 170.944
+   * - top region
+     -
+     - 0, 82.944
+     - 140.336, 170.944
+
+The channels between the tile columns are 9.83 um wide, and those between the
+band and the tile rows 9.92 and 9.94 um.
+
+Macros
+------
+
+The flow finds the macros by their master in the netlist and pairs the
+instances of each master in name order. In every pair the west macro is
+mirrored (MY), so that the pins of both macros, which sit on the left edge of
+an unturned fakeram, face the shared channel between them. A pair is placed by
+an anchor along the row: ``west`` and ``east`` hold it 2 um from that end of
+the core, ``middle`` centres it, and a number places its centre at that share
+of the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pair
+     - anchor
+     - pin channel (um)
+     - face
+   * - ``eue_tile``
+     - edge lists (``fakeram7_256x32``)
+     - west
+     - 6
+     - outer face (north at R0)
+   * - ``eue_tile``
+     - weights (``fakeram7_128x64``)
+     - middle
+     - 6
+     - outer face
+   * - ``eue_tile``
+     - edge states (``fakeram_256x64``)
+     - east
+     - 6
+     - outer face
+   * - ``eue_agg``
+     - banks 0 and 1 (``fakeram_256x128``)
+     - 0.25
+     - 16
+     - full height
+   * - ``eue_agg``
+     - banks 2 and 3
+     - 0.75
+     - 16
+     - full height
+   * - ``eue_top``
+     - node banks 0 and 1 (``fakeram_256x64``)
+     - 0.27 of the top region
+     - 6
+     - middle of the band
+   * - ``eue_top``
+     - node banks 2 and 3
+     - 0.73 of the top region
+     - 6
+     - middle of the band
+
+In the tile the macros stand along the outer face, so the rows along the inner
+face run the full width for the gather, array and write-back logic and for the
+pins. The aggregator's 84 um macros fill its height, and each pair's two bank
+pipelines sit in its 16 um channel. In the top region the gather crossbar sits
+between the two pairs, with the APB logic above them and the loader below.
+
+Every macro has a 1 um halo, and the rows are cut back to it. Each pin channel
+carries a soft placement blockage. Global placement then leaves the channel to
+pin access, while repair and legalization may still put buffers there, such as
+the hold buffers that the macro inputs will need. The partitions at the top
+also have a 1 um halo, so the channels keep 8 um of rows for the message
+register stage.
+
+Pins
+----
+
+Pins are placed on planned stretches of one face. A stretch is given as a share
+of the face's length, measured from its lower or left end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - face
+     - stretch
+     - layer
+   * - ``eue_tile``
+     - clock, reset, scan, control, gather, fill, response
+     - bottom (inner face)
+     - 0.01 to 0.58
+     - M5
+   * - ``eue_tile``
+     - ``msg_*``
+     - bottom
+     - 0.66 to 0.99
+     - M5
+   * - ``eue_agg``
+     - messages of ``u_tile0`` and ``u_tile2``
+     - top and bottom
+     - 0.10 to 0.45
+     - M5
+   * - ``eue_agg``
+     - messages of ``u_tile1`` and ``u_tile3``
+     - top and bottom
+     - 0.55 to 0.90
+     - M5
+   * - ``eue_agg``
+     - clock, reset, scan, ``cmd_*``, ``ro_*``, ``busy``, ``pass_done``
+     - left (toward the top region)
+     - 0.05 to 0.95
+     - M4
+   * - ``eue_top``
+     - ``clk``, ``rst_n``, ``nl_*``, ``rs_*``
+     - left (west), within the band
+     - 0.31 to 0.69
+     - M4
+   * - ``eue_top``
+     - ``el_*``, ``ed_*``
+     - bottom (south)
+     - 0.04 to 0.46
+     - M7
+   * - ``eue_top``
+     - ``pclk``, ``presetn``, ``apb_*``, ``scan_*``
+     - top (north)
+     - 0.04 to 0.46
+     - M7
+
+In a partition the pin placer orders the pins within each stretch. The message
+pins of the aggregator stand over the macros as well as over the channels,
+because M5 crosses the macros freely. Confining them to the channels raised the
+global-route overflow from 14 to several hundred gcell edges.
+
+The pin placer keeps pins off every stretch of a face that a partition touches,
+even on M7, which the partitions leave free. The top therefore spreads its
+pins evenly over the free tracks of each stretch, in bus order, and leaves out
+the tracks under its own M7 straps.
+
+Power grid
+----------
+
+Every level has VDD and VSS rails on M1 and M2 along the rows, joined by via
+stacks to M5 straps and by M5 to M6 straps. The macros' supply pins on M4 are
+reached by vias from the M5 straps over them. A partition brings its supply
+out on its M6 straps, which are its supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - level
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - M1, M2
+     - all
+     - 0.018
+     - rails
+     - 0.54 (two rows)
+     -
+   * - M5
+     - all
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - all
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - top
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.0
+   * - M8
+     - top
+     - 1.6
+     - 1.6
+     - 12.5
+     - 5.0
+   * - M9
+     - top
+     - 1.6
+     - 1.6
+     - 12.5
+     - 5.0
+
+The top's M5 and M6 straps stop at the partitions, whose abstracts block M1 to
+M6. Its M7 straps cross the partitions and drop onto their M6 supply pins. A
+VDD and VSS pair of M7 straps, with one track of clearance on each side, takes
+about 13% of the M7 tracks, so 87% stay free for the wires that cross the
+tiles. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one
+of 0.114 um, because the default via arrays break the cut spacing rules on
+those layers.
+
+The power stage estimates the static drop of the bare grid with the macro
+powers of the specification and no standard cells. A partition is fed over its
+M6 straps. The top is fed from one bump array per rail on a 50 um pitch, the
+VSS array offset by half a pitch, each bump being the strap points under a
+16 um pad. Every tile counts as 11 mW and the aggregator as 16 mW. The results
+are estimates, because cell power is left out and the macro views are
+typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macro power (mW)
+     - VDD drop
+     - VSS drop
+     - limit
+   * - ``eue_tile``
+     - 11
+     - 0.25%
+     - 0.25%
+     - 0.6%
+   * - ``eue_agg``
+     - 16
+     - 0.25%
+     - 0.30%
+     - 0.6%
+   * - ``eue_top``
+     - 70
+     - 0.59%
+     - 0.73%
+     - 2.4%
+
+At a 25 um pitch on M8 and M9 the top read 0.99% and 2.03%, which left too
+little room for the cells' own current, so the pitch was halved.
+
+Taps
+----
+
+``TAPCELL_ASAP7_75t_R`` is placed at both ends of every row piece and at most
+25 um apart within it, which keeps every cell within the kit's 30 um of a tap.
+The short rows in the pin channels get a tap at each end.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQNx*`` flop is replaced by the ``SDFHx*`` scan
+flop of the same drive. Both store the inverse of D at QN, so the function is
+unchanged while ``scan_en`` is low. SE is tied to the ``scan_en`` net. A
+register of any other kind stops the stage, since it would stay off the chains.
+
+After global placement each clock's scan flops are split into vertical bands of
+equal count, one for each chain of that clock. A chain runs out from its
+``scan_in`` port through one half of its band, always to the nearest flop not
+yet taken, and back through the other half toward its ``scan_out`` port, which
+a buffer drives. Both ends of a chain therefore lie near the ports. The chains therefore invert at every
+flop. A chain never ends on a synchronizer's first stage. The repair that
+follows builds a buffer tree on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - flops a chain
+   * - ``eue_tile``
+     - ``scan_in[0]`` to ``scan_in[3]``
+     - ``clk``
+     - 1,174 or 1,175
+   * - ``eue_agg``
+     - ``scan_in[0]`` to ``scan_in[3]``
+     - ``clk``
+     - 558 or 559
+   * - ``eue_top``
+     - ``scan_in[20]`` to ``scan_in[22]``
+     - ``clk``
+     - 1,037 or 1,038
+   * - ``eue_top``
+     - ``scan_in[23]``
+     - ``pclk``
+     - 132
+
+The top's ports 0 to 19 connect straight to the partitions' chains, as the
+*Wavellite-EUE interface* document lists under Scan.
+
+Placement
+---------
+
+Global placement is timing-driven, with the functional constraints and a
+target density of 0.7 in the partitions and 0.6 at the top. Repair then buffers
+long and heavily loaded nets, and the cells are legalized. The stage fails, and
+writes ``6_place_failed.*`` instead of its checkpoint, when any of these holds:
+
+* a constraint matches no object,
+* an endpoint is neither timed nor bounded by a path delay,
+* a register has no clock, or a loop or unconnected generated clock is found,
+* a supply pin of any instance is unconnected, or a supply grid is broken,
+* a macro is not fixed, lies outside the die or overlaps another.
+
+The timing reports in ``reports/`` are taken at the slow corner with estimated
+wires and ideal clocks, including the 5% derates and the 35 ps setup
+uncertainty of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps), ideal clocks
+     - worst setup endpoint
+   * - ``eue_tile``
+     - +57.6
+     - 0
+     - -67.2
+     - ``u_array.g_lane[0].u_lane.accumulator[31]``
+   * - ``eue_agg``
+     - +77.8
+     - 0
+     - -66.7
+     - ``g_input[3].u_input.msg_ready``
+   * - ``eue_top``
+     - -29.2
+     - -46.6
+     - -6.4
+     - ``scan_out[3]`` from ``u_tile0``, then ``u_load.el_ready`` from ``el_valid`` (-17.4)
+
+The partitions' hold misses are on input ports, whose -55 ps minimum delay
+makes each partition pad its own port paths. They are left to hold repair after
+the clock tree. The top is timed against the partitions' placed views, which
+have ideal clocks. Its two misses are within 5% of the period. The first is the
+functional timing of a tile's scan output, which leaves ``u_tile0`` on its
+inner face and crosses the tile on M7 to the north edge, where no buffer can
+stand. The second runs from the south pin ``el_valid`` through the loader's
+count compare.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.py`` reads a level's placed DEF, the cell and macro
+LEFs and the level's settings, and holds them to the floorplan and scan
+targets. It prints each item as it checks it and exits with 1 on any miss.
+
+* Utilization is 56% within 2 points in each partition.
+* Every macro has a halo of at least the planned width, and no row enters it.
+* Every pair faces, with both pin edges toward a channel of the planned width
+  that carries a placement blockage.
+* At the top every partition has its planned slot and orientation, and no
+  channel between partitions exceeds 10 um.
+* Every signal pin lies on its planned stretch of its planned face.
+* Signals route on M1 to M6 in a partition and M1 to M7 at the top, supplies
+  reach no higher than M6 and M9, M8 and M9 carry supply straps, and at least
+  70% of the M7 tracks are free.
+* Every flop is a scan flop on exactly one chain, each chain runs from its
+  ``scan_in`` to its ``scan_out`` port, mixes no clocks and does not end on a
+  synchronizer's first stage, and at the top the partitions' chains reach
+  their ports.
+
+``tests/cases/bad_floorplan/rotated_macro.py`` turns the first mirrored macro of a
+placed DEF back to R0 and runs the check on the result, which must fail on
+that pair.
+
+.. code-block:: text
+
+   $ python3 tests/cases/bad_floorplan/rotated_macro.py eue_tile
+   case: u_array.u_weight0.u_ram turned from MY to R0
+   FAIL pair u_array.u_weight0.u_ram u_array.u_weight1.u_ram facing: N and N, pin edges left and left
+   case: the check fails on the rotated macro, as it must
+
+Open items
+----------
+
+A trial global route after placement, with the platform's 0.25 layer
+adjustment on every layer, leaves no overflow in the tile. The aggregator has 28
+gcell edges over by one or two tracks, all in the strip below bank 1 and along
+its east edge, where horizontal wires from the south message pins have only M6
+over the macro. The top has 16, 13 of them on M4, at the south-east corner of
+``u_tile0``, where its message pins meet the north channel that also carries
+``u_tile1``'s gather and fill buses. The figures move by tens of edges as the
+netlists change, and the clock tree, routing and sign-off have not yet been run
+on this layout.

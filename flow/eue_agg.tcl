@@ -1,0 +1,51 @@
+# Aggregator settings
+
+# Design
+set design eue_agg
+set macro_masters {fakeram_256x128}
+
+# Floorplan
+set target_utilization 56.0
+set outline_height 88.0
+set outline_width 0
+set core_space 0.6
+
+# Macros
+set macro_face top
+set macro_halo 1.0
+set macro_pairs {
+  {fakeram_256x128 0.25 16.0}
+  {fakeram_256x128 0.75 16.0}
+}
+set pair_end_gap 2.0
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_regions {
+  {top 0.10 0.45 {msg_valid[0:0] msg_ready[0:0] msg_last[0:0] msg_node[0:9] msg_data[0:63]}}
+  {top 0.55 0.90 {msg_valid[1:1] msg_ready[1:1] msg_last[1:1] msg_node[10:19] msg_data[64:127]}}
+  {bottom 0.10 0.45 {msg_valid[2:2] msg_ready[2:2] msg_last[2:2] msg_node[20:29] msg_data[128:191]}}
+  {bottom 0.55 0.90 {msg_valid[3:3] msg_ready[3:3] msg_last[3:3] msg_node[30:39] msg_data[192:255]}}
+  {left 0.05 0.95 {clk rst_n scan_en scan_in* scan_out* cmd_* busy pass_done ro_*}}
+}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set supply_pin_layer M6
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set macro_power {fakeram_256x128 4.0}
+
+# Taps
+set tap_distance 25
+
+# Scan
+set scan_chains {{clk 0 1 2 3}}
+
+# Placement
+set place_density 0.70

@@ -1,0 +1,230 @@
+# Floorplan
+
+source [file join [file dirname [info script]] load.tcl]
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# Sum cell and macro area, plain flops at their scan twins' size
+set cell_area 0.0
+set scan_extra 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set extra [expr {([$twin getWidth] - [$master getWidth]) * [$twin getHeight] / double($dbu * $dbu)}]
+    set scan_extra [expr {$scan_extra + $extra}]
+    incr flop_count
+  }
+}
+
+# Size the die: partitions from their area, the top from its partitions
+if {[info exists partitions]} {
+  source $flow_dir/outline_top.tcl
+} else {
+  source $flow_dir/outline_partition.tcl
+}
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Place the macros as facing pairs, pin edges toward the shared channel
+proc place_pair {insts anchor channel box face} {
+  global dbu macro_halo pair_end_gap pair_channels
+  lassign $box left bottom right top
+  set master [[lindex $insts 0] getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set span [expr {2 * $width + $channel}]
+  switch -- $anchor {
+    west    { set x [expr {$left + $pair_end_gap}] }
+    east    { set x [expr {$right - $pair_end_gap - $span}] }
+    middle  { set x [expr {($left + $right - $span) / 2.0}] }
+    default { set x [expr {$left + $anchor * ($right - $left) - $span / 2.0}] }
+  }
+  switch -- $face {
+    top     { set y [expr {$top - $height}] }
+    bottom  { set y $bottom }
+    default { set y [expr {($bottom + $top - $height) / 2.0}] }
+  }
+  set x [expr {0.054 * round($x / 0.054)}]
+  set y [expr {0.27 * ($face eq "top" ? floor($y / 0.27) : ceil($y / 0.27))}]
+  set east_x [expr {0.054 * round(($x + $width + $channel) / 0.054)}]
+
+  # Mirror the west macro so that its pins, on the left edge at R0, face the channel
+  # Step a macro inward when place_macro's snap to the pin tracks pushes it past the box
+  set step [expr {$face eq "top" ? -0.048 : 0.048}]
+  foreach inst $insts location_x [list $x $east_x] orient {MY R0} {
+    set location_y $y
+    for {set try 0} {$try < 8} {incr try} {
+      $inst setPlacementStatus PLACED
+      place_macro -macro_name [$inst getName] -location [list $location_x $location_y] -orientation $orient
+      set placed [$inst getBBox]
+      if {[$placed yMax] <= round($top * $dbu) && [$placed yMin] >= round($bottom * $dbu)} {
+        break
+      }
+      set location_y [expr {$location_y + $step}]
+    }
+  }
+
+  # Give each macro its halo and note the channel between the pair
+  foreach inst $insts {
+    set halo [expr {round($macro_halo * $dbu)}]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    puts [format "macro %-24s %-16s %-3s at %8.3f %8.3f" [$inst getName] [$master getName] \
+      [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+  set west_box [[lindex $insts 0] getBBox]
+  set east_box [[lindex $insts 1] getBBox]
+  lappend pair_channels [list [expr {[$west_box xMax] / double($dbu)}] [expr {[$west_box yMin] / double($dbu)}] \
+    [expr {[$east_box xMin] / double($dbu)}] [expr {[$east_box yMax] / double($dbu)}]]
+}
+
+# Find the macros by master and pair them in name order
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    dict lappend macros [[$inst getMaster] getName] $inst
+  }
+}
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set macro_box [expr {[info exists macro_region] ? $macro_region : $core_box}]
+set pair_channels {}
+set taken {}
+foreach pair $macro_pairs {
+  lassign $pair master anchor channel
+  if {![dict exists $macros $master]} {
+    error "no instance of $master in $design"
+  }
+  set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $macros $master]]
+  set offset [expr {[dict exists $taken $master] ? [dict get $taken $master] : 0}]
+  place_pair [lrange $insts $offset [expr {$offset + 1}]] $anchor $channel $macro_box $macro_face
+  dict set taken $master [expr {$offset + 2}]
+}
+foreach master [dict keys $macros] {
+  if {[llength [dict get $macros $master]] != [dict get $taken $master]} {
+    error "$master has [llength [dict get $macros $master]] instances, the pairs place [dict get $taken $master]"
+  }
+}
+
+# Keep rows out of the macro halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep global placement out of the pin channels
+# The blockage is soft, so that repair can still put hold buffers next to the macro pins.
+foreach channel $pair_channels {
+  lassign $channel x1 y1 x2 y2
+  create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+  puts [format "channel %.3f %.3f %.3f %.3f: %.2f um wide, kept for pin access and repair" $x1 $y1 $x2 $y2 [expr {$x2 - $x1}]]
+}
+
+# Spread pins evenly over free tracks of a stretch of one face
+# The pin placer keeps pins off any face stretch that a partition touches, although the
+# partitions leave M7 free, so the top places its pins track by track.
+proc spread_pins {ports edge from to layer excluded} {
+  global block dbu die_width outline_height
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$edge in {top bottom} ? [$grid getGridX] : [$grid getGridY]}]
+  set free {}
+  foreach track $tracks {
+    set position [expr {$track / double($dbu)}]
+    if {$position < $from || $position > $to} {
+      continue
+    }
+    set blocked 0
+    foreach interval $excluded {
+      if {$position >= [lindex $interval 0] && $position <= [lindex $interval 1]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      lappend free $position
+    }
+  }
+  set step [expr {[llength $free] / double([llength $ports])}]
+  if {$step < 2} {
+    error "$edge $from-$to has [llength $free] free $layer tracks for [llength $ports] pins"
+  }
+  set index 0
+  foreach port $ports {
+    set position [lindex $free [expr {int(($index + 0.5) * $step)}]]
+    set location [dict get [dict create \
+      bottom [list $position 0] top [list $position $outline_height] \
+      left [list 0 $position] right [list $die_width $position]] $edge]
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Keep pins clear of the top's straps on the vertical pin layer
+set strap_zones {}
+if {[info exists top_straps] && [dict exists $top_straps $pin_ver_layer]} {
+  lassign [dict get $top_straps $pin_ver_layer] width spacing pitch offset
+  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
+    lappend strap_zones [list [expr {$x - 0.3}] [expr {$x + 2 * $width + $spacing + 0.3}]]
+  }
+}
+
+# Place the pins on their planned stretches of the faces
+proc port_order {a b} {
+  regexp {^(\w+)(?:\[(\d+)\])?$} $a -> base_a bit_a
+  regexp {^(\w+)(?:\[(\d+)\])?$} $b -> base_b bit_b
+  set by_name [string compare $base_a $base_b]
+  if {$by_name != 0} {
+    return $by_name
+  }
+  return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
+}
+set placed_ports {}
+foreach region $pin_regions {
+  lassign $region edge from to patterns
+  set length [expr {$edge in {top bottom} ? $die_width : $outline_height}]
+  set ports {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> base low high]} {
+        if {[regexp {^(\w+)\[(\d+)\]$} $name -> name_base bit] && $name_base eq $base && $bit >= $low && $bit <= $high} {
+          lappend ports $name
+        }
+      } elseif {[string match $pattern $name]} {
+        lappend ports $name
+      }
+    }
+  }
+  set ports [lsort -unique -command port_order $ports]
+  set start [expr {$from * $length}]
+  set end [expr {$to * $length}]
+  puts [format "pins: %d ports on %s %.2f-%.2f" [llength $ports] $edge $start $end]
+  if {[info exists top_straps]} {
+    set layer [expr {$edge in {top bottom} ? $pin_ver_layer : $pin_hor_layer}]
+    spread_pins $ports $edge $start $end $layer [expr {$edge in {top bottom} ? $strap_zones : {}}]
+  } else {
+    set_io_pin_constraint -pin_names $ports -region [format "%s:%.2f-%.2f" $edge $start $end]
+  }
+  lappend placed_ports {*}$ports
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed_ports && [$bterm getSigType] ni {POWER GROUND}} {
+    error "port [$bterm getName] has no planned place"
+  }
+}
+
+if {![info exists top_straps]} {
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+}
+
+checkpoint 2_floorplan

@@ -1,0 +1,70 @@
+# Layout stages through placement
+
+include tools/pnr.mk
+
+BUILD ?= build
+LAYOUT_LEVELS := eue_tile eue_agg eue_top
+PARTITIONS := eue_tile eue_agg
+OPENROAD ?= openroad
+
+# Stage inputs by level
+netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/1_synth.v)
+func_sdc = $(or $(SDC_$(1)),constraints/$(1)_func.sdc)
+stage_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) \
+  FLOW_NETLIST=$(call netlist,$(1)) FLOW_SDC=$(call func_sdc,$(1)) PNR_THREADS=$(PNR_THREADS)
+run_stage = mkdir -p $(BUILD)/$(1)/logs && $(call stage_env,$(1)) $(3) \
+  $(PNR) $(PNR_FLAGS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(4).log; exit $${PIPESTATUS[0]}
+
+SHELL := /bin/bash
+FLOW_COMMON := flow/load.tcl tools/pnr.mk
+
+# The top places the partitions from their abstracts
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(level)/$(level)_$(corner).lib))
+
+.SECONDEXPANSION:
+
+$(BUILD)/%/2_floorplan.odb: $$(call netlist,%) flow/floorplan.tcl flow/%.tcl $(FLOW_COMMON) \
+    $$(if $$(filter eue_top,%),$(PARTITION_VIEWS))
+	$(call run_stage,$*,floorplan)
+
+$(BUILD)/%/3_power.odb: $(BUILD)/%/2_floorplan.odb flow/power.tcl
+	$(call run_stage,$*,power)
+
+$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_power.odb flow/taps.tcl
+	$(call run_stage,$*,taps)
+
+$(BUILD)/%/5_scan.odb: $(BUILD)/%/4_taps.odb flow/scan.tcl
+	$(call run_stage,$*,scan)
+
+$(BUILD)/%/6_place.odb: $(BUILD)/%/5_scan.odb flow/place.tcl $$(call func_sdc,%)
+	$(call run_stage,$*,place)
+
+$(BUILD)/%/6_place.def: $(BUILD)/%/6_place.odb ;
+
+# Write the abstract and each corner's view in a session of its own
+define partition_views
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract,FLOW_CORNER=slow FLOW_VIEW=lef,_lef)
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract,FLOW_CORNER=$$* FLOW_VIEW=lib,_$$*)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
+
+$(BUILD)/eue_top/reports/placed.png: $(BUILD)/eue_top/6_place.def flow/picture.tcl
+	FLOW_BUILD=$(BUILD)/eue_top QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+
+# Stage targets, such as make place-eue_tile
+STAGES := floorplan power taps scan place
+STAGE_FILES := 2_floorplan 3_power 4_taps 5_scan 6_place
+$(foreach level,$(LAYOUT_LEVELS),$(foreach index,1 2 3 4 5,\
+  $(eval $(word $(index),$(STAGES))-$(level): $(BUILD)/$(level)/$(word $(index),$(STAGE_FILES)).odb)))
+$(foreach level,$(PARTITIONS),$(eval abstract-$(level): $(BUILD)/$(level)/$(level).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(level)/$(level)_$(corner).lib)))
+picture: $(BUILD)/eue_top/reports/placed.png
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/6_place.def ; \
+  $(or $(PYTHON),python3) scripts/check_floorplan.py $(level) --build $(BUILD)))
+
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) abstract check-floorplan)) picture
