@@ -1,0 +1,215 @@
+Layout after placement
+======================
+
+Each level leaves placement as ``build/LEVEL/6_place.odb``. From there the
+layout takes four stages: the clock tree, routing, the final layout and the
+GDS. The two partitions then write the views that the top places them by. Each
+stage is one script in ``flow/``, driven by ``flow/route.mk``, and reads and
+writes the same environment as the stages before it (``FLOW_LEVEL``,
+``FLOW_BUILD``, ``FLOW_SDC`` and the level's settings in ``flow/LEVEL.tcl``).
+The tools that run each stage are listed in ``tools/README.rst``.
+
+Running the stages
+------------------
+
+You run a level to its GDS with ``make gds-eue_tile`` (``eue_agg``,
+``eue_top``). The stage targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - checkpoint
+   * - ``cts-LEVEL``
+     - ``flow/cts.tcl``
+     - ``7_cts.odb``
+   * - ``route-LEVEL``
+     - ``flow/route.tcl``
+     - ``8_route.odb``
+   * - ``final-LEVEL``
+     - ``flow/finish.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``
+   * - ``gds-LEVEL``
+     - ``scripts/merge_gds.py``
+     - ``6_final.gds``
+   * - ``views-LEVEL`` (partitions)
+     - ``flow/views.tcl``
+     - ``views/LEVEL.lef``, ``views/LEVEL_CORNER.lib``
+
+A stage runs again only when the content of its inputs changes. Every stage
+keeps a hash of its inputs (the checkpoint before it, its script, the shared
+scripts, the level's settings, the constraints and the make settings) in
+``build/LEVEL/STAGE.stamp``, and a stage that fails leaves no stamp. File dates
+are not used, because a checkout sets them all. ``make gds-eue_top`` first
+brings both partitions to their GDS and views. Each stage writes its log to
+``build/LEVEL/logs/`` and its reports to ``build/LEVEL/reports/``.
+
+Clock tree
+----------
+
+Every level builds one tree per clock from its clock port. The SRAM clock pins
+are taken off the clock net before the tree is built, because the tree builder
+would otherwise give the SRAMs a tree of their own that is clocked well ahead
+of the registers. Once the tree stands, each SRAM gets a buffer of the leaf
+buffers' kind at its clock pin, fed from the same net as the nearest ungated
+leaf buffer, so the SRAM sees the latency of the registers around it.
+
+The tree is then timed as built. The constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the registers'
+mean clock arrival. Setup and then hold are repaired with the slow (SS) and
+the fast (FF) libraries loaded as two corners. The stage reports the slow
+corner's setup slack at the end, and routing does not start unless it is at
+least 0.
+
+At the top, the partitions are sinks of the tree with the clock insertion
+delay that their views give, so the tree delays the top's own registers to
+meet the partitions' registers. The registers on either side of a partition
+boundary must lie within 40 ps of each other at every corner. The top's clock
+reports (``cts_skew_CORNER.rpt``, ``final_clock_CORNER.rpt``) include the
+partitions' inner latency. Flat timing across the levels is the final check of
+that spread.
+
+.. list-table:: Clock-tree settings
+   :header-rows: 1
+
+   * - setting
+     - default
+     - use
+   * - ``clock_root_buffer``
+     - ``BUFx16f_ASAP7_75t_L``
+     - root buffer
+   * - ``clock_buffers``
+     - ``BUFx12f_ASAP7_75t_L``
+     - tree buffers, no inverters, so an SRAM can be hung on any branch
+   * - ``clock_max_skew``
+     - 30 ps
+     - bound on the tree's skew, which the builder would otherwise spend on timing
+   * - ``clock_cluster_size``, ``clock_cluster_diameter``
+     - 24, 50 um
+     - sinks per leaf buffer, and their spread
+   * - ``clock_min_layer``
+     - M4
+     - lowest layer of clock wires
+   * - ``setup_margin``
+     - 10 ps
+     - setup slack that the repair aims at after the tree
+   * - ``hold_margin``
+     - 8 ps
+     - hold slack that the repair aims at after the tree
+
+Clock wires are estimated with the resistance and capacitance of M5, where
+they are routed, in place of the platform's single clock value. The setup
+margin is held back for global routing, which cost the partitions up to 7 ps
+of setup and the top 11 ps. The hold margin covers the few picoseconds by
+which hold inside a partition reads worse in flat timing than in the
+partition alone.
+
+Routing
+-------
+
+Global routing keeps a share of each layer's tracks free for detailed routing.
+Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power
+only.
+
+.. list-table:: Global-routing layer adjustments (``route_adjustments``)
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - share held back
+     - 0.30
+     - 0.25
+     - 0.20
+     - 0.15
+     - 0.10
+     - 0.10
+
+M2 is held back most because the cells' pins are reached on it. With 0.5 on
+M2, the aggregator's first global route overflowed in the strip between its
+SRAMs and its south edge.
+
+The stage sums the overflow that global routing leaves in three regions and
+writes it to ``groute_overflow.rpt`` (``repair_overflow.rpt`` after a timing
+repair):
+
+* macro channels: the gaps of up to 20 um between two macros or partitions,
+  and between a macro and the die's edge
+* beside macros: within 2 um of a macro or partition
+* elsewhere
+
+Any overflow stops the stage before detailed routing, and the routed guides
+are kept as ``8_route_overflow.odb`` for you to look at.
+
+After global routing the design is timed on the routes. If setup at the slow
+corner falls under half the setup margin, or hold misses at either corner, the
+stage repairs setup, then hold, then setup again, with half the tree's
+margins, and routes the whole design globally again under the same overflow
+rule. Detailed routing does not start
+when setup is worse than ``route_setup_floor`` (-62 ps, 5% of the period) or
+hold worse than ``route_hold_floor`` (-10 ps). The stage then keeps
+``8_route_timing.odb``.
+
+Antennas are checked on the global routes and after detailed routing. The
+ASAP7 technology has no antenna rules, so the check passes by construction.
+Detailed routing must end with no violation. Nets that still break a rule are
+routed again ahead of all others, once. Violations that remain stop the stage
+and leave ``8_route_failed.odb`` and ``route_drc.rpt``.
+
+Final layout
+------------
+
+The final stage fills the rows with ``FILLER`` and ``FILLERxp5`` cells of each
+Vt. Decap cells are left out, because placed after routing they can break the
+spacing to wires. It then checks the placement, runs the router's rule check
+(``final_drc.rpt``) and the antenna check, and fails on any fault. The layout
+is written before extraction, which drops the router's patches.
+
+.. list-table:: Final outputs in ``build/LEVEL/``
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``6_final.odb``, ``6_final.def``
+     - routed layout (sign-off reads the DEF)
+   * - ``6_final.v``
+     - netlist
+   * - ``6_final.sdc``
+     - constraints as applied to the built tree
+   * - ``6_final.spef``
+     - extracted parasitics
+   * - ``6_final.gds``
+     - layout with the cells' own geometry
+
+The stage then reports setup and hold at both corners on the extracted wires
+(``final_setup_CORNER.rpt``, ``final_hold_CORNER.rpt``).
+
+GDS
+---
+
+``scripts/merge_gds.py`` streams the DEF with the layer map of the ASAP7
+platform's KLayout technology and takes every standard cell from the
+platform's GDS. It reads no LEF geometry into the GDS, so an obstruction never
+turns into metal. The platform has no GDS for the SRAMs (``fakeram*``). They
+stay empty cells, and sign-off treats them as black boxes. At the top the
+script fills each partition's cell from that partition's own
+``6_final.gds``, and keeps the standard cells already read. The script fails
+if any cell other than an SRAM is left empty.
+
+Partition views
+---------------
+
+The top reads each partition by an abstract and one Liberty view per corner
+(slow, typical, fast), written from the final layout into
+``build/LEVEL/views/``. Each Liberty view is written in a session of its own
+with only that corner loaded, because with several corners loaded every view
+gets the slow corner's clock-to-output. The views are timed on the extracted
+wires and the built tree, from a copy of the constraints without
+``set_driving_cell``. A driving cell on the clock port would otherwise be
+counted into every arc and shift the insertion delay that the top balances
+its tree against.
