@@ -1,0 +1,45 @@
+#!/bin/bash
+# Synthesis of one level, redone only when its inputs change
+
+set -o pipefail
+level=$1
+out_dir=build/$level
+sdc=constraints/${level}_func.sdc
+file_list=rtl/$level.f
+mkdir -p "$out_dir"
+
+# Hash every input, settings and program version included
+rtl_files=$(cat "$file_list")
+stamp=$( {
+  "$GATESYN" --version
+  echo "$SYNTH_VT $SYNTH_EFFORT $SYNTH_BOXES"
+  sha256sum tools/synth.tcl "$file_list" $rtl_files "$sdc" $SYNTH_EXTRA_LIBS
+} | sha256sum | cut -d' ' -f1 )
+if [ -f "$out_dir/1_synth.v" ] && [ "$stamp" = "$(cat "$out_dir/1_synth.stamp" 2>/dev/null)" ]; then
+  echo "synth: $level is up to date"
+  exit 0
+fi
+rm -f "$out_dir/1_synth.stamp"
+
+# Keep the last netlist, so that an equal one keeps its date for later stages
+if [ -f "$out_dir/1_synth.v" ]; then
+  cp -p "$out_dir/1_synth.v" "$out_dir/1_synth.last.v"
+fi
+
+# Synthesize
+echo "synth: $level from $file_list"
+export SYNTH_THREADS SYNTH_VT SYNTH_VT_LEF SYNTH_EFFORT SYNTH_EXTRA_LIBS FLOW_HOME
+"$GATESYN" tools/synth.tcl "$level" "$file_list" "$sdc" "$out_dir" $SYNTH_BOXES 2>&1 | tee "$out_dir/1_synth.log" || {
+  echo "synth: $level failed, see $out_dir/1_synth.log"
+  exit 1
+}
+
+# Keep the constraints beside the netlist and count the Vt mix
+cp "$sdc" "$out_dir/1_synth.sdc"
+if cmp -s "$out_dir/1_synth.v" "$out_dir/1_synth.last.v"; then
+  touch -r "$out_dir/1_synth.last.v" "$out_dir/1_synth.v"
+  echo "synth: $level netlist unchanged"
+fi
+rm -f "$out_dir/1_synth.last.v"
+awk -f tools/vt_mix.awk "$out_dir/synth_cells.txt" | tee "$out_dir/synth_vt.txt" || exit 1
+echo "$stamp" > "$out_dir/1_synth.stamp"

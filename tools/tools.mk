@@ -1,0 +1,57 @@
+# Tool commands and their rules
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+
+THREADS := 4
+
+LEVELS := eue_tile eue_agg eue_top
+
+# Synthesis settings
+SYNTH_VT := RVT LVT SLVT
+SYNTH_VT_LEF := R L SL
+SYNTH_EFFORT := medium
+SYNTH_BOXES_eue_top := eue_tile eue_agg
+
+# Time the partitions at the top by their slow views, routed or else placed,
+# once their layouts have written them
+partition_view = $(firstword $(wildcard build/$(1)/views/$(1)_slow.lib build/$(1)/$(1)_slow.lib))
+SYNTH_LIBS_eue_top = $(call partition_view,eue_tile) $(call partition_view,eue_agg)
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram_256x128,$(LIB_DIR)/$(macro).lib)
+
+.PHONY: synth $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) FORCE
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v
+
+# Synthesize a level when the hash of its inputs differs from the one stored
+# beside its netlist. Dates are no guide here, since a checkout sets them all.
+build/%/1_synth.v: FORCE
+	@GATESYN=$(GATESYN) FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
+	  SYNTH_VT_LEF="$(SYNTH_VT_LEF)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BOXES="$(SYNTH_BOXES_$*)" \
+	  SYNTH_EXTRA_LIBS="$(SYNTH_LIBS_$*)" tools/synth.sh $*
+
+# Equivalence of a level's netlist with its RTL
+EQ_NETLIST ?= 1_synth
+EQ_BUDGET_S ?= 3600
+EQ_CLOCKS_eue_tile := clk
+EQ_CLOCKS_eue_agg := clk
+EQ_CLOCKS_eue_top := clk pclk
+
+$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: build/%/1_synth.v
+	@GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	  tools/eqcheck.sh $* build/$*/$(EQ_NETLIST).v "$(EQ_CLOCKS_$*)" "$(SYNTH_BOXES_$*)" $(CELL_LIBS) $(MACRO_LIBS)
+
+FORCE:
