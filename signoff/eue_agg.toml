@@ -1,0 +1,56 @@
+include = "signoff/eue_agg.limits.toml"
+design = "designs/eue_agg.json"
+
+[files]
+synth = "build/eue_agg/1_synth.v"
+def = "build/eue_agg/6_final.def"
+gds = "build/eue_agg/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eue_agg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eue_agg_shift.sdc"]
+
+# Port budgets: the outside takes 60% of the period, and inputs may change
+# 55 ps ahead of the mean clock to cover the spread between partitions
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.055, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.055, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 15
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# SRAMs elsewhere in the block, for the testbench
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after floorplan and placement"

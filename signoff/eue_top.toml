@@ -1,0 +1,65 @@
+include = "signoff/eue_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/eue_top/1_synth.v"
+def = "build/eue_top/6_final.def"
+gds = "build/eue_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eue_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eue_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# The partitions' SRAMs, for their RTL
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "eue_tile"
+lef = "build/eue_tile/views/eue_tile.lef"
+gds = "build/eue_tile/6_final.gds"
+lib = { slow = "build/eue_tile/views/eue_tile_slow.lib", typical = "build/eue_tile/views/eue_tile_typical.lib", fast = "build/eue_tile/views/eue_tile_fast.lib" }
+
+[[macro]]
+name = "eue_agg"
+lef = "build/eue_agg/views/eue_agg.lef"
+gds = "build/eue_agg/6_final.gds"
+lib = { slow = "build/eue_agg/views/eue_agg_slow.lib", typical = "build/eue_agg/views/eue_agg_typical.lib", fast = "build/eue_agg/views/eue_agg_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after floorplan and placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+reason = "each reset pin is asynchronous and passes a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_bridge.acknowledge", "u_bridge.core_alive"]
+reason = "the request, acknowledge and core-alive flags of the register crossing each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata", "u_bridge.response_rdata", "u_bridge.response_error"]
+reason = "held while the request or the acknowledge is high, and loaded on the other side only under its synchronized flag"
