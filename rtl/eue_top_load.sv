@@ -50,6 +50,15 @@ module eue_top_load (
   assign load_count_next = load_restart ? 12'd0 : load_count + {11'b0, push};
   assign allowed = ~load_hold & ~pass_running & ~drain_running;
 
+  // Compare the counts ahead of the pin, so that el_valid only selects
+  logic at_count;
+  logic one_short;
+  logic reaches_count;
+
+  assign at_count = (load_count == edge_count);
+  assign one_short = (load_count + 12'd1 == edge_count);
+  assign reaches_count = load_restart ? (edge_count == 12'd0) : (push ? one_short : at_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       el_ready <= 1'b0;
@@ -60,7 +69,7 @@ module eue_top_load (
     end else begin
       count <= count_next;
       load_count <= load_count_next;
-      el_ready <= allowed & (count_next != 2'd2) & (load_count_next != edge_count);
+      el_ready <= allowed & (count_next != 2'd2) & ~reaches_count;
       if (push) begin
         write_pointer <= ~write_pointer;
       end

@@ -1,5 +1,6 @@
 // Behavioural model of the integrated clock gate
 
+/* verilator lint_off SYNCASYNCNET */
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
