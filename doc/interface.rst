@@ -20,18 +20,23 @@ of ``clk`` at which both ``valid`` and ``ready`` are high. A sender never drops
 ``valid`` or changes the data of a beat before it is transferred. A receiver
 may raise or drop ``ready`` at any time, with or without ``valid``.
 
-Every output port is driven by a register. Every input port is captured by a
-register, except a ``ready`` input, which drives the load enables of the output
-stage that it controls and nothing else. A ``ready`` output comes from a
+Every output port is driven by a register. Every input port is captured by
+the first register stage behind its pin, and a ``valid`` input also enters the
+next-state logic of that stage's ``ready`` register. A ``ready`` input drives
+the load enables of the output stage that it controls and nothing else. A ``ready`` output comes from a
 register that is loaded from the receiver's next state, so it is exact in the
 cycle in which the sender sees it. No beat is in flight behind a falling
 ``ready``, and no beat is taken twice. Each output stage holds two entries, the
 port register and one behind it, so that the logic feeding it sees a
 registered ``ready`` of its own.
 
-No port accepts a transfer while the logic behind it is in reset: every
-``ready`` and ``valid`` output is low from the first edge at which the
-synchronized reset of its domain is active until the reset ends.
+No port accepts a transfer while the logic behind it is in reset. A reset pin
+passes a two-stage synchronizer and one register before it reaches the logic,
+so every ``ready`` and ``valid`` output of the top is low from the fourth
+rising edge of its clock after the reset pin falls, and stays low until the
+logic leaves reset, three or four edges after the pin rises. ``apb_pready`` is
+low from the third ``pclk`` edge after ``presetn`` falls. A transfer offered
+before that edge is taken or refused as in normal operation.
 
 Top-level ports
 ---------------
@@ -298,9 +303,12 @@ Counters
 up to and including the last edge-state write-back of any tile.
 ``STALL_CYCLES`` counts the cycles of the pass in which at least one tile had
 an edge ready for its array and could not start or continue it. Both hold
-their value after the pass and are cleared by the next START. A pass over a
-graph and a pass over the same graph twice over differ by exactly 8 cycles an
-edge in ``PASS_CYCLES`` when ``STALL_CYCLES`` reads zero.
+their value after the pass and are cleared by the next START.
+
+When ``STALL_CYCLES`` reads zero and each tile holds at least two edges, a
+pass over a graph and a pass over the same graph twice over differ by 8 cycles
+an edge in ``PASS_CYCLES``, to within one or two cycles, because the start and
+the end of a pass depend on gather contention.
 
 Tile configuration window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +455,7 @@ Every port is synchronous to ``clk``. The top drives ``rst_n`` from a register.
      - fill bus handshake
    * - ``fill_op``, ``fill_addr``, ``fill_data``
      - in
-     - 3, 10, 32
+     - 3, 9, 32
      - fill bus operation, address and data
    * - ``rsp_valid``, ``rsp_ready``
      - out, in
@@ -520,7 +528,7 @@ Fill bus
      - none
      - ignored
 
-A slot is ``fill_addr[8:0]``, 0 to 511. Edge slot ``s`` lies in bank
+A slot is ``fill_addr``, 0 to 511. Edge slot ``s`` lies in bank
 ``s[8]`` at row ``s[7:0]`` of the edge-list and edge-state macros. The top
 sends fill operations only while the tile is not busy. Responses come back in
 the order of the reads.

@@ -22,7 +22,7 @@ module eue_tile (
   input  logic        fill_valid,
   output logic        fill_ready,
   input  logic [2:0]  fill_op,
-  input  logic [9:0]  fill_addr,
+  input  logic [8:0]  fill_addr,
   input  logic [31:0] fill_data,
   output logic        rsp_valid,
   input  logic        rsp_ready,
@@ -105,7 +105,7 @@ module eue_tile (
 
   // Scan chains are stitched in the layout
   assign scan_out = 4'd0;
-  assign unused_inputs = ^{scan_in, fill_addr[9]};
+  assign unused_inputs = ^scan_in;
 
   // Fill bus input
   eue_fifo #(
@@ -116,7 +116,7 @@ module eue_tile (
     .rst_n     (reset_n),
     .in_valid  (fill_valid),
     .in_ready  (fill_ready),
-    .in_data   ({fill_op, fill_addr[8:0], fill_data}),
+    .in_data   ({fill_op, fill_addr, fill_data}),
     .out_valid (command_valid),
     .out_ready (command_ready),
     .out_data  (command)

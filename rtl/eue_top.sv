@@ -97,7 +97,7 @@ module eue_top (
   logic [3:0]   fill_valid;
   logic [3:0]   fill_ready;
   logic [11:0]  fill_op;
-  logic [39:0]  fill_addr;
+  logic [35:0]  fill_addr;
   logic [127:0] fill_data;
   logic [3:0]   rsp_valid;
   logic [3:0]   rsp_ready;
@@ -309,7 +309,7 @@ module eue_top (
       .fill_valid        (fill_valid[tile]),
       .fill_ready        (fill_ready[tile]),
       .fill_op           (fill_op[3*tile +: 3]),
-      .fill_addr         (fill_addr[10*tile +: 10]),
+      .fill_addr         (fill_addr[9*tile +: 9]),
       .fill_data         (fill_data[32*tile +: 32]),
       .rsp_valid         (rsp_valid[tile]),
       .rsp_ready         (rsp_ready[tile]),
@@ -361,7 +361,7 @@ module eue_top (
     .fill_valid (fill_valid[0]),
     .fill_ready (fill_ready[0]),
     .fill_op    (fill_op[2:0]),
-    .fill_addr  (fill_addr[9:0]),
+    .fill_addr  (fill_addr[8:0]),
     .fill_data  (fill_data[31:0]),
     .rsp_valid  (rsp_valid[0]),
     .rsp_ready  (rsp_ready[0]),
@@ -395,7 +395,7 @@ module eue_top (
     .fill_valid (fill_valid[1]),
     .fill_ready (fill_ready[1]),
     .fill_op    (fill_op[5:3]),
-    .fill_addr  (fill_addr[19:10]),
+    .fill_addr  (fill_addr[17:9]),
     .fill_data  (fill_data[63:32]),
     .rsp_valid  (rsp_valid[1]),
     .rsp_ready  (rsp_ready[1]),
@@ -429,7 +429,7 @@ module eue_top (
     .fill_valid (fill_valid[2]),
     .fill_ready (fill_ready[2]),
     .fill_op    (fill_op[8:6]),
-    .fill_addr  (fill_addr[29:20]),
+    .fill_addr  (fill_addr[26:18]),
     .fill_data  (fill_data[95:64]),
     .rsp_valid  (rsp_valid[2]),
     .rsp_ready  (rsp_ready[2]),
@@ -463,7 +463,7 @@ module eue_top (
     .fill_valid (fill_valid[3]),
     .fill_ready (fill_ready[3]),
     .fill_op    (fill_op[11:9]),
-    .fill_addr  (fill_addr[39:30]),
+    .fill_addr  (fill_addr[35:27]),
     .fill_data  (fill_data[127:96]),
     .rsp_valid  (rsp_valid[3]),
     .rsp_ready  (rsp_ready[3]),

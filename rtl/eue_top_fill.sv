@@ -21,7 +21,7 @@ module eue_top_fill (
   output logic        fill_valid,
   input  logic        fill_ready,
   output logic [2:0]  fill_op,
-  output logic [9:0]  fill_addr,
+  output logic [8:0]  fill_addr,
   output logic [31:0] fill_data,
   input  logic        rsp_valid,
   output logic        rsp_ready,
@@ -75,10 +75,9 @@ module eue_top_fill (
     .in_data   (stage_data),
     .out_valid (fill_valid),
     .out_ready (fill_ready),
-    .out_data  ({fill_op, fill_addr[8:0], fill_data})
+    .out_data  ({fill_op, fill_addr, fill_data})
   );
 
-  assign fill_addr[9] = 1'b0;
   assign idle = ~fill_valid & stage_ready;
 
   // Take read data into a small queue
