@@ -1,0 +1,62 @@
+# Wavellite-EUE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+LEVELS := eue_tile eue_agg eue_top
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/route.mk
+include scripts/checks.mk
+include model/murphi/model.mk
+
+.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci signoff signoff-runs
+
+help:
+	@echo "make ci            checks run on every landing"
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make model         run the protocol models (needs rumur)"
+	@echo "make synth         synthesize every level"
+	@echo "make place-LEVEL   run a level through placement"
+	@echo "make gds-LEVEL     run a level to its GDS"
+	@echo "make signoff       rebuild every level and run the sign-off and the own checks"
+
+# Reference model and its cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Testbench, design rules and mutants on the RTL
+signoff-function:
+	$(SIGNOFF) run signoff/eue_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function_eue_top
+	$(SIGNOFF) run signoff/eue_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_eue_tile
+	$(SIGNOFF) run signoff/eue_agg.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_eue_agg
+
+# Flow of the tile through placement, and its netlist against the RTL
+flow-ci: place-eue_tile
+	$(MAKE) eqcheck-eue_tile EQ_NETLIST=6_place
+
+# Constraints and taps of every level on its placed layout
+signoff-early: place-eue_tile place-eue_agg place-eue_top
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --early build/$$level/6_place.def || exit 1; \
+	done
+
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+ci: model-test signoff-function flow-ci signoff-early check-floorplan
+	@echo "ci: all checks passed"
+
+# Every level to GDS, then the sign-off of each level and the own checks
+signoff-runs: gds-eue_tile views-eue_tile gds-eue_agg views-eue_agg gds-eue_top
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; exit $${status:-0}
+
+signoff: signoff-runs
+	$(MAKE) own-checks
