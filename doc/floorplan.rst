@@ -51,8 +51,8 @@ in ``tools/``.
 
 A stage runs again only when its script, its input checkpoint or, for the
 floorplan, the level's settings or netlist have changed. The top's floorplan
-waits for the partitions' abstracts, so ``make place-eue_top`` builds the whole
-layout. The stages read the netlist ``build/LEVEL/1_synth.v`` and the
+waits for the partitions' final views in ``build/LEVEL/views/``, so
+``make place-eue_top`` builds both partitions to their final layout first. The stages read the netlist ``build/LEVEL/1_synth.v`` and the
 functional constraints ``constraints/LEVEL_func.sdc``. You can point a level at
 other files with ``NETLIST_LEVEL=`` and ``SDC_LEVEL=`` on the make command line.
 The router runs with a fixed thread count (``PNR_THREADS``, 8), so that a run
@@ -166,8 +166,8 @@ instances of each master in name order. In every pair the west macro is
 mirrored (MY), so that the pins of both macros, which sit on the left edge of
 an unturned fakeram, face the shared channel between them. A pair is placed by
 an anchor along the row: ``west`` and ``east`` hold it 2 um from that end of
-the core, ``middle`` centres it, and a number places its centre at that share
-of the width.
+the core, or at the distance that the pair gives, ``middle`` centres it, and a
+number places its centre at that share of the width.
 
 .. list-table::
    :header-rows: 1
@@ -194,14 +194,14 @@ of the width.
      - outer face
    * - ``eue_agg``
      - banks 0 and 1 (``fakeram_256x128``)
-     - 0.25
+     - west, 20.9 um
      - 16
-     - full height
+     - south edge of the core
    * - ``eue_agg``
      - banks 2 and 3
-     - 0.75
+     - east, 27 um
      - 16
-     - full height
+     - south edge of the core
    * - ``eue_top``
      - node banks 0 and 1 (``fakeram_256x64``)
      - 0.27 of the top region
@@ -215,12 +215,22 @@ of the width.
 
 In the tile the macros stand along the outer face, so the rows along the inner
 face run the full width for the gather, array and write-back logic and for the
-pins. The aggregator's 84 um macros fill its height, and each pair's two bank
-pipelines sit in its 16 um channel. In the top region the gather crossbar sits
+pins. The aggregator's 84 um macros stand on the south edge of its core, so no rows
+are left under them. Each pair's two bank pipelines sit in its 16 um channel,
+which stays open to placement. The two pairs stand back to back, with only
+their halos between them. The 21 um at the west end holds the message inputs
+of ``u_tile0`` and ``u_tile2``, the readout and the control, and the 27 um at
+the east end the inputs of ``u_tile1`` and ``u_tile3``, under those tiles'
+message pins. In the top region the gather crossbar sits
 between the two pairs, with the APB logic above them and the loader below.
 
-Every macro has a 1 um halo, and the rows are cut back to it. Each pin channel
-carries a soft placement blockage. Global placement then leaves the channel to
+Every macro has a 1 um halo, and the rows are cut back to it. A strip of rows
+under 5 um between a macro and the core's edge is cut too, because it would
+only draw buffers and sideways wires into a gap that routes poorly. In the
+aggregator that removes the 2.6 um over the banks. A sliver under 1 um between
+a macro or partition and the die's edge is blocked on every layer below the
+vertical pin layer, so that the router takes no jogs there. Each pin channel of
+the tile and the top carries a soft placement blockage. Global placement then leaves the channel to
 pin access, while repair and legalization may still put buffers there, such as
 the hold buffers that the macro inputs will need. The partitions at the top
 also have a 1 um halo, so the channels keep 8 um of rows for the message
@@ -248,22 +258,27 @@ of the face's length, measured from its lower or left end.
    * - ``eue_tile``
      - ``msg_*``
      - bottom
-     - 0.66 to 0.99
+     - 0.82 to 0.99
      - M5
    * - ``eue_agg``
      - messages of ``u_tile0`` and ``u_tile2``
      - top and bottom
-     - 0.10 to 0.45
+     - 0.005 to 0.14
      - M5
    * - ``eue_agg``
      - messages of ``u_tile1`` and ``u_tile3``
      - top and bottom
-     - 0.55 to 0.90
+     - 0.83 to 0.99
      - M5
    * - ``eue_agg``
-     - clock, reset, scan, ``cmd_*``, ``ro_*``, ``busy``, ``pass_done``
+     - ``ro_*``
      - left (toward the top region)
-     - 0.05 to 0.95
+     - 0.20 to 0.80
+     - M4
+   * - ``eue_agg``
+     - clock, reset, scan, ``cmd_*``, ``busy``, ``pass_done``
+     - left
+     - 0.84 to 0.98
      - M4
    * - ``eue_top``
      - ``clk``, ``rst_n``, ``nl_*``, ``rs_*``
@@ -281,15 +296,21 @@ of the face's length, measured from its lower or left end.
      - 0.04 to 0.46
      - M7
 
-In a partition the pin placer orders the pins within each stretch. The message
-pins of the aggregator stand over the macros as well as over the channels,
-because M5 crosses the macros freely. Confining them to the channels raised the
-global-route overflow from 14 to several hundred gcell edges.
+In a partition the pin placer orders the pins within each stretch. The tile's
+message pins sit at x 119 to 144 um of its inner face, which is 274 to 299 um
+of the die for ``u_tile1`` and ``u_tile3``, and 124 to 149 um of the
+aggregator. The aggregator's stretches for those tiles lie right under them.
+``u_tile0`` and ``u_tile2`` end 6 um west of the aggregator, so their messages
+enter it at the west end of its top and bottom faces. The readout pins stand in
+the middle of the left face, so that the read data of the four banks crosses
+the macros at every height rather than along the south edge.
 
 The pin placer keeps pins off every stretch of a face that a partition touches,
 even on M7, which the partitions leave free. The top therefore spreads its
 pins evenly over the free tracks of each stretch, in bus order, and leaves out
-the tracks under its own M7 straps.
+the tracks within 0.3 um of its own M7 straps. The power grid centres the first
+strap of a pair on the pair's offset, so a pair covers from half a strap width
+before the offset to one and a half widths and the spacing after it.
 
 Power grid
 ----------
@@ -442,7 +463,9 @@ Placement
 ---------
 
 Global placement is timing-driven, with the functional constraints and a
-target density of 0.7 in the partitions and 0.6 at the top. Repair then buffers
+target density of 0.7 in the tile, 0.5 in the aggregator and 0.6 at the top.
+The aggregator's rows are only about a quarter full, and at 0.7 its bank
+pipelines crowded the lowest read-data pins of the banks. Repair then buffers
 long and heavily loaded nets, and the cells are legalized. The stage fails, and
 writes ``6_place_failed.*`` instead of its checkpoint, when any of these holds:
 

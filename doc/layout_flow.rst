@@ -13,7 +13,9 @@ Running the stages
 ------------------
 
 You run a level to its GDS with ``make gds-eue_tile`` (``eue_agg``,
-``eue_top``). The stage targets are:
+``eue_top``). ``make picture-final-LEVEL`` draws a final layout into
+``build/LEVEL/reports/final.png``, and ``make picture-placed-LEVEL`` the placed
+one into ``placed.png``. The stage targets are:
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +59,18 @@ leaf buffer, so the SRAM sees the latency of the registers around it.
 
 The tree is then timed as built. The constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the registers'
-mean clock arrival. Setup and then hold are repaired with the slow (SS) and
-the fast (FF) libraries loaded as two corners. The stage reports the slow
+mean clock arrival. Setup is repaired first, with the slow (SS) and the fast
+(FF) libraries loaded as two corners. Each input port that then misses hold
+gets ``HB1xp67`` buffers at its pin, one at a time, until it meets the hold
+margin. A buffer that would take the port's setup slack under the setup margin
+is taken out again. Hold is then repaired at the registers, and setup once
+more.
+
+Hold at the inputs is repaired at the pins because a partition input may change
+55 ps before the mean clock arrival. A buffer at the register would also delay
+the register's own paths from inside the level, such as the FIFO count behind
+``msg_ready``, where setup has no slack to give. At the pin the delay lands
+only on paths from the port, and one chain serves all of the port's registers. The stage reports the slow
 corner's setup slack at the end, and routing does not start unless it is at
 least 0.
 
@@ -148,8 +160,8 @@ are kept as ``8_route_overflow.odb`` for you to look at.
 
 After global routing the design is timed on the routes. If setup at the slow
 corner falls under half the setup margin, or hold misses at either corner, the
-stage repairs setup, then hold, then setup again, with half the tree's
-margins, and routes the whole design globally again under the same overflow
+stage repairs setup, pads the input pins, repairs hold and then setup
+again, with half the tree's margins, and routes the whole design globally again under the same overflow
 rule. Detailed routing does not start
 when setup is worse than ``route_setup_floor`` (-62 ps, 5% of the period) or
 hold worse than ``route_hold_floor`` (-10 ps). The stage then keeps
@@ -206,7 +218,8 @@ Partition views
 
 The top reads each partition by an abstract and one Liberty view per corner
 (slow, typical, fast), written from the final layout into
-``build/LEVEL/views/``. Each Liberty view is written in a session of its own
+``build/LEVEL/views/``. The top's floorplan waits for these views, so
+``make gds-eue_top`` first takes both partitions to their final layout. Each Liberty view is written in a session of its own
 with only that corner loaded, because with several corners loaded every view
 gets the slow corner's clock-to-output. The views are timed on the extracted
 wires and the built tree, from a copy of the constraints without

@@ -11,23 +11,25 @@ set outline_width 0
 set core_space 0.6
 
 # Macros
-set macro_face top
+set macro_face bottom
 set macro_halo 1.0
 set macro_pairs {
-  {fakeram_256x128 0.25 16.0}
-  {fakeram_256x128 0.75 16.0}
+  {fakeram_256x128 west 16.0 20.9}
+  {fakeram_256x128 east 16.0 27.0}
 }
 set pair_end_gap 2.0
+set channel_logic 1
 
 # Pins
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_regions {
-  {top 0.10 0.45 {msg_valid[0:0] msg_ready[0:0] msg_last[0:0] msg_node[0:9] msg_data[0:63]}}
-  {top 0.55 0.90 {msg_valid[1:1] msg_ready[1:1] msg_last[1:1] msg_node[10:19] msg_data[64:127]}}
-  {bottom 0.10 0.45 {msg_valid[2:2] msg_ready[2:2] msg_last[2:2] msg_node[20:29] msg_data[128:191]}}
-  {bottom 0.55 0.90 {msg_valid[3:3] msg_ready[3:3] msg_last[3:3] msg_node[30:39] msg_data[192:255]}}
-  {left 0.05 0.95 {clk rst_n scan_en scan_in* scan_out* cmd_* busy pass_done ro_*}}
+  {top 0.005 0.14 {msg_valid[0:0] msg_ready[0:0] msg_last[0:0] msg_node[0:9] msg_data[0:63]}}
+  {top 0.83 0.99 {msg_valid[1:1] msg_ready[1:1] msg_last[1:1] msg_node[10:19] msg_data[64:127]}}
+  {bottom 0.005 0.14 {msg_valid[2:2] msg_ready[2:2] msg_last[2:2] msg_node[20:29] msg_data[128:191]}}
+  {bottom 0.83 0.99 {msg_valid[3:3] msg_ready[3:3] msg_last[3:3] msg_node[30:39] msg_data[192:255]}}
+  {left 0.20 0.80 {ro_*}}
+  {left 0.84 0.98 {clk rst_n scan_en scan_in* scan_out* cmd_* busy pass_done}}
 }
 
 # Routing
@@ -48,4 +50,4 @@ set tap_distance 25
 set scan_chains {{clk 0 1 2 3}}
 
 # Placement
-set place_density 0.70
+set place_density 0.50

@@ -25,7 +25,7 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_regions {
   {bottom 0.01 0.58 {clk rst_n scan_en scan_in* scan_out* start iteration* edge_count* busy stall gq_* gr_* fill_* rsp_*}}
-  {bottom 0.66 0.99 {msg_*}}
+  {bottom 0.82 0.99 {msg_*}}
 }
 
 # Routing

@@ -23,6 +23,7 @@ set pair_end_gap 2.0
 # Pins
 set pin_hor_layer M4
 set pin_ver_layer M7
+set strap_clearance 0.3
 set pin_regions {
   {left 0.31 0.69 {clk rst_n nl_* rs_*}}
   {bottom 0.04 0.46 {el_* ed_*}}

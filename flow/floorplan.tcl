@@ -39,16 +39,16 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Place the macros as facing pairs, pin edges toward the shared channel
-proc place_pair {insts anchor channel box face} {
-  global dbu macro_halo pair_end_gap pair_channels
+proc place_pair {insts anchor channel box face end_gap} {
+  global dbu macro_halo pair_channels
   lassign $box left bottom right top
   set master [[lindex $insts 0] getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set span [expr {2 * $width + $channel}]
   switch -- $anchor {
-    west    { set x [expr {$left + $pair_end_gap}] }
-    east    { set x [expr {$right - $pair_end_gap - $span}] }
+    west    { set x [expr {$left + $end_gap}] }
+    east    { set x [expr {$right - $end_gap - $span}] }
     middle  { set x [expr {($left + $right - $span) / 2.0}] }
     default { set x [expr {$left + $anchor * ($right - $left) - $span / 2.0}] }
   }
@@ -102,16 +102,20 @@ set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 set macro_box [expr {[info exists macro_region] ? $macro_region : $core_box}]
+
 set pair_channels {}
 set taken {}
 foreach pair $macro_pairs {
-  lassign $pair master anchor channel
+  lassign $pair master anchor channel end_gap
+  if {$end_gap eq ""} {
+    set end_gap $pair_end_gap
+  }
   if {![dict exists $macros $master]} {
     error "no instance of $master in $design"
   }
   set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $macros $master]]
   set offset [expr {[dict exists $taken $master] ? [dict get $taken $master] : 0}]
-  place_pair [lrange $insts $offset [expr {$offset + 1}]] $anchor $channel $macro_box $macro_face
+  place_pair [lrange $insts $offset [expr {$offset + 1}]] $anchor $channel $macro_box $macro_face $end_gap
   dict set taken $master [expr {$offset + 2}]
 }
 foreach master [dict keys $macros] {
@@ -120,13 +124,71 @@ foreach master [dict keys $macros] {
   }
 }
 
-# Keep rows out of the macro halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Block the layers under the vertical pin layer in any sliver between a macro and the die's edge
+# A sliver under 1 um, such as the 0.2 um that the north tiles leave at the top because
+# the die is a whole number of rows high, holds a track or two that the router takes
+# for jogs. There two cuts of one net can come closer than the cut spacing, or a
+# wire can run into the macro's own obstruction.
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+set pin_level [[$tech findLayer $pin_ver_layer] getRoutingLevel]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pieces [list \
+    [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]] \
+    [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]] \
+    [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]] \
+    [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]]]
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    if {$x2 <= $x1 || $y2 <= $y1 || min($x2 - $x1, $y2 - $y1) >= $dbu} {
+      continue
+    }
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $pin_level} {
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+      }
+    }
+    puts [format "sliver %.3f %.3f %.3f %.3f beside %s blocked below %s" [expr {$x1 / double($dbu)}] \
+      [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}] [$inst getName] $pin_ver_layer]
+  }
+}
 
-# Keep global placement out of the pin channels
+# Keep rows out of the macro halos, and out of any thin strip between a macro and the core's edge
+# Such a strip would draw buffers and sideways wires into a gap that routes poorly,
+# so it is cut along with the halo and left to the router.
+if {![info exists min_row_strip]} {
+  set min_row_strip 5.0
+}
+set row_cut $macro_halo
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach gap [list [expr {([$core yMax] - [$box yMax]) / double($dbu)}] [expr {([$box yMin] - [$core yMin]) / double($dbu)}]] {
+    if {$gap > $macro_halo && $gap < $min_row_strip} {
+      set row_cut [expr {max($row_cut, $gap + $row_height)}]
+    }
+  }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_cut
+puts [format "rows: cut %.2f um above and below the macros, %.2f um beside them" $row_cut $macro_halo]
+
+# Keep global placement out of the pin channels, unless the level places logic there
 # The blockage is soft, so that repair can still put hold buffers next to the macro pins.
+if {![info exists channel_logic]} {
+  set channel_logic 0
+}
 foreach channel $pair_channels {
   lassign $channel x1 y1 x2 y2
+  if {$channel_logic} {
+    puts [format "channel %.3f %.3f %.3f %.3f: %.2f um wide, open to placement" $x1 $y1 $x2 $y2 [expr {$x2 - $x1}]]
+    continue
+  }
   create_blockage -region [list $x1 $y1 $x2 $y2] -soft
   puts [format "channel %.3f %.3f %.3f %.3f: %.2f um wide, kept for pin access and repair" $x1 $y1 $x2 $y2 [expr {$x2 - $x1}]]
 }
@@ -170,11 +232,14 @@ proc spread_pins {ports edge from to layer excluded} {
 }
 
 # Keep pins clear of the top's straps on the vertical pin layer
+# The power grid centres the first strap of a pair on the offset, so the pair
+# spans from half a width before it to one and a half widths and the spacing after it.
 set strap_zones {}
 if {[info exists top_straps] && [dict exists $top_straps $pin_ver_layer]} {
   lassign [dict get $top_straps $pin_ver_layer] width spacing pitch offset
-  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-    lappend strap_zones [list [expr {$x - 0.3}] [expr {$x + 2 * $width + $spacing + 0.3}]]
+  for {set x $offset} {$x - $width / 2.0 < $die_width} {set x [expr {$x + $pitch}]} {
+    lappend strap_zones [list [expr {$x - $width / 2.0 - $strap_clearance}] \
+      [expr {$x + 1.5 * $width + $spacing + $strap_clearance}]]
   }
 }
 

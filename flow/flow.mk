@@ -18,9 +18,9 @@ run_stage = mkdir -p $(BUILD)/$(1)/logs && $(call stage_env,$(1)) $(3) \
 SHELL := /bin/bash
 FLOW_COMMON := flow/load.tcl tools/pnr.mk
 
-# The top places the partitions from their abstracts
-PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef \
-  $(foreach corner,slow typical fast,$(BUILD)/$(level)/$(level)_$(corner).lib))
+# The top places the partitions from their final views
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(level)/views/$(level)_$(corner).lib))
 
 .SECONDEXPANSION:
 
@@ -52,8 +52,16 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 
-$(BUILD)/eue_top/reports/placed.png: $(BUILD)/eue_top/6_place.def flow/picture.tcl
-	FLOW_BUILD=$(BUILD)/eue_top QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+# Draw a level placed or final, such as make picture-final-eue_top
+define level_pictures
+$(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/6_place.def flow/picture.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PICTURE=placed QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl
+$(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PICTURE=final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_pictures,$(level))))
 
 # Stage targets, such as make place-eue_tile
 STAGES := floorplan power taps scan place
@@ -63,8 +71,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach index,1 2 3 4 5,\
 $(foreach level,$(PARTITIONS),$(eval abstract-$(level): $(BUILD)/$(level)/$(level).lef \
   $(foreach corner,slow typical fast,$(BUILD)/$(level)/$(level)_$(corner).lib)))
 picture: $(BUILD)/eue_top/reports/placed.png
+$(foreach level,$(LAYOUT_LEVELS),$(eval picture-placed-$(level): $(BUILD)/$(level)/reports/placed.png))
+$(foreach level,$(LAYOUT_LEVELS),$(eval picture-final-$(level): $(BUILD)/$(level)/reports/final.png))
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/6_place.def ; \
   $(or $(PYTHON),python3) scripts/check_floorplan.py $(level) --build $(BUILD)))
 
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) abstract check-floorplan)) picture
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) abstract check-floorplan picture-placed picture-final)) picture
+
+include flow/route.mk

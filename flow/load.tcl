@@ -8,7 +8,7 @@ set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow
 file mkdir $build_dir/reports
 source $flow_dir/$level.tcl
 
-# Read the technology, the cells and the macros
+# Read the technology, the cells, the macros and the partitions' final views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -17,7 +17,7 @@ foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
 foreach partition [expr {[info exists partitions] ? [dict keys $partitions] : {}}] {
-  read_lef $::env(FLOW_BUILD_ROOT)/$partition/$partition.lef
+  read_lef $::env(FLOW_BUILD_ROOT)/$partition/views/$partition.lef
 }
 
 # Read one corner's timing views
@@ -32,11 +32,66 @@ foreach master $macro_masters {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 foreach partition [expr {[info exists partitions] ? [dict keys $partitions] : {}}] {
-  read_liberty $::env(FLOW_BUILD_ROOT)/$partition/${partition}_$corner.lib
+  read_liberty $::env(FLOW_BUILD_ROOT)/$partition/views/${partition}_$corner.lib
 }
 
 proc checkpoint {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
   puts "checkpoint $::build_dir/$name.odb and .def"
+}
+
+# Delay an input port that misses hold by buffers at its pin
+# A hold buffer at a register would also delay the register's paths from inside the
+# level, such as the FIFO count behind msg_ready, where setup has no slack to give.
+# At the pin the delay lands only on paths from the port, and one chain serves all
+# of the port's registers.
+proc pad_input_ports {hold_target setup_floor wires} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set padded 0
+  foreach port [get_ports [all_inputs -no_clocks]] {
+    set name [get_full_name $port]
+    set hold [get_property $port slack_min]
+    if {$hold eq "" || $hold eq "INF" || $hold >= $hold_target} {
+      continue
+    }
+    set before $hold
+    set count 0
+    while {$hold < $hold_target && $count < 8} {
+      set bterm [$block findBTerm $name]
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+      set dbu [$block getDbUnitsPerMicron]
+      set port_net [$bterm getNet]
+      set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [$port_net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name port_hold -net_name port_hold_net]
+      estimate_parasitics -$wires
+      set setup [get_property $port slack_max]
+      if {$setup < $setup_floor} {
+        # Take the buffer out again, as setup from this port has no room for it
+        set inst [$block findInst [get_full_name $buffer]]
+        set buffered [[$inst findITerm Y] getNet]
+        foreach iterm [$buffered getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $port_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $buffered
+        estimate_parasitics -$wires
+        puts [format "hold: %s keeps %d buffers, as one more leaves %.1f ps of setup slack" $name $count $setup]
+        set hold [get_property $port slack_min]
+        break
+      }
+      incr count
+      set hold [get_property $port slack_min]
+    }
+    puts [format "hold: %s padded with %d buffers, hold slack %.1f to %.1f ps" $name $count $before $hold]
+    incr padded
+  }
+  puts "hold: $padded input ports padded at their pins"
 }

@@ -2,15 +2,10 @@
 
 # Read the slow and the fast corner
 # load.tcl reads one corner's views, so each file it reads is also read for the
-# fast corner (FF cells, the partition's fast view, the same SRAM view). A
-# partition's final view, written from its routed layout, replaces the placed one.
+# fast corner (FF cells, the partition's fast view, the same SRAM view).
 define_corners slow fast
 rename read_liberty read_liberty_once
 proc read_liberty {path} {
-  set final [file join [file dirname $path] views [file tail $path]]
-  if {[file exists $final]} {
-    set path $final
-  }
   read_liberty_once -corner slow $path
   read_liberty_once -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $path]
 }
@@ -181,6 +176,7 @@ foreach corner {slow fast} {
 if {[corner_slack slow max] < $setup_margin / 2.0 || [corner_slack fast min] < 0 || [corner_slack slow min] < 0} {
   repair_design
   repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
+  pad_input_ports [expr {$hold_margin / 2.0}] [expr {$setup_margin / 2.0}] global_routing
   repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
   repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
   detailed_placement
