@@ -9,7 +9,6 @@ LEVELS := eue_tile eue_agg eue_top
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/route.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 
