@@ -92,6 +92,13 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb -max 600 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
 
+# Scan data moves only while scan_en is high, and this mode holds it low, so
+# no functional value crosses a scan port. Drop setup on the scan ports here;
+# hold stays, and the shift mode times them against their own budget.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# Scan outputs change only by shifting, which this mode never does
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # Reset pins
 # rst_n is asynchronous and reaches only its synchronizer, so one core
 # period bounds it
