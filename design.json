@@ -65,13 +65,15 @@
     "top": "eue_tb",
     "files": [
       "tb/eue_tb_pkg.sv",
+      "tb/eue_tb_if.sv",
+      "tb/eue_tb_env_pkg.sv",
       "tb/eue_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",

@@ -53,13 +53,15 @@
       "rtl/eue_top_readout.sv",
       "rtl/eue_top.sv",
       "tb/eue_tb_pkg.sv",
+      "tb/eue_tb_if.sv",
+      "tb/eue_tb_env_pkg.sv",
       "tb/eue_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
