@@ -300,7 +300,8 @@ Counters
 ~~~~~~~~
 
 ``PASS_CYCLES`` counts the core cycles from the cycle after START takes effect
-up to and including the last edge-state write-back of any tile.
+up to and including the last edge-state write-back of any tile. A pass of 0
+edges reads 0.
 ``STALL_CYCLES`` counts the cycles of the pass in which at least one tile had
 an edge ready for its array and could not start or continue it. Both hold
 their value after the pass and are cleared by the next START.
@@ -314,7 +315,8 @@ Tile configuration window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window has 16 word slots at 0x100 + 4 x slot. A write goes to all four
-tiles. A read returns the slot of ``u_tile0``.
+tiles and ends without an error, whatever the slot. A write to ``CAPS`` or to
+a spare slot changes nothing. A read returns the slot of ``u_tile0``.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +655,8 @@ side of the crossing leaves reset waiting for the request to be low, so a
 request raised before the reset is never carried out afterwards.
 
 An APB reset alone leaves the core domain untouched, so a running pass goes on
-to its end. An access that was in its handshake when the reset came has either
+to its end. An access may start in the first ``pclk`` cycle after ``presetn``
+rises, and is served once the APB domain leaves reset. An access that was in its handshake when the reset came has either
 taken effect once in the core domain or not at all.
 
 Scan
