@@ -613,10 +613,18 @@ taken four and every bank pipeline is empty, then starts counting again.
 Clear and readout
 ~~~~~~~~~~~~~~~~~
 
-``cmd_ready`` is high while the aggregator is idle. CLEAR holds every
-``msg_ready`` low from its acceptance until all 256 rows of each bank are
-zero. READOUT streams the sums of nodes 0 to ``cmd_count`` - 1 in order on
-``ro_*``. The top sends neither command while a pass runs.
+``cmd_ready`` is high while the aggregator is idle. Every command holds each
+``msg_ready`` low from the edge that accepts it until it ends, and first lets
+the input FIFOs and the bank pipelines empty. CLEAR then writes zero to all 256
+rows of each bank, so it takes at least 257 cycles. READOUT streams the sums
+of nodes 0 to ``cmd_count`` - 1 in order on ``ro_*``, one sum every two cycles
+at most, because reads are issued only against space in the output stage.
+``busy`` falls and ``cmd_ready`` rises two edges after the last ``ro`` beat is
+taken. The top sends neither command while a pass runs.
+
+A sum is defined only after a CLEAR, since no reset clears the macros. Bit 7
+of each message feature is always 0 and is not read, and a stored sum keeps
+bit 15 at 0.
 
 Resets
 ------

@@ -761,6 +761,50 @@ You run them with ``make model``.
 Findings of the protocol models
 -------------------------------
 
-The findings of the protocol models, and the decisions that their writing
-required, are recorded in this section. Each counterexample becomes a
-testbench case.
+Two Murphi models check the aggregator's message link and its bank pipeline
+at the smallest size at which requests collide. The document *Aggregator
+models* gives their sizes, what each leaves out, and how to run them
+(``make model``, outside CI). Both pass.
+
+Writing them settled these rules, which the aggregator follows:
+
+* A clear lets the input FIFOs and the bank pipelines empty before it writes
+  zero. A message taken up to the edge that accepts the clear is added and
+  then erased.
+* ``msg_ready`` is low from the edge that accepts a command until the command
+  ends.
+* An end marker leaves its FIFO from the head in any cycle and uses no bank.
+* ``pass_done`` waits until no bank holds a message in its read or sum stage.
+* The compare forwards only when the previous read slot held a message, and
+  reset clears that valid bit.
+* Reset does not gate the macro enable, so a write driven in the last cycle
+  before a reset still lands, and messages in flight are lost.
+
+Each counterexample found by breaking one of these rules is covered as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken rule
+     - counterexample
+     - covered by
+   * - ``msg_ready`` ignores a command
+     - a message is taken while the clear writes zero
+     - an assertion in the aggregator, run by every testbench run; the top
+       refuses CLEAR during a pass, so the ordering run cannot provoke it
+   * - the clear writes at once
+     - the clear and a message's read use one bank in one cycle
+     - the same assertion
+   * - ``pass_done`` ignores the banks
+     - the pulse comes while the last message is in its sum stage
+     - workload, saturation and counts, which read every sum after done
+   * - fixed priority
+     - one tile's message waits forever
+     - workload and random (every tile's messages are summed)
+   * - no forwarding
+     - of two back-to-back messages to one row only the second is added
+     - saturation (ten back-to-back edges to node 6 in one tile)
+   * - compare without its valid bit
+     - after a reset the first message to a row adds to a stale sum
+     - reset_core and reset_both, which pass after a reset
