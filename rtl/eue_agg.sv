@@ -28,6 +28,14 @@ module eue_agg (
 );
 
   logic                reset_n;
+  logic [3:0]          msg_valid_pin;
+  logic [3:0][9:0]     msg_node_pin;
+  logic [3:0][55:0]    msg_features_pin;
+  logic [3:0]          msg_last_pin;
+  logic                cmd_valid_pin;
+  logic                cmd_op_pin;
+  logic [10:0]         cmd_count_pin;
+  logic [3:0]          arriving;
   logic                read_slot;
   logic                hold_next;
   logic [3:0]          head_valid;
@@ -59,6 +67,22 @@ module eue_agg (
     reset_n <= rst_n;
   end
 
+  // Register the inputs at the pins
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      msg_valid_pin <= '0;
+      cmd_valid_pin <= 1'b0;
+    end else begin
+      msg_valid_pin <= msg_valid;
+      cmd_valid_pin <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_op_pin <= cmd_op;
+    cmd_count_pin <= cmd_count;
+  end
+
   // Input FIFOs, one a tile. Bit 7 of each feature is dropped, because every
   // feature of a message is 0 to 127.
   for (genvar tile = 0; tile < 4; tile++) begin : g_input
@@ -68,16 +92,23 @@ module eue_agg (
       assign features[7*lane +: 7] = msg_data[64*tile + 8*lane +: 7];
     end
 
+    always_ff @(posedge clk) begin
+      msg_node_pin[tile] <= msg_node[10*tile +: 10];
+      msg_features_pin[tile] <= features;
+      msg_last_pin[tile] <= msg_last[tile];
+    end
+
     eue_agg_input u_input (
       .clk           (clk),
       .reset_n       (reset_n),
       .scan_en       (scan_en),
       .hold_next     (hold_next),
-      .msg_valid     (msg_valid[tile]),
+      .beat_valid    (msg_valid_pin[tile]),
+      .beat_node     (msg_node_pin[tile]),
+      .beat_features (msg_features_pin[tile]),
+      .beat_last     (msg_last_pin[tile]),
       .msg_ready     (msg_ready[tile]),
-      .msg_node      (msg_node[10*tile +: 10]),
-      .msg_features  (features),
-      .msg_last      (msg_last[tile]),
+      .arriving      (arriving[tile]),
       .pop           (pop[tile]),
       .head_valid    (head_valid[tile]),
       .head_node     (head_node[tile]),
@@ -123,12 +154,13 @@ module eue_agg (
   eue_agg_control u_control (
     .clk            (clk),
     .reset_n        (reset_n),
-    .cmd_valid      (cmd_valid),
+    .cmd_valid      (cmd_valid_pin),
     .cmd_ready      (cmd_ready),
-    .cmd_op         (cmd_op),
-    .cmd_count      (cmd_count),
+    .cmd_op         (cmd_op_pin),
+    .cmd_count      (cmd_count_pin),
     .busy           (busy),
     .pass_done      (pass_done),
+    .arriving       (arriving),
     .head_valid     (head_valid),
     .marker_pop     (marker_pop),
     .bank_active    (bank_active),

@@ -9,6 +9,7 @@ module eue_agg_control (
   input  logic [10:0] cmd_count,
   output logic        busy,
   output logic        pass_done,
+  input  logic [3:0]  arriving,
   input  logic [3:0]  head_valid,
   input  logic [3:0]  marker_pop,
   input  logic [3:0]  bank_active,
@@ -35,6 +36,7 @@ module eue_agg_control (
 
   state_t      state;
   state_t      state_next;
+  logic        ready_seen;
   logic        readout_op;
   logic [10:0] count;
   logic [10:0] index;
@@ -45,8 +47,10 @@ module eue_agg_control (
   logic [2:0]  marker_count;
   logic        fire;
 
-  assign accept = cmd_valid & cmd_ready;
-  assign drained = (head_valid == '0) & (bank_active == '0);
+  // Take the command in the pin register if cmd_ready was high when it was
+  // captured
+  assign accept = cmd_valid & ready_seen;
+  assign drained = (arriving == '0) & (head_valid == '0) & (bank_active == '0);
   assign readout_active = (state == READ);
   assign clear_write = (state == ZERO);
   assign zero_load = (state == DRAIN) & drained & ~readout_op;
@@ -92,6 +96,10 @@ module eue_agg_control (
 
   assign hold_next = (state_next != IDLE);
 
+  // Raise cmd_ready only in alternate idle cycles
+  // A command taken at the pin reaches the state one cycle later, so
+  // cmd_ready and busy would both show idle in the cycle after the
+  // handshake. The low cycle after each high one covers that cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
@@ -99,9 +107,13 @@ module eue_agg_control (
       busy <= 1'b0;
     end else begin
       state <= state_next;
-      cmd_ready <= ~hold_next;
+      cmd_ready <= ~hold_next & ~cmd_ready;
       busy <= hold_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_seen <= cmd_ready;
   end
 
   // Take the command and step the row or node index

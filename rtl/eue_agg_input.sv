@@ -5,11 +5,12 @@ module eue_agg_input (
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic        hold_next,
-  input  logic        msg_valid,
+  input  logic        beat_valid,
+  input  logic [9:0]  beat_node,
+  input  logic [55:0] beat_features,
+  input  logic        beat_last,
   output logic        msg_ready,
-  input  logic [9:0]  msg_node,
-  input  logic [55:0] msg_features,
-  input  logic        msg_last,
+  output logic        arriving,
   input  logic        pop,
   output logic        head_valid,
   output logic [9:0]  head_node,
@@ -17,47 +18,39 @@ module eue_agg_input (
   output logic        head_last
 );
 
-  logic       push;
-  logic [2:0] occupancy;
-  logic [2:0] occupancy_next;
-  logic       fifo_clock;
-  logic       fifo_space;
+  logic ready_seen;
+  logic fifo_clock;
 
-  assign push = msg_valid & msg_ready;
-  assign occupancy_next = occupancy + {2'b00, push} - {2'b00, pop};
-
-  // Count entries here as well, because msg_ready must also fall for a
-  // command and the FIFO's own ready cannot be held low
+  // Take the beat in the pin register only if msg_ready was high when it
+  // was captured, since the sender holds a refused beat for another cycle
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      occupancy <= '0;
-      msg_ready <= 1'b0;
-    end else begin
-      occupancy <= occupancy_next;
-      msg_ready <= ~hold_next & (occupancy_next != 3'd4);
-    end
+    ready_seen <= msg_ready;
   end
 
-  // Clock the FIFO only while a beat is offered or held. Its own ready also
-  // opens the gate, since that register is still low after a reset and would
-  // drop the first beat.
+  assign arriving = beat_valid & ready_seen;
+
+  // Clock the FIFO while a beat arrives or waits, and while its ready
+  // register disagrees with the hold: high during a command, or low outside
+  // one, as it is after a reset.
   eue_clock_gate u_gate (
     .clk          (clk),
-    .enable       (msg_valid | head_valid | ~fifo_space),
+    .enable       (arriving | head_valid | (msg_ready == hold_next)),
     .reset_active (~reset_n),
     .test_enable  (scan_en),
     .gclk         (fifo_clock)
   );
 
   eue_fifo #(
-    .WIDTH (67),
-    .DEPTH (4)
+    .WIDTH            (67),
+    .DEPTH            (4),
+    .REGISTERED_INPUT (1'b1)
   ) u_fifo (
     .clk       (fifo_clock),
     .rst_n     (reset_n),
-    .in_valid  (push),
-    .in_ready  (fifo_space),
-    .in_data   ({msg_last, msg_node, msg_features}),
+    .hold      (hold_next),
+    .in_valid  (arriving),
+    .in_ready  (msg_ready),
+    .in_data   ({beat_last, beat_node, beat_features}),
     .out_valid (head_valid),
     .out_ready (pop),
     .out_data  ({head_last, head_node, head_features})

@@ -2,10 +2,12 @@
 
 module eue_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit REGISTERED_INPUT = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             hold = 1'b0,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -16,6 +18,12 @@ module eue_fifo #(
 
   localparam int PTR_BITS = $clog2(DEPTH);
 
+  // With REGISTERED_INPUT the beat reaches in_valid one cycle after its
+  // handshake, through a register at the pin, so it is pushed unchecked.
+  // in_ready then leaves room for that beat and for one more that the sender
+  // may hand over in the cycle in which in_ready falls.
+  localparam int LIMIT = REGISTERED_INPUT ? DEPTH - 1 : DEPTH;
+
   logic [WIDTH-1:0]    entry [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
@@ -24,11 +32,11 @@ module eue_fifo #(
   logic                push;
   logic                pop;
 
-  assign push = in_valid & in_ready;
+  assign push = REGISTERED_INPUT ? in_valid : in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign count_next = count + {{PTR_BITS{1'b0}}, push} - {{PTR_BITS{1'b0}}, pop};
 
-  // Store the beat at the pin
+  // Store the beat
   always_ff @(posedge clk) begin
     if (push) begin
       entry[write_ptr] <= in_data;
@@ -51,7 +59,7 @@ module eue_fifo #(
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       count <= count_next;
-      in_ready <= (count_next < (PTR_BITS+1)'(DEPTH));
+      in_ready <= ~hold & (count_next < (PTR_BITS+1)'(LIMIT));
       out_valid <= (count_next != '0);
     end
   end

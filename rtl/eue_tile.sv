@@ -35,6 +35,13 @@ module eue_tile (
 );
 
   logic         reset_n;
+  logic         start_pin;
+  logic [1:0]   iteration_pin;
+  logic [9:0]   edge_count_pin;
+  logic         fill_valid_pin;
+  logic [43:0]  fill_beat_pin;
+  logic         fill_ready_seen;
+  logic         fill_taken;
   logic         command_valid;
   logic         command_ready;
   logic [43:0]  command;
@@ -107,16 +114,42 @@ module eue_tile (
   assign scan_out = 4'd0;
   assign unused_inputs = ^scan_in;
 
+  // Register the inputs at the pins
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_pin <= 1'b0;
+      fill_valid_pin <= 1'b0;
+    end else begin
+      start_pin <= start;
+      fill_valid_pin <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    iteration_pin <= iteration;
+    edge_count_pin <= edge_count;
+    fill_beat_pin <= {fill_op, fill_addr, fill_data};
+  end
+
   // Fill bus input
+  // The pin register holds a beat for one cycle before the FIFO, so the
+  // beat counts only if fill_ready was high when it was captured.
+  always_ff @(posedge clk) begin
+    fill_ready_seen <= fill_ready;
+  end
+
+  assign fill_taken = fill_valid_pin & fill_ready_seen;
+
   eue_fifo #(
-    .WIDTH (44),
-    .DEPTH (4)
+    .WIDTH            (44),
+    .DEPTH            (3),
+    .REGISTERED_INPUT (1'b1)
   ) u_fill_fifo (
     .clk       (clk),
     .rst_n     (reset_n),
-    .in_valid  (fill_valid),
+    .in_valid  (fill_taken),
     .in_ready  (fill_ready),
-    .in_data   ({fill_op, fill_addr, fill_data}),
+    .in_data   (fill_beat_pin),
     .out_valid (command_valid),
     .out_ready (command_ready),
     .out_data  (command)
@@ -125,7 +158,7 @@ module eue_tile (
   assign command_op = command[43:41];
   assign command_addr = command[40:32];
   assign command_data = command[31:0];
-  assign fill_idle = ~command_valid & fill_quiet;
+  assign fill_idle = ~fill_taken & ~command_valid & fill_quiet;
 
   eue_tile_fill u_fill (
     .clk               (clk),
@@ -158,9 +191,9 @@ module eue_tile (
   eue_tile_control u_control (
     .clk              (clk),
     .rst_n            (reset_n),
-    .start            (start),
-    .iteration        (iteration),
-    .edge_count       (edge_count),
+    .start            (start_pin),
+    .iteration        (iteration_pin),
+    .edge_count       (edge_count_pin),
     .busy             (busy),
     .stall            (stall),
     .fill_idle        (fill_idle),

@@ -171,16 +171,17 @@ module eue_tile_fetch (
   assign gq_tag = gq_beat[11:10];
   assign gq_node = gq_beat[9:0];
 
-  // Capture responses
+  // Capture responses at the pins
   // Operand space is reserved before a request leaves, so gr_ready stays
-  // high outside reset.
+  // high outside reset. A response offered in the first cycle after a reset,
+  // while gr_ready is still low, finds no busy entry and is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gr_ready <= 1'b0;
       response_valid <= 1'b0;
     end else begin
       gr_ready <= 1'b1;
-      response_valid <= gr_valid & gr_ready;
+      response_valid <= gr_valid;
     end
   end
 
