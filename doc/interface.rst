@@ -20,10 +20,12 @@ of ``clk`` at which both ``valid`` and ``ready`` are high. A sender never drops
 ``valid`` or changes the data of a beat before it is transferred. A receiver
 may raise or drop ``ready`` at any time, with or without ``valid``.
 
-Every output port is driven by a register. Every input port is captured by
-the first register stage behind its pin, and a ``valid`` input also enters the
-next-state logic of that stage's ``ready`` register. A ``ready`` input drives
-the load enables of the output stage that it controls and nothing else. A ``ready`` output comes from a
+Every output port is driven by a register. At the partitions, every input
+port except a ``ready`` is captured by a plain register at its pin, with no
+enable and no logic ahead of it, and a registered ``ready`` leaves room for the
+beat in that register and one more. At the top, every such input is captured
+by the first register stage behind its pin. A ``ready`` input drives the load
+enables of the output stage that it controls and nothing else. A ``ready`` output comes from a
 register that is loaded from the receiver's next state, so it is exact in the
 cycle in which the sender sees it. No beat is in flight behind a falling
 ``ready``, and no beat is taken twice. Each output stage holds two entries, the
@@ -430,7 +432,7 @@ Every port is synchronous to ``clk``. The top drives ``rst_n`` from a register.
    * - ``busy``
      - out
      - 1
-     - high from the cycle after ``start`` until the last write-back
+     - high from the second cycle after ``start`` until the last write-back
    * - ``stall``
      - out
      - 1
@@ -613,8 +615,10 @@ taken four and every bank pipeline is empty, then starts counting again.
 Clear and readout
 ~~~~~~~~~~~~~~~~~
 
-``cmd_ready`` is high while the aggregator is idle. Every command holds each
-``msg_ready`` low from the edge that accepts it until it ends, and first lets
+``cmd_ready`` is high in alternate cycles while the aggregator is idle, so that
+a command is never taken while the previous one is still being accepted. Every
+command holds each ``msg_ready`` low from the edge after the one that accepts
+it until it ends, and first lets
 the input FIFOs and the bank pipelines empty. CLEAR then writes zero to all 256
 rows of each bank, so it takes at least 257 cycles. READOUT streams the sums
 of nodes 0 to ``cmd_count`` - 1 in order on ``ro_*``, one sum every two cycles

@@ -768,11 +768,12 @@ models* gives their sizes, what each leaves out, and how to run them
 
 Writing them settled these rules, which the aggregator follows:
 
-* A clear lets the input FIFOs and the bank pipelines empty before it writes
-  zero. A message taken up to the edge that accepts the clear is added and
-  then erased.
-* ``msg_ready`` is low from the edge that accepts a command until the command
-  ends.
+* A clear lets the input FIFOs, the pin registers and the bank pipelines
+  empty before it writes zero. A message taken up to the edge after the one
+  that accepts the clear is added and then erased. The model takes both at
+  one edge, which differs from the RTL by the pin register alone.
+* ``msg_ready`` is low from the edge after the one that accepts a command
+  until the command ends.
 * An end marker leaves its FIFO from the head in any cycle and uses no bank.
 * ``pass_done`` waits until no bank holds a message in its read or sum stage.
 * The compare forwards only when the previous read slot held a message, and
