@@ -1,0 +1,104 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives
+its main figures: setup and hold are the worst slack in ps at the slow and fast
+corners, after extraction where the stage reached it, else as estimated at
+that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - R01
+     - tile / agg / top
+     - synthesis
+     - met / met / -66.6
+     -
+     -
+     -
+     -
+     - 5,312 / 6,870 / 4,445
+   * - R02
+     - eue_tile
+     - placement
+     - +57.6
+     - 0
+     - -67.2
+     - 0 (trial)
+     -
+     - 56.8%
+   * - R02
+     - eue_agg
+     - placement
+     - +77.8
+     - 0
+     - -66.7
+     - 28 edges (trial)
+     -
+     - 56.6%
+   * - R02
+     - eue_top
+     - placement
+     - -29.2
+     - -46.6
+     - -6.4
+     - 16 edges (trial)
+     -
+     -
+   * - R03
+     - eue_tile
+     - final
+     - +25.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 6,049 (58%)
+   * - R03
+     - eue_agg
+     - global route
+     - -4.5
+     -
+     - -28.3
+     - 3 tracks
+     -
+     -
+   * - R03
+     - eue_top
+     - clock tree
+     - -15.2
+     -
+     -
+     -
+     -
+     -
+   * - R04
+     - eue_agg
+     - global route
+     - +21.4
+     - 0
+     - +6.5
+     - 2 tracks
+     -
+     - 58%
+   * - R05
+     - tile / agg
+     - synthesis
+     - -72.5 / -136.4 (fan-out model)
+     -
+     -
+     -
+     -
+     - 5,298 / 6,928
+
+Areas of R01 and R05 are cell and macro area. Percentages are utilization of
+the core.
