@@ -1068,6 +1068,11 @@ package eue_tb_env_pkg;
           fail($sformatf("PASS_CYCLES %0d for %0d edges", value, counts[i]));
         end
         expect_from_model(counts[i]);
+
+        // Put an empty readout between the clear and the full readout
+        if (counts[i] == 5) begin
+          readout_and_check(0, "empty readout after a clear and a pass");
+        end
         drain_and_check(counts[i], $sformatf("states after %0d edges", counts[i]));
         readout_and_check(MAX_NODES, $sformatf("sums after %0d edges", counts[i]));
       end
@@ -1093,6 +1098,8 @@ package eue_tb_env_pkg;
       int          targets [3] = '{258, 259, 300};
       int          other;
       logic [83:0] swap;
+      logic [9:0]  sender;
+      logic [9:0]  receiver;
       run_case("saturation", cycles, stalls);
 
       // Layer 2 gives 127 in every feature whatever the input
@@ -1140,6 +1147,33 @@ package eue_tb_env_pkg;
       run_pass(1, count);
       expect_from_model(count);
       readout_and_check(16, "sums after a second pass");
+
+      // Send the gathers and messages of all four tiles to one bank
+      make_random_weights(0);
+      load_weights(1);
+      count = 64;
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("gathers and messages of all four tiles on bank %0d", bank));
+        for (int e = 0; e < count; e += 4) begin
+          sender = 10'(4 * random_range(rng_main, 0, 255) + bank);
+          receiver = 10'(4 * random_range(rng_main, 0, 255) + bank);
+          for (int tile = 0; tile < 4; tile++) begin
+
+            // Give every tile the same nodes in alternate steps, and nodes of its own otherwise
+            if (e % 8 == 4) begin
+              sender = 10'(4 * random_range(rng_main, 0, 255) + bank);
+              receiver = 10'(4 * random_range(rng_main, 0, 255) + bank);
+            end
+            edge_list[e + tile] = {random_64(rng_main), receiver, sender};
+          end
+        end
+        load_edges(count);
+        clear_sums();
+        run_pass(0, count);
+        expect_from_model(count);
+        drain_and_check(count, $sformatf("states gathered from bank %0d", bank));
+        readout_and_check(MAX_NODES, $sformatf("sums collected in bank %0d", bank));
+      end
     endtask
 
     // ------------------------------------------------------------------
@@ -1618,6 +1652,39 @@ package eue_tb_env_pkg;
       drain_and_check(count, "states after an APB reset in mid-pass");
       readout_and_check(MAX_NODES, "sums after an APB reset in mid-pass");
 
+      // Reset the APB domain while a tile-window read waits for the pass
+      note("APB reset during a tile-window read held by a pass");
+      clear_sums();
+      send_command(OP_START, 1);
+      bus.apb_psel = 1'b1;
+      bus.apb_penable = 1'b0;
+      bus.apb_pwrite = 1'b0;
+      bus.apb_paddr = ADDR_TILE_WINDOW;
+      apb_tick();
+      bus.apb_penable = 1'b1;
+      repeat (12) begin
+        apb_tick();
+        if (bus.apb_pready === 1'b1) begin
+          fail("tile-window read answered while the pass runs");
+        end
+      end
+      bus.apb_psel = 1'b0;
+      bus.apb_penable = 1'b0;
+      pulse_apb_reset(APB_RESET_CYCLES);
+
+      // Start an access in the first cycle after the reset
+      apb_access(1'b0, ADDR_STATUS, 32'd0);
+      if (apb_error !== 1'b0 || $isunknown(apb_rdata)) begin
+        fail($sformatf("STATUS read after an APB reset ended with pslverr %b and data 0x%08h", apb_error, apb_rdata));
+      end
+      reg_write(ADDR_NODE_COUNT, 32'd1024);
+      wait_idle("pass after a reset of a held read");
+      check_done("pass after a reset of a held read");
+      model_pass(1, count);
+      expect_from_model(count);
+      drain_and_check(count, "states after a reset of a held read");
+      readout_and_check(MAX_NODES, "sums after a reset of a held read");
+
       // APB reset in each pclk cycle of a START access
       count = 12;
       make_random_edges(count, 0, 63);
@@ -1823,8 +1890,64 @@ package eue_tb_env_pkg;
       end
     endtask
 
+    // Write START while edges stream in, and let the load finish after the pass
+    task automatic start_during_load(input int count, input int lag, input int nodes, output int taken);
+      logic [83:0] loaded [MAX_EDGES];
+      logic [31:0] value;
+      int          seen;
+      clear_sums();
+      save_model();
+      for (int e = 0; e < count; e++) begin
+        loaded[e] = {random_64(rng_main), 10'(random_range(rng_main, 0, 63)), 10'(random_range(rng_main, 0, 63))};
+        edge_list[e] = loaded[e];
+      end
+      reg_write(ADDR_EDGE_COUNT, 32'(count));
+      el_abort = 1'b0;
+      el_gap_percent = 0;
+      seen = 0;
+      apb_tick();
+      fork
+        begin
+          repeat (lag) begin
+            core_tick();
+          end
+          drive_edges(0, count);
+        end
+        begin
+          repeat (4) begin
+            apb_tick();
+          end
+          send_command(OP_START, 0);
+          seen = el_sent;
+          reg_read(ADDR_LOAD_COUNT, value);
+          wait_idle("pass during an edge load");
+        end
+      join
+      taken = int'(value);
+      note($sformatf("START with the load %0d cycles late took effect after %0d of %0d edges", lag, taken, count));
+      if (seen != taken) begin
+        fail($sformatf("LOAD_COUNT reads %0d during the pass, but %0d edges were taken before START ended",
+                       taken, seen));
+      end
+      check_done("pass during an edge load");
+      reg_expect(ADDR_LOAD_COUNT, 32'(count), "LOAD_COUNT after the load resumed");
+
+      // Slots not yet loaded keep their old edges through the pass
+      for (int e = taken; e < count; e++) begin
+        edge_list[e] = saved_edges[e];
+      end
+      model_pass(0, count);
+      for (int e = taken; e < count; e++) begin
+        edge_list[e] = loaded[e];
+      end
+      expect_from_model(count);
+      drain_and_check(count, $sformatf("states of a START with the load %0d cycles late", lag));
+      readout_and_check(nodes, $sformatf("sums of a START with the load %0d cycles late", lag));
+    endtask
+
     task automatic test_ordering();
       int          count;
+      int          taken;
       int          loaded;
       int          low;
       int          high;
@@ -1973,6 +2096,19 @@ package eue_tb_env_pkg;
       expect_from_model(count);
       drain_and_check(count, "states with weights untouched by refused writes");
       readout_and_check(MAX_NODES, "sums with weights untouched by refused writes");
+
+      // START lands in the middle of an edge load, or within cycles of its last beat
+      note("START against a running edge load");
+      start_during_load(count, 0, MAX_NODES, taken);
+      if (taken < 9 || taken == count) begin
+        fail($sformatf("START took effect after %0d of %0d edges, not in the middle of the load", taken, count));
+      end
+
+      // Choose a count that ends on tile 0 a few edges before START takes effect
+      count = ((taken - 4) / 4) * 4 + 1;
+      for (int lag = 0; lag < 12; lag++) begin
+        start_during_load(count, lag, 64, taken);
+      end
     endtask
 
     // ------------------------------------------------------------------
