@@ -12,6 +12,9 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 
+# Keep every stage's output, since later stages and checks read them
+.SECONDARY:
+
 .PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci signoff signoff-runs
 
 help:
@@ -32,7 +35,7 @@ model-test:
 
 # Testbench, design rules and mutants on the RTL
 signoff-function:
-	$(SIGNOFF) run signoff/eue_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function_eue_top
+	$(SIGNOFF) run signoff/eue_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_eue_top
 	$(SIGNOFF) run signoff/eue_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_eue_tile
 	$(SIGNOFF) run signoff/eue_agg.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function_eue_agg
 
