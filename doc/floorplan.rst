@@ -73,7 +73,7 @@ sites, and its width is rounded up to a whole site.
 
    core width = (cells + scan extra + macros + taps) / 0.56 / core height
 
-The first synthesis of each partition gives the figures below. The floorplan
+The synthesis with every partition input registered at its pin gives the figures below. The floorplan
 log prints them again at every run, and the outline is frozen with the RTL by
 setting ``outline_width`` in the level's settings.
 
@@ -89,33 +89,35 @@ setting ``outline_width`` in the level's settings.
      - die (um)
      - placed utilization
    * - ``eue_tile``
-     - 2,560.2
-     - 342.4 (4,697 flops)
+     - 2,545.6
+     - 343.5 (4,712 flops)
      - 2,829.0
      - 62.1
-     - 144.07 x 71.82
-     - 145.26 x 73
-     - 56.8%
+     - 143.75 x 71.82
+     - 144.94 x 73
+     - 57.0%
    * - ``eue_agg``
-     - 1,366.0
-     - 162.9 (2,234 flops)
+     - 1,424.6
+     - 182.8 (2,508 flops)
      - 5,617.9
      - 74.9
-     - 148.82 x 86.67
-     - 150.01 x 88
-     - 56.6%
+     - 150.44 x 86.67
+     - 151.63 x 88
+     - 57.1%
 
 Placed utilization counts standard cells, taps and macros over the core, after
-repair has added its buffers. The aggregator comes out 21 um narrower than the
-171 um first estimate of the plan, because its first synthesis has about
-10,000 cells rather than 20,000.
+repair has added its buffers. The clock tree, the hold buffers at the inputs and
+the repairs at global routing add about two more points, so the final layouts
+stand at 58.7% (tile) and 59.1% (aggregator). The aggregator comes out 19 um
+narrower than the 171 um first estimate of the plan, because its synthesis has
+about 8,800 cells rather than 20,000.
 
 The top has no utilization target. Its die is two tiles and one channel wide,
 and two tiles, the band and two channels high.
 
 .. code-block:: text
 
-   width  = 145.260 + 9.828 + 145.260 = 300.348 um
+   width  = 144.936 + 9.720 + 144.936 = 299.592 um
    height = 73 + 10 + 88 + 10 + 73, rounded up to whole rows = 254.07 um
 
 The partitions' corners are placed on a 0.432 um grid in x and a 0.192 um grid
@@ -133,29 +135,29 @@ rounded down, so no channel exceeds 10 um.
    * - ``u_tile0``
      - R0
      - 0, 180.864
-     - 145.260, 253.864
+     - 144.936, 253.864
    * - ``u_tile1``
      - R0
-     - 155.088, 180.864
-     - 300.348, 253.864
+     - 154.656, 180.864
+     - 299.592, 253.864
    * - ``u_tile2``
      - MX
      - 0, 0
-     - 145.260, 73
+     - 144.936, 73
    * - ``u_tile3``
      - MX
-     - 155.088, 0
-     - 300.348, 73
+     - 154.656, 0
+     - 299.592, 73
    * - ``u_agg``
      - R0
-     - 150.336, 82.944
-     - 300.348, 170.944
+     - 147.744, 82.944
+     - 299.376, 170.944
    * - top region
      -
      - 0, 82.944
-     - 140.336, 170.944
+     - 137.744, 170.944
 
-The channels between the tile columns are 9.83 um wide, and those between the
+The channels between the tile columns are 9.72 um wide, and those between the
 band and the tile rows 9.92 and 9.94 um.
 
 Macros
@@ -164,10 +166,14 @@ Macros
 The flow finds the macros by their master in the netlist and pairs the
 instances of each master in name order. In every pair the west macro is
 mirrored (MY), so that the pins of both macros, which sit on the left edge of
-an unturned fakeram, face the shared channel between them. A pair is placed by
+an unturned fakeram, face the shared channel between them. A level that sets
+``macro_mirror_x`` also turns both macros about the x axis (R180 and MX), which
+moves the pins at the foot of the macro to its head. A pair is placed by
 an anchor along the row: ``west`` and ``east`` hold it 2 um from that end of
 the core, or at the distance that the pair gives, ``middle`` centres it, and a
-number places its centre at that share of the width.
+number places its centre at that share of the width. A pair takes the next two
+instances in name order, or the two from the place in that order that the pair
+gives as its fifth item.
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +199,15 @@ number places its centre at that share of the width.
      - 6
      - outer face
    * - ``eue_agg``
-     - banks 0 and 1 (``fakeram_256x128``)
+     - banks 2 and 3 (``fakeram_256x128``), R180 and MX
      - west, 20.9 um
      - 16
-     - south edge of the core
+     - middle of the core
    * - ``eue_agg``
-     - banks 2 and 3
+     - banks 0 and 1, R180 and MX
      - east, 27 um
      - 16
-     - south edge of the core
+     - middle of the core
    * - ``eue_top``
      - node banks 0 and 1 (``fakeram_256x64``)
      - 0.27 of the top region
@@ -215,10 +221,18 @@ number places its centre at that share of the width.
 
 In the tile the macros stand along the outer face, so the rows along the inner
 face run the full width for the gather, array and write-back logic and for the
-pins. The aggregator's 84 um macros stand on the south edge of its core, so no rows
-are left under them. Each pair's two bank pipelines sit in its 16 um channel,
-which stays open to placement. The two pairs stand back to back, with only
-their halos between them. The 21 um at the west end holds the message inputs
+pins. The aggregator's 84 um macros stand in the middle of its core, so a strip
+of about 2 um without rows is left over and under them. Every wire between the
+two pairs must cross two banks, where only M6 runs horizontally, or use these
+strips, and the message pins of the tiles enter at both the north and the south
+face. The banks are turned about the x axis, so that their read data pins stand
+at the head of the macro beside the north strip, and only the address and
+control pins reach down to the south strip. The readout selects banks 0 and 1
+first and joins banks 2 and 3 to that result, so banks 2 and 3 stand at the
+west end, nearer the readout pins, and the read data crosses the middle of the
+row once rather than twice. Each pair's two bank pipelines sit in its 16 um
+channel, which stays open to placement. The two pairs stand back to back, with
+only their halos between them. The 21 um at the west end holds the message inputs
 of ``u_tile0`` and ``u_tile2``, the readout and the control, and the 27 um at
 the east end the inputs of ``u_tile1`` and ``u_tile3``, under those tiles'
 message pins. In the top region the gather crossbar sits
@@ -226,8 +240,10 @@ between the two pairs, with the APB logic above them and the loader below.
 
 Every macro has a 1 um halo, and the rows are cut back to it. A strip of rows
 under 5 um between a macro and the core's edge is cut too, because it would
-only draw buffers and sideways wires into a gap that routes poorly. In the
-aggregator that removes the 2.6 um over the banks. A sliver under 1 um between
+only draw buffers and sideways wires into a gap that routes poorly. The row
+cutter goes by each macro's own halo and can leave such a strip, so the
+floorplan stage splits the strip's rows itself. In the aggregator that clears the strips
+over and under the banks. A sliver under 1 um between
 a macro or partition and the die's edge is blocked on every layer below the
 vertical pin layer, so that the router takes no jogs there. Each pin channel of
 the tile and the top carries a soft placement blockage. Global placement then leaves the channel to
@@ -466,7 +482,11 @@ Global placement is timing-driven, with the functional constraints and a
 target density of 0.7 in the tile, 0.5 in the aggregator and 0.6 at the top.
 The aggregator's rows are only about a quarter full, and at 0.7 its bank
 pipelines crowded the lowest read-data pins of the banks. Repair then buffers
-long and heavily loaded nets, and the cells are legalized. The stage fails, and
+long and heavily loaded nets. Every port that meets logic or a register
+directly, rather than a buffer, then gets a BUFx2 at its pin. That buffer, or
+the one that a port already meets, is kept by the later repairs, which would
+otherwise take it off and leave a hold buffer to drive the port's wire. The
+cells are then legalized. The stage fails, and
 writes ``6_place_failed.*`` instead of its checkpoint, when any of these holds:
 
 * a constraint matches no object,
@@ -488,29 +508,24 @@ uncertainty of the constraints.
      - hold WNS (ps), ideal clocks
      - worst setup endpoint
    * - ``eue_tile``
-     - +57.6
+     - +60.1
      - 0
-     - -67.2
-     - ``u_array.g_lane[0].u_lane.accumulator[31]``
+     - -38.7
+     - ``u_array.g_lane[6].u_lane.accumulator[31]``
    * - ``eue_agg``
-     - +77.8
+     - +111.4
      - 0
-     - -66.7
-     - ``g_input[3].u_input.msg_ready``
+     - -39.1
+     - ``scan_out[3]``
    * - ``eue_top``
-     - -29.2
-     - -46.6
-     - -6.4
-     - ``scan_out[3]`` from ``u_tile0``, then ``u_load.el_ready`` from ``el_valid`` (-17.4)
+     - +83.0
+     - 0
+     - +23.6
+     - ``u_load.load_count[11]``
 
 The partitions' hold misses are on input ports, whose -55 ps minimum delay
 makes each partition pad its own port paths. They are left to hold repair after
-the clock tree. The top is timed against the partitions' placed views, which
-have ideal clocks. Its two misses are within 5% of the period. The first is the
-functional timing of a tile's scan output, which leaves ``u_tile0`` on its
-inner face and crosses the tile on M7 to the north edge, where no buffer can
-stand. The second runs from the south pin ``el_valid`` through the loader's
-count compare.
+the clock tree. The top is timed against the partitions' final views.
 
 Checking the floorplan
 ----------------------
@@ -521,8 +536,9 @@ targets. It prints each item as it checks it and exits with 1 on any miss.
 
 * Utilization is 56% within 2 points in each partition.
 * Every macro has a halo of at least the planned width, and no row enters it.
-* Every pair faces, with both pin edges toward a channel of the planned width
-  that carries a placement blockage.
+* Every pair faces, with both pin edges toward a channel of the planned width.
+  The channel carries a placement blockage, or none where the level places
+  logic in its channels.
 * At the top every partition has its planned slot and orientation, and no
   channel between partitions exceeds 10 um.
 * Every signal pin lies on its planned stretch of its planned face.
@@ -548,12 +564,12 @@ that pair.
 Open items
 ----------
 
-A trial global route after placement, with the platform's 0.25 layer
-adjustment on every layer, leaves no overflow in the tile. The aggregator has 28
-gcell edges over by one or two tracks, all in the strip below bank 1 and along
-its east edge, where horizontal wires from the south message pins have only M6
-over the macro. The top has 16, 13 of them on M4, at the south-east corner of
-``u_tile0``, where its message pins meet the north channel that also carries
-``u_tile1``'s gather and fill buses. The figures move by tens of edges as the
-netlists change, and the clock tree, routing and sign-off have not yet been run
-on this layout.
+The final layouts fill 58.7% (tile) and 59.1% (aggregator) of the core, above
+the 56% target, because the outline is sized from the synthesized netlist and
+the clock tree, the input hold buffers and the repairs come later. Holding
+56% at the end needs an allowance for that growth in the outline, which makes
+the die about 3% wider.
+
+In the aggregator, about 770 nets cross the two banks between the pairs. The
+global route fits them, but the router still marks about 5% of the die, over
+the banks near their heads, as fuller than detailed routing can fill.

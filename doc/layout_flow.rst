@@ -43,7 +43,10 @@ A stage runs again only when the content of its inputs changes. Every stage
 keeps a hash of its inputs (the checkpoint before it, its script, the shared
 scripts, the level's settings, the constraints and the make settings) in
 ``build/LEVEL/STAGE.stamp``, and a stage that fails leaves no stamp. File dates
-are not used, because a checkout sets them all. ``make gds-eue_top`` first
+are not used, because a checkout sets them all. The thread count is left out of
+the hash, because the results do not depend on it. Every checkpoint is also
+written as a netlist (``6_place.v``, ``7_cts.v``, ``8_route.v``, ``6_final.v``),
+so that equivalence can be checked at any stage. ``make gds-eue_top`` first
 brings both partitions to their GDS and views. Each stage writes its log to
 ``build/LEVEL/logs/`` and its reports to ``build/LEVEL/reports/``.
 
@@ -62,7 +65,9 @@ The tree is then timed as built. The constraints are read again with
 mean clock arrival. Setup is repaired first, with the slow (SS) and the fast
 (FF) libraries loaded as two corners. Each input port that then misses hold
 gets ``HB1xp67`` buffers at its pin, one at a time, until it meets the hold
-margin. A buffer that would take the port's setup slack under the setup margin
+margin. Where the port has a single load, such as the buffer that placement
+put on a long port wire, the buffers stand beside that load instead, so that a
+hold buffer never drives the port's wire. A buffer that would take the port's setup slack under the setup margin
 is taken out again. Hold is then repaired at the registers, and setup once
 more.
 
@@ -158,11 +163,14 @@ repair):
 Any overflow stops the stage before detailed routing, and the routed guides
 are kept as ``8_route_overflow.odb`` for you to look at.
 
-After global routing the design is timed on the routes. If setup at the slow
-corner falls under half the setup margin, or hold misses at either corner, the
-stage repairs setup, pads the input pins, repairs hold and then setup
-again, with half the tree's margins, and routes the whole design globally again under the same overflow
-rule. Detailed routing does not start
+After global routing the design is timed on the routes, and slew and load
+are repaired with 20% of each limit held back for what extraction adds. The
+case analysis that holds ``scan_en`` in both modes hides its tree from timing,
+although the tree switches in shift, so it is lifted for this repair. If setup
+at the slow corner then falls under half the setup margin, or hold misses at
+either corner, the stage repairs setup, pads the input pins, repairs hold and
+then setup again, with half the tree's margins. The whole design is then
+routed globally again under the same overflow rule. Detailed routing does not start
 when setup is worse than ``route_setup_floor`` (-62 ps, 5% of the period) or
 hold worse than ``route_hold_floor`` (-10 ps). The stage then keeps
 ``8_route_timing.odb``.

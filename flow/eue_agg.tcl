@@ -11,14 +11,22 @@ set outline_width 0
 set core_space 0.6
 
 # Macros
-set macro_face bottom
+set macro_face middle
 set macro_halo 1.0
+# The readout selects banks 0 and 1 first and joins banks 2 and 3 to that result,
+# so banks 2 and 3 stand at the west end, nearer the readout pins, and the read
+# data crosses the middle of the row once rather than twice.
 set macro_pairs {
-  {fakeram_256x128 west 16.0 20.9}
-  {fakeram_256x128 east 16.0 27.0}
+  {fakeram_256x128 west 16.0 20.9 2}
+  {fakeram_256x128 east 16.0 27.0 0}
 }
 set pair_end_gap 2.0
 set channel_logic 1
+
+# Turn the banks about the x axis, so that the read data pins stand at the head of
+# each macro beside the cleared strip, and only the address and control pins
+# reach down to the core's south edge.
+set macro_mirror_x 1
 
 # Pins
 set pin_hor_layer M4

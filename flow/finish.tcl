@@ -60,7 +60,6 @@ puts "finish: $antennas antenna violations"
 
 # Write the layout before extraction, which drops the router's patches
 checkpoint 6_final
-write_verilog $build_dir/6_final.v
 write_sdc $build_dir/6_final.sdc
 
 # Extract and report both corners

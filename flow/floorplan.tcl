@@ -40,7 +40,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Place the macros as facing pairs, pin edges toward the shared channel
 proc place_pair {insts anchor channel box face end_gap} {
-  global dbu macro_halo pair_channels
+  global dbu macro_halo pair_channels macro_mirror_x
   lassign $box left bottom right top
   set master [[lindex $insts 0] getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
@@ -62,9 +62,12 @@ proc place_pair {insts anchor channel box face end_gap} {
   set east_x [expr {0.054 * round(($x + $width + $channel) / 0.054)}]
 
   # Mirror the west macro so that its pins, on the left edge at R0, face the channel
+  # A level that sets macro_mirror_x also turns both macros about the x axis, which
+  # brings the pins at the macro's foot to its head.
   # Step a macro inward when place_macro's snap to the pin tracks pushes it past the box
+  set orients [expr {[info exists macro_mirror_x] && $macro_mirror_x ? {R180 MX} : {MY R0}}]
   set step [expr {$face eq "top" ? -0.048 : 0.048}]
-  foreach inst $insts location_x [list $x $east_x] orient {MY R0} {
+  foreach inst $insts location_x [list $x $east_x] orient $orients {
     set location_y $y
     for {set try 0} {$try < 8} {incr try} {
       $inst setPlacementStatus PLACED
@@ -106,7 +109,7 @@ set macro_box [expr {[info exists macro_region] ? $macro_region : $core_box}]
 set pair_channels {}
 set taken {}
 foreach pair $macro_pairs {
-  lassign $pair master anchor channel end_gap
+  lassign $pair master anchor channel end_gap first
   if {$end_gap eq ""} {
     set end_gap $pair_end_gap
   }
@@ -114,13 +117,23 @@ foreach pair $macro_pairs {
     error "no instance of $master in $design"
   }
   set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $macros $master]]
-  set offset [expr {[dict exists $taken $master] ? [dict get $taken $master] : 0}]
-  place_pair [lrange $insts $offset [expr {$offset + 1}]] $anchor $channel $macro_box $macro_face $end_gap
-  dict set taken $master [expr {$offset + 2}]
+
+  # Take the next two instances in name order, or the two from the place that the pair gives
+  if {$first eq ""} {
+    set first [expr {[dict exists $taken $master] ? [llength [dict get $taken $master]] : 0}]
+  }
+  set members [lrange $insts $first [expr {$first + 1}]]
+  foreach inst $members {
+    if {[dict exists $taken $master] && $inst in [dict get $taken $master]} {
+      error "[$inst getName] is in two pairs"
+    }
+    dict lappend taken $master $inst
+  }
+  place_pair $members $anchor $channel $macro_box $macro_face $end_gap
 }
 foreach master [dict keys $macros] {
-  if {[llength [dict get $macros $master]] != [dict get $taken $master]} {
-    error "$master has [llength [dict get $macros $master]] instances, the pairs place [dict get $taken $master]"
+  if {[llength [dict get $macros $master]] != [llength [dict get $taken $master]]} {
+    error "$master has [llength [dict get $macros $master]] instances, the pairs place [llength [dict get $taken $master]]"
   }
 }
 
@@ -157,26 +170,60 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep rows out of the macro halos, and out of any thin strip between a macro and the core's edge
+# Keep rows out of the macro halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Cut the rows of any thin strip between a macro and the core's edge
 # Such a strip would draw buffers and sideways wires into a gap that routes poorly,
-# so it is cut along with the halo and left to the router.
+# so it is left to the router. cut_rows goes by each macro's own halo and can leave
+# the strip, so its rows are split here.
 if {![info exists min_row_strip]} {
   set min_row_strip 5.0
 }
-set row_cut $macro_halo
+set halo_dbu [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  foreach gap [list [expr {([$core yMax] - [$box yMax]) / double($dbu)}] [expr {([$box yMin] - [$core yMin]) / double($dbu)}]] {
-    if {$gap > $macro_halo && $gap < $min_row_strip} {
-      set row_cut [expr {max($row_cut, $gap + $row_height)}]
+  set strips {}
+  if {[$core yMax] - [$box yMax] > $halo_dbu && [$core yMax] - [$box yMax] < $min_row_strip * $dbu} {
+    lappend strips [list [$box yMax] [$core yMax]]
+  }
+  if {[$box yMin] - [$core yMin] > $halo_dbu && [$box yMin] - [$core yMin] < $min_row_strip * $dbu} {
+    lappend strips [list [$core yMin] [$box yMin]]
+  }
+  set left [expr {[$box xMin] - $halo_dbu}]
+  set right [expr {[$box xMax] + $halo_dbu}]
+  foreach strip $strips {
+    lassign $strip low high
+    set cut 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < $low || [$row_box yMax] > $high || [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+        continue
+      }
+      set site [$row getSite]
+      set site_dbu [$site getWidth]
+      set name [$row getName]
+      set orient [$row getOrient]
+      set spacing [$row getSpacing]
+      set west_sites [expr {($left - [$row_box xMin]) / $site_dbu}]
+      set east_x [expr {[$row_box xMin] + $site_dbu * int(ceil(($right - [$row_box xMin]) / double($site_dbu)))}]
+      set east_sites [expr {([$row_box xMax] - $east_x) / $site_dbu}]
+      odb::dbRow_destroy $row
+      if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site [$row_box xMin] [$row_box yMin] $orient HORIZONTAL $west_sites $spacing
+      }
+      if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_e $site $east_x [$row_box yMin] $orient HORIZONTAL $east_sites $spacing
+      }
+      incr cut
     }
+    puts [format "rows: %d rows cut over %s in the strip %.2f-%.2f" $cut [$inst getName] \
+      [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
   }
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $row_cut
-puts [format "rows: cut %.2f um above and below the macros, %.2f um beside them" $row_cut $macro_halo]
 
 # Keep global placement out of the pin channels, unless the level places logic there
 # The blockage is soft, so that repair can still put hold buffers next to the macro pins.

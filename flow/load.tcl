@@ -38,10 +38,11 @@ foreach partition [expr {[info exists partitions] ? [dict keys $partitions] : {}
 proc checkpoint {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
-  puts "checkpoint $::build_dir/$name.odb and .def"
+  write_verilog $::build_dir/$name.v
+  puts "checkpoint $::build_dir/$name.odb, .def and .v"
 }
 
-# Delay an input port that misses hold by buffers at its pin
+# Delay an input port that misses hold by buffers at its pin, or beside its only load
 # A hold buffer at a register would also delay the register's paths from inside the
 # level, such as the FIFO count behind msg_ready, where setup has no slack to give.
 # At the pin the delay lands only on paths from the port, and one chain serves all
@@ -59,8 +60,14 @@ proc pad_input_ports {hold_target setup_floor wires} {
     set before $hold
     set count 0
     while {$hold < $hold_target && $count < 8} {
+      # Put the pad beside the port's only load where it has one, so that the pad
+      # never drives the port's wire
       set bterm [$block findBTerm $name]
       set box [$bterm getBBox]
+      set loads [[$bterm getNet] getITerms]
+      if {[llength $loads] == 1} {
+        set box [[[lindex $loads 0] getInst] getBBox]
+      }
       set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
       set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
       set dbu [$block getDbUnitsPerMicron]
@@ -75,9 +82,13 @@ proc pad_input_ports {hold_target setup_floor wires} {
         set inst [$block findInst [get_full_name $buffer]]
         set buffered [[$inst findITerm Y] getNet]
         foreach iterm [$buffered getITerms] {
-          if {[$iterm getInst] ne $inst} {
+          set load [$iterm getInst]
+          if {$load ne $inst} {
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
             $iterm disconnect
             $iterm connect $port_net
+            $load setDoNotTouch $kept
           }
         }
         odb::dbInst_destroy $inst

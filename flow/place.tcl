@@ -27,9 +27,58 @@ if {[catch {global_placement -timing_driven -density $place_density -random_seed
 
 source $flow_dir/stitch.tcl
 
-# Buffer long and heavy nets, scan_en among them, then legalize
+# Buffer long and heavy nets, scan_en among them
 estimate_parasitics -placement
 repair_design
+
+# Put a buffer between every port and the logic or register that it meets
+# The buffers are kept from the timing repairs, which would otherwise take them off
+# and leave a hold buffer at the pin to drive the port's wire.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set cells {}
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    lappend cells $master [$iterm isOutputSignal]
+    if {[regexp {^(BUF|HB)} $master] && ([$bterm getIoType] eq "INPUT") != [$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && [llength $cells] != 2} {
+    set buffer ""
+  }
+  if {$buffer ne ""} {
+    $buffer setDoNotTouch 1
+    continue
+  }
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer_net]
+  set_dont_touch $buffer
+  puts "place: [$bterm getName] meets [lindex $cells 0] directly, buffered at its pin"
+  incr port_buffers
+}
+puts "place: $port_buffers ports buffered at their pins"
+
+# Legalize
 detailed_placement
 check_placement -verbose
 global_connect

@@ -15,10 +15,12 @@ FINAL_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).le
   $(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
 
 # Run a stage only when the hash of its inputs differs from its stamp
+# The thread count is left out of the hash, because the results do not depend on it.
+STAGE_FLAGS = $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS))
 # $(1) level, $(2) script, $(3) stage name, $(4) output, $(5) inputs, $(6) settings
 define hashed_stage
 	@set -o pipefail; mkdir -p $(BUILD)/$(1)/logs; \
-	hash=$$( { echo "$(PNR_FLAGS) $(6)"; sha256sum $(5); } | sha256sum | cut -d' ' -f1); \
+	hash=$$( { echo "$(STAGE_FLAGS) $(6)"; sha256sum $(5); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(BUILD)/$(1)/$(3).stamp 2>/dev/null)" ]; then \
 	  echo "layout: $(1) $(3) is up to date"; \
 	else \

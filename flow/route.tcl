@@ -115,7 +115,7 @@ foreach box $blocks {
 proc route_globally {pass} {
   global blocks channels dbu reports build_dir
   set congestion_file $reports/congestion.rpt
-  file delete $congestion_file
+  file delete $congestion_file $reports/${pass}_congestion.rpt
   global_route -guide_file $build_dir/route.guide -congestion_report_file $congestion_file \
     -congestion_iterations 100 -allow_congestion -verbose
   set overflow [dict create channel 0 macro 0 core 0]
@@ -171,19 +171,27 @@ foreach corner {slow fast} {
   puts "route: $corner corner at global routing, setup [corner_slack $corner max] ps, hold [corner_slack $corner min] ps"
 }
 
+# Repair slew and load on the global routes, the scan enable tree included
+# The case analysis that holds scan_en in either mode hides its tree from timing,
+# although the tree switches in shift, so it is lifted for this repair. The margin
+# covers what extraction adds to the global routes' estimate.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Detailed routing moves setup by a few picoseconds either way, so the repair
 # keeps half the tree's margins, and setup is repaired again after hold.
 if {[corner_slack slow max] < $setup_margin / 2.0 || [corner_slack fast min] < 0 || [corner_slack slow min] < 0} {
-  repair_design
   repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
   pad_input_ports [expr {$hold_margin / 2.0}] [expr {$setup_margin / 2.0}] global_routing
   repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
   repair_timing -setup -setup_margin [expr {$setup_margin / 2.0}]
-  detailed_placement
-  global_connect
-  route_globally repair
-  estimate_parasitics -global_routing
 }
+detailed_placement
+global_connect
+route_globally repair
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $reports/groute_setup_$corner.rpt

@@ -264,11 +264,14 @@ def check_macros(settings, design, masters):
     by_master = defaultdict(list)
     for name in sorted(macros):
         by_master[macros[name]["master"]].append(name)
-    taken = defaultdict(int)
+    taken = defaultdict(list)
+    open_channels = settings.get("channel_logic", "0") == "1"
     for entry in tcl_words(settings.get("macro_pairs", "")):
-        master, anchor, channel = tcl_words(entry)
-        members = by_master[master][taken[master]:taken[master] + 2]
-        taken[master] += 2
+        master, anchor, channel = tcl_words(entry)[:3]
+        given = tcl_words(entry)[4:5]
+        first = int(given[0]) if given else len(taken[master])
+        members = by_master[master][first:first + 2]
+        taken[master] += members
         if len(members) != 2:
             report(False, f"pair {master} {anchor}", f"found {len(members)} instances")
             continue
@@ -284,10 +287,14 @@ def check_macros(settings, design, masters):
         channel_box = [box_of(macros[west], masters)[2], box_of(macros[west], masters)[1],
                        box_of(macros[east], masters)[0], box_of(macros[west], masters)[3]]
         blocked = [b for b in design["blockages"] if overlaps(b, channel_box, 0.01)]
-        report(bool(blocked), f"pair {west} {east} channel blockage", f"{len(blocked)} placement blockages")
+        if open_channels:
+            report(not blocked, f"pair {west} {east} channel open", f"{len(blocked)} placement blockages, "
+                                                                   f"the level places logic in its channels")
+        else:
+            report(bool(blocked), f"pair {west} {east} channel blockage", f"{len(blocked)} placement blockages")
     for master, names in by_master.items():
-        if taken[master] != len(names):
-            report(False, f"pairs of {master}", f"{len(names)} instances, pairs plan {taken[master]}")
+        if sorted(taken[master]) != sorted(names):
+            report(False, f"pairs of {master}", f"{len(names)} instances, pairs plan {len(set(taken[master]))}")
 
 
 def partition_plan(settings):
@@ -536,7 +543,7 @@ def main():
     lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(platform, f"{master}.lef") for master in tcl_words(settings.get("macro_masters", ""))]
     for name in partition_plan(settings):
-        lefs.append(os.path.join(arguments.build, name, f"{name}.lef"))
+        lefs.append(os.path.join(arguments.build, name, "views", f"{name}.lef"))
     missing = [path for path in lefs + [def_path] if not os.path.exists(path)]
     if missing:
         print(f"FAIL inputs: missing {missing}")
