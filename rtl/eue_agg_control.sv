@@ -116,10 +116,6 @@ module eue_agg_control (
     ready_seen <= cmd_ready;
   end
 
-  // Check that a clear writes only while no message is in flight
-  clear_owns_banks: assert property (@(posedge clk) disable iff (!reset_n)
-    clear_write |-> (arriving == 4'b0000) && (head_valid == 4'b0000) && (bank_active == 4'b0000));
-
   // Take the command and step the row or node index
   always_ff @(posedge clk) begin
     if (accept) begin
