@@ -63,19 +63,48 @@ Outlines
 
 A partition's height is fixed by its tallest macros, 73 um for the tile and
 88 um for the aggregator. Its width is derived at every floorplan from the
-synthesized netlist, so that cells and macros fill 56% of the core. The
-floorplan stage counts each plain flop at the area of the scan flop that will
-replace it, and adds an allowance for the taps. The core is inset by about
-0.6 um from the die on every side, so that it holds a whole number of rows and
-sites, and its width is rounded up to a whole site.
+synthesized netlist, so that cells, taps and macros fill 56% of the core in the
+final layout. The floorplan stage counts each plain flop at the area of the
+scan flop that will replace it and adds an allowance for the taps. It then
+grows these cells and taps by the level's ``growth_allowance``, the share that
+the stages after placement add. The core is inset by about 0.6 um from the die
+on every side, so that it holds a whole number of rows and sites, and its width
+is rounded up to a whole site.
 
 .. code-block:: text
 
-   core width = (cells + scan extra + macros + taps) / 0.56 / core height
+   core width = ((cells + scan extra + taps) x (1 + growth) + macros) / 0.56 / core height
 
-The synthesis with every partition input registered at its pin gives the figures below. The floorplan
-log prints them again at every run, and the outline is frozen with the RTL by
-setting ``outline_width`` in the level's settings.
+The port buffers, the clock tree, the hold buffers at the input pins and the
+repairs at global routing add cells that the netlist does not hold. The growth
+allowance is measured on the final layout of the frozen netlist, laid out in an
+outline sized without it, as that layout's cell and tap area over the area
+that the floorplan counted. The level's settings hold both figures, so you
+measure them again in the same way whenever the netlist changes. The
+aggregator grows most, because about 430 of its ports get a buffer at the pin
+and 291 of its inputs get hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - counted cells and taps (um2)
+     - final cells and taps (um2)
+     - growth allowance
+   * - ``eue_tile``
+     - 2,951.2
+     - 3,226.2
+     - 9.3%
+   * - ``eue_agg``
+     - 1,682.3
+     - 2,093.8
+     - 24.5%
+
+The frozen netlist gives the outlines below. The floorplan log prints the same
+figures at every run. Setting ``outline_width`` in the level's settings fixes
+the die width and skips this derivation. Placed utilization is taken after the placement repair,
+and final utilization in the final layout, both as standard cells, taps and
+macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -85,40 +114,46 @@ setting ``outline_width`` in the level's settings.
      - scan extra (um2)
      - macros (um2)
      - taps (um2)
+     - growth (um2)
      - core (um)
      - die (um)
+     - die area (um2)
      - placed utilization
+     - final utilization
    * - ``eue_tile``
      - 2,545.6
      - 343.5 (4,712 flops)
      - 2,829.0
      - 62.1
-     - 143.75 x 71.82
-     - 144.94 x 73
-     - 57.0%
+     - 275.0
+     - 150.606 x 71.82
+     - 151.794 x 73
+     - 11,081.0
+     - 54.4%
+     - 56.3%
    * - ``eue_agg``
      - 1,424.6
      - 182.8 (2,508 flops)
      - 5,617.9
-     - 74.9
-     - 150.44 x 86.67
-     - 151.63 x 88
-     - 57.1%
+     - 84.2
+     - 413.8
+     - 159.138 x 86.67
+     - 160.326 x 88
+     - 14,108.7
+     - 53.9%
+     - 56.1%
 
-Placed utilization counts standard cells, taps and macros over the core, after
-repair has added its buffers. The clock tree, the hold buffers at the inputs and
-the repairs at global routing add about two more points, so the final layouts
-stand at 58.7% (tile) and 59.1% (aggregator). The aggregator comes out 19 um
-narrower than the 171 um first estimate of the plan, because its synthesis has
-about 8,800 cells rather than 20,000.
+The aggregator comes out 11 um narrower than the 171 um first estimate of the
+plan, because its synthesis has about 8,800 cells rather than 20,000.
 
 The top has no utilization target. Its die is two tiles and one channel wide,
 and two tiles, the band and two channels high.
 
 .. code-block:: text
 
-   width  = 144.936 + 9.720 + 144.936 = 299.592 um
+   width  = 151.794 + 9.774 + 151.794 = 313.362 um
    height = 73 + 10 + 88 + 10 + 73, rounded up to whole rows = 254.07 um
+   area   = 313.362 x 254.07 = 79,615.9 um2 (1.23:1)
 
 The partitions' corners are placed on a 0.432 um grid in x and a 0.192 um grid
 in y, which are common multiples of the M4, M5 and M6 track pitches and of the
@@ -135,30 +170,30 @@ rounded down, so no channel exceeds 10 um.
    * - ``u_tile0``
      - R0
      - 0, 180.864
-     - 144.936, 253.864
+     - 151.794, 253.864
    * - ``u_tile1``
      - R0
-     - 154.656, 180.864
-     - 299.592, 253.864
+     - 161.568, 180.864
+     - 313.362, 253.864
    * - ``u_tile2``
      - MX
      - 0, 0
-     - 144.936, 73
+     - 151.794, 73
    * - ``u_tile3``
      - MX
-     - 154.656, 0
-     - 299.592, 73
+     - 161.568, 0
+     - 313.362, 73
    * - ``u_agg``
      - R0
-     - 147.744, 82.944
-     - 299.376, 170.944
+     - 152.928, 82.944
+     - 313.254, 170.944
    * - top region
      -
      - 0, 82.944
-     - 137.744, 170.944
+     - 142.928, 170.944
 
-The channels between the tile columns are 9.72 um wide, and those between the
-band and the tile rows 9.92 and 9.94 um.
+The channels between the tile columns are 9.774 um wide, and those between the
+band and the tile rows 9.944 um (south) and 9.92 um (north).
 
 Macros
 ------
@@ -231,9 +266,10 @@ control pins reach down to the south strip. The readout selects banks 0 and 1
 first and joins banks 2 and 3 to that result, so banks 2 and 3 stand at the
 west end, nearer the readout pins, and the read data crosses the middle of the
 row once rather than twice. Each pair's two bank pipelines sit in its 16 um
-channel, which stays open to placement. The two pairs stand back to back, with
-only their halos between them. The 21 um at the west end holds the message inputs
-of ``u_tile0`` and ``u_tile2``, the readout and the control, and the 27 um at
+channel, which stays open to placement. The two pairs stand 12.3 um apart,
+and the rows between them take most of what the growth allowance added to the
+width. The 21 um at the west end holds the message inputs of ``u_tile0`` and
+``u_tile2``, the readout and the control, and the 27 um at
 the east end the inputs of ``u_tile1`` and ``u_tile3``, under those tiles'
 message pins. In the top region the gather crossbar sits
 between the two pairs, with the APB logic above them and the loader below.
@@ -313,10 +349,10 @@ of the face's length, measured from its lower or left end.
      - M7
 
 In a partition the pin placer orders the pins within each stretch. The tile's
-message pins sit at x 119 to 144 um of its inner face, which is 274 to 299 um
-of the die for ``u_tile1`` and ``u_tile3``, and 124 to 149 um of the
-aggregator. The aggregator's stretches for those tiles lie right under them.
-``u_tile0`` and ``u_tile2`` end 6 um west of the aggregator, so their messages
+message stretch runs from x 124.5 to 150.3 um of its inner face, which is 286.1
+to 311.9 um of the die for ``u_tile1`` and ``u_tile3``, and 133.1 to 158.9 um
+of the aggregator. The aggregator's stretches for those tiles lie right under
+them. ``u_tile0`` and ``u_tile2`` end 1.1 um west of the aggregator, so their messages
 enter it at the west end of its top and bottom faces. The readout pins stand in
 the middle of the left face, so that the read data of the four banks crosses
 the macros at every height rather than along the south edge.
@@ -485,8 +521,13 @@ pipelines crowded the lowest read-data pins of the banks. Repair then buffers
 long and heavily loaded nets. Every port that meets logic or a register
 directly, rather than a buffer, then gets a BUFx2 at its pin. That buffer, or
 the one that a port already meets, is kept by the later repairs, which would
-otherwise take it off and leave a hold buffer to drive the port's wire. The
-cells are then legalized. The stage fails, and
+otherwise take it off and leave a hold buffer to drive the port's wire. At the
+top, many pins on the north and south faces stand over a tile and reach the
+rows only on vertical M7 across it. The buffer of such a pin is moved into the
+channel beyond that tile, straight below or above the pin. Left at the pin, it
+would be legalized into the head of the column channel, and the port's wire
+would run down over the tile, along the band's channel and back up again, which
+overflowed the halo row under ``u_tile0``. The cells are then legalized. The stage fails, and
 writes ``6_place_failed.*`` instead of its checkpoint, when any of these holds:
 
 * a constraint matches no object,
@@ -508,19 +549,19 @@ uncertainty of the constraints.
      - hold WNS (ps), ideal clocks
      - worst setup endpoint
    * - ``eue_tile``
-     - +60.1
+     - +41.1
      - 0
-     - -38.7
-     - ``u_array.g_lane[6].u_lane.accumulator[31]``
+     - -38.9
+     - ``u_requant.stage1_high[20]``
    * - ``eue_agg``
-     - +111.4
+     - +81.5
      - 0
-     - -39.1
-     - ``scan_out[3]``
+     - -39.8
+     - ``g_bank[3].u_bank.sum[47]``
    * - ``eue_top``
-     - +83.0
+     - +39.0
      - 0
-     - +23.6
+     - +21.7
      - ``u_load.load_count[11]``
 
 The partitions' hold misses are on input ports, whose -55 ps minimum delay
@@ -534,7 +575,11 @@ Checking the floorplan
 LEFs and the level's settings, and holds them to the floorplan and scan
 targets. It prints each item as it checks it and exits with 1 on any miss.
 
-* Utilization is 56% within 2 points in each partition.
+* Utilization is 56% within 2 points in each partition. A placed design is held
+  to this with its cells and taps grown by the level's growth allowance, which
+  reads about one point high, because the placement repair's buffers are
+  already in the placed area. With ``--final`` the check takes a final DEF as
+  it stands.
 * Every macro has a halo of at least the planned width, and no row enters it.
 * Every pair faces, with both pin edges toward a channel of the planned width.
   The channel carries a placement blockage, or none where the level places
@@ -563,12 +608,6 @@ that pair.
 
 Open items
 ----------
-
-The final layouts fill 58.7% (tile) and 59.1% (aggregator) of the core, above
-the 56% target, because the outline is sized from the synthesized netlist and
-the clock tree, the input hold buffers and the repairs come later. Holding
-56% at the end needs an allowance for that growth in the outline, which makes
-the die about 3% wider.
 
 In the aggregator, about 770 nets cross the two banks between the pairs. The
 global route fits them, but the router still marks about 5% of the die, over

@@ -6,6 +6,10 @@ set macro_masters {fakeram_256x128}
 
 # Floorplan
 set target_utilization 56.0
+# The clock tree, the hold buffers and the repairs after placement add cells that
+# the netlist does not hold. The share is measured on the final layout of the frozen
+# netlist, 2093.8 um2 of cells and taps against the 1682.3 um2 that the floorplan counted.
+set growth_allowance [expr {2093.8 / 1682.3 - 1.0}]
 set outline_height 88.0
 set outline_width 0
 set core_space 0.6

@@ -6,6 +6,10 @@ set macro_masters {fakeram7_256x32 fakeram7_128x64 fakeram_256x64}
 
 # Floorplan
 set target_utilization 56.0
+# The clock tree, the hold buffers and the repairs after placement add cells that
+# the netlist does not hold. The share is measured on the final layout of the frozen
+# netlist, 3226.2 um2 of cells and taps against the 2951.2 um2 that the floorplan counted.
+set growth_allowance [expr {3226.2 / 2951.2 - 1.0}]
 set outline_height 73.0
 set outline_width 0
 set core_space 0.6

@@ -43,6 +43,7 @@ foreach clock [all_clocks] {
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
+set pin_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
@@ -62,6 +63,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$buffer ne ""} {
     $buffer setDoNotTouch 1
+    lappend pin_buffers $bterm $buffer
     continue
   }
   if {[llength $cells] == 0} {
@@ -73,10 +75,42 @@ foreach bterm [$block getBTerms] {
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
     -buffer_name port_buffer -net_name port_buffer_net]
   set_dont_touch $buffer
+  lappend pin_buffers $bterm [$block findInst [get_full_name $buffer]]
   puts "place: [$bterm getName] meets [lindex $cells 0] directly, buffered at its pin"
   incr port_buffers
 }
 puts "place: $port_buffers ports buffered at their pins"
+
+# Move the buffer of a pin over a partition into the channel beyond that partition
+# Such a pin reaches the rows only on vertical M7 across the partition. Left at the
+# pin, the buffer is legalized into the nearest free rows, which at the north face is
+# the head of the column channel, and the port's wire then runs down over the tile,
+# along the band's channel and back up the column channel.
+set die [$block getDieArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach {bterm buffer} $pin_buffers {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach inst [$block getInsts] {
+    set over [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || $x < [$over xMin] || $x > [$over xMax]} {
+      continue
+    }
+    if {[$box yMax] >= [$die yMax] && [$die yMax] - [$over yMax] < $dbu} {
+      set y [expr {[$over yMin] - $halo - 2 * $row_dbu}]
+    } elseif {[$box yMin] <= [$die yMin] && [$over yMin] - [$die yMin] < $dbu} {
+      set y [expr {[$over yMax] + $halo + $row_dbu}]
+    } else {
+      continue
+    }
+    $buffer setLocation $x $y
+    incr moved
+    break
+  }
+}
+puts "place: $moved pin buffers moved past the partition under their pin"
 
 # Legalize
 detailed_placement

@@ -226,22 +226,46 @@ def overlaps(a, b, margin=0.0):
     return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
 
 
-def check_utilization(level, design, masters, target):
-    area = 0.0
+def growth_allowance(settings):
+    """The share that the stages after placement add to the cells and taps."""
+    text = settings.get("growth_allowance", "0").strip()
+    expression = re.fullmatch(r"\[expr \{(.*)\}\]", text)
+    if expression:
+        text = expression.group(1)
+    if not re.fullmatch(r"[\d.+\-*/() ]+", text):
+        raise ValueError(f"cannot read growth_allowance {text}")
+    return float(eval(text))
+
+
+def check_utilization(level, design, masters, target, growth):
+    macros = cells = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
         if master and not component["master"].startswith(("FILLER", "DECAP")):
-            area += master["size"][0] * master["size"][1]
+            area = master["size"][0] * master["size"][1]
+            if master["class"] == "BLOCK":
+                macros += area
+            else:
+                cells += area
     rows = design["rows"]
     core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows)]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100.0 * area / core_area
+    utilization = 100.0 * (macros + cells) / core_area
     if target is None:
         report(True, "utilization", f"{utilization:.1f}% of the {core_area:.0f} um2 core (no target at this level)")
         return
     value, tolerance = target
-    report(abs(utilization - value) <= tolerance, "utilization",
-           f"{utilization:.1f}% of the {core_area:.0f} um2 core, target {value:.0f}% +-{tolerance:.0f}")
+    if growth is None:
+        report(abs(utilization - value) <= tolerance, "utilization",
+               f"{utilization:.1f}% of the {core_area:.0f} um2 core in the final layout, target {value:.0f}% +-{tolerance:.0f}")
+        return
+
+    # Hold a placed design to the target with the growth that the clock tree, hold
+    # buffers and repairs will add, as the outline was sized
+    expected = 100.0 * (macros + cells * (1.0 + growth)) / core_area
+    report(abs(expected - value) <= tolerance, "utilization",
+           f"{utilization:.1f}% of the {core_area:.0f} um2 core placed, {expected:.1f}% with the growth of "
+           f"{100.0 * growth:.1f}% after placement, target {value:.0f}% +-{tolerance:.0f}")
 
 
 def check_macros(settings, design, masters):
@@ -531,6 +555,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--settings")
+    parser.add_argument("--final", action="store_true", help="the DEF is a final layout, which holds the growth after placement")
     arguments = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     settings_path = arguments.settings or os.path.join(root, "flow", f"{arguments.level}.tcl")
@@ -553,7 +578,8 @@ def main():
     print(f"check: {len(design['components'])} components, {len(design['nets'])} nets, {len(design['pins'])} pins")
 
     print("check: utilization")
-    check_utilization(arguments.level, design, masters, target["utilization"])
+    growth = None if arguments.final else growth_allowance(settings)
+    check_utilization(arguments.level, design, masters, target["utilization"], growth)
     print("check: macros, halos and keep-outs")
     check_macros(settings, design, masters)
     if "partitions" in settings:
