@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
+include tests/agg/agg.mk
 
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
@@ -51,7 +52,7 @@ signoff-early: place-eue_tile place-eue_agg place-eue_top
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-ci: model-test signoff-function flow-ci signoff-early check-floorplan
+ci: model-test test-agg signoff-function flow-ci signoff-early check-floorplan
 	@echo "ci: all checks passed"
 
 # Every level to GDS, then the sign-off of each level and the own checks

@@ -4,7 +4,7 @@ Wavellite-EUE design review
 The architecture plan was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix that the plan and the interface now hold,
-and the run that covers it. A second review of the interface found three more
+and the run that covers it. A second review of the plan found three more
 cases, listed after the first thirteen.
 
 Findings

@@ -792,11 +792,11 @@ follows.
      - covered by
    * - ``msg_ready`` ignores a command
      - a message is taken while the clear writes zero
-     - an assertion in the aggregator, run by every testbench run; the top
-       refuses CLEAR during a pass, so the ordering run cannot provoke it
+     - the aggregator unit testbench, which drives a clear while messages
+       wait, since the top refuses CLEAR during a pass
    * - the clear writes at once
      - the clear and a message's read use one bank in one cycle
-     - the same assertion
+     - the aggregator unit testbench (clears with messages in flight)
    * - ``pass_done`` ignores the banks
      - the pulse comes while the last message is in its sum stage
      - workload, saturation and counts, which read every sum after done

@@ -2119,6 +2119,7 @@ package eue_tb_env_pkg;
       int          stalls;
       int          count;
       logic [31:0] even_word;
+      int          bias_base;
       run_case("iteration2", cycles, stalls);
 
       // Three weight sets on one graph
@@ -2161,6 +2162,26 @@ package eue_tb_env_pkg;
       run_pass(0, count);
       expect_from_model(count);
       drain_and_check(count, "states of iteration 0 after writes to iteration 1");
+
+      // Requantize with the largest multiplier and a shift of 31. Sums near
+      // 4.2 million give results from about 120 up to the clamp at 127, and
+      // from 4,210,753 up the product of the multiplier's high byte reaches
+      // bit 30.
+      note("requantization with the largest multiplier");
+      bias_base = 384 + 32 * 2;
+      for (int w = bias_base; w < bias_base + 24; w++) begin
+        weight_target[w] = 32'(random_range(rng_main, 4100000, 4300000));
+      end
+      weight_target[bias_base + 24] = 32'd65535;
+      weight_target[bias_base + 25] = 32'd31;
+      weight_target[bias_base + 26] = 32'd65535;
+      weight_target[bias_base + 27] = 32'd31;
+      load_weights(4);
+      clear_sums();
+      run_pass(2, count);
+      expect_from_model(count);
+      drain_and_check(count, "states requantized with the largest multiplier");
+      readout_and_check(MAX_NODES, "sums requantized with the largest multiplier");
     endtask
 
     // ------------------------------------------------------------------
