@@ -1,7 +1,7 @@
 Wavellite-EUE integration notes
 ===============================
 
-Wavellite-EUE (``eue_top``) is a hard block of about 300 x 254 um in ASAP7. It
+Wavellite-EUE (``eue_top``) is a hard block of 313.362 x 254.07 um in ASAP7. It
 routes signals on M1 to M7 and takes power on M8 and M9 from the chip's bump
 array. You connect it to the node-update engine on its west edge, to the graph
 loader on its south edge and to the APB bus on its north edge. Every port and

@@ -499,28 +499,29 @@ the macro powers above comes before placement.
 Floorplan
 ---------
 
-The die is about 300 x 254 um (1.18:1). The tiles sit in two rows, and a band
-between the rows holds the top region at the west and the aggregator at the
-east. The band touches the west edge, so the node-state load and the readout
-stay inside the top, and every tile touches the band.
+The die is 313.362 x 254.07 um (1.23:1). The tiles sit in two rows, and a
+band between the rows holds the top region at the west and the aggregator at
+the east. The band touches the west edge, so the node-state load and the
+readout stay inside the top, and every tile touches the band.
 
 .. code-block:: text
 
-    y=254 +----------------------+---+----------------------+
-          | u_tile0 (R0)         |   | u_tile1 (R0)         |  north: APB, scan
-    y=181 +----------------------+---+----------------------+
-          |   10 um channel                                 |
-    y=171 +-----------------+----+--------------------------+
-    west  | top region      |    | u_agg                    |
-    nl_*  | node banks,     |    | four sum banks,          |
-    rs_*  | gather, loader, |    | crossbar, readout        |
-    clk   | APB             |    |                          |
-    y=83  +-----------------+----+--------------------------+
-          |   10 um channel                                 |
-    y=73  +----------------------+---+----------------------+
-          | u_tile2 (MX)         |   | u_tile3 (MX)         |  south: el_*, ed_*
-    y=0   +----------------------+---+----------------------+
-          x=0                  145 155                    300
+    y=254 +------------------------+---+------------------------+
+          | u_tile0 (R0)           |   | u_tile1 (R0)           |  north: APB, scan
+    y=181 +------------------------+---+------------------------+
+          |   10 um channel                                     |
+    y=171 +-----------------+----+------------------------------+
+    west  | top region      |    | u_agg                        |
+    nl_*  | node banks,     |    | four sum banks,              |
+    rs_*  | gather, loader, |    | crossbar, readout            |
+    clk   | APB             |    |                              |
+    y=83  +-----------------+----+------------------------------+
+          |   10 um channel                                     |
+    y=73  +------------------------+---+------------------------+
+          | u_tile2 (MX)           |   | u_tile3 (MX)           |  south: el_*, ed_*
+    y=0   +------------------------+---+------------------------+
+          x=0                    152 162  top region to 143,   313
+                                          u_agg from 153
 
 Sizes
 ~~~~~
@@ -549,49 +550,44 @@ Sizes
      - 1,404.5
      - receiver sums (four in the aggregator)
 
-Each outline takes the cell estimate at 0.14 um2 a cell, adds the macro area,
-and divides by the 56% utilization. Utilization counts standard cells and
-macros over the core area.
+Utilization counts standard cells, taps and macros over the core area. The
+plan sized each outline from a cell estimate at 0.14 um2 a cell. At RTL freeze
+the outlines were derived again from the measured areas: the cell area of the
+synthesized netlist with its scan flops and taps, grown by the share that the
+clock tree, hold buffers and repairs added in the previous final layout, plus
+the macro area, over 0.56. The document *Floorplan* gives the arithmetic.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
-     - cell area (um2)
-     - macro area (um2)
-     - area at 56% (um2)
-     - outline (um)
-     - utilization
+     - plan estimate
+     - outline at RTL freeze (um)
+     - die area (um2)
+     - final utilization
    * - ``eue_tile``
-     - 22,000
-     - 3,080
-     - 2,829
-     - 10,552
-     - 145 x 73
-     - 55.8%
-   * - ``eue_agg``, first estimate
-     - 20,000
-     - 2,800
-     - 5,618
-     - 15,032
-     - 171 x 88
-     - 55.9%
-   * - top region
-     - 11,000
-     - 1,540
-     - 2,809
-     -
-     - 119 x 88
-     - 41.5%
+     - 22,000 cells, 145 x 73 um
+     - 151.794 x 73
+     - 11,081.0
+     - 56.3%
+   * - ``eue_agg``
+     - 20,000 cells, 171 x 88 um
+     - 160.326 x 88
+     - 14,108.7
+     - 56.1%
+   * - ``eue_top``
+     - 300 x 254 um
+     - 313.362 x 254.07
+     - 79,615.9
+     - no target
 
-The die width is two tiles and one channel (145 + 10 + 145 = 300 um). The
-height is two tile rows, the band and two channels (73 + 10 + 88 + 10 + 73 =
-254 um). The band's 88 um are set by the 84 um sum macro. The aggregator's
-width follows its own synthesis at 56%, as (0.14 x cells + 5,618) / (0.56 x
-88) um, which gives 171 um at 20,000 cells and 142 um at 10,000. The top region
-takes the rest of the band less the 10 um channel. The outlines are derived
-again from the first synthesis and fixed at RTL freeze.
+The die width is two tiles and one channel (151.794 + 9.774 + 151.794 =
+313.362 um). The height is two tile rows, the band and two channels (73 + 10 +
+88 + 10 + 73 um, rounded up to whole rows). The band's 88 um are set by the
+84 um sum macro. The tile is wider than planned because its cells average
+0.160 um2 rather than 0.14, and the aggregator narrower because it needs about
+8,800 cells rather than 20,000. The top region takes the rest of the band less
+the 10 um channel.
 
 Partition layout
 ~~~~~~~~~~~~~~~~
@@ -601,7 +597,7 @@ outer face as three facing pairs, each pair with its pin edges toward a shared
 channel. The edge-list pair is at the west end above the gather-request logic,
 the weight pair in the middle above the MAC array, and the edge-state pair at
 the east end above the write-back stage. The macros are 83.6 um wide in all
-(2 x 8.36 + 4 x 16.72), which leaves 61.4 um of the tile's 145 um for the three
+(2 x 8.36 + 4 x 16.72), which leaves 68.2 um of the tile's 151.8 um for the three
 pin channels and the halos. The 42 um macros leave 31 um of full-width rows
 along the inner face, and the 21.6 um weight pair leaves 51.4 um below it for
 the array, into which the 128-bit weight bus drops straight from the middle
