@@ -555,7 +555,7 @@ plan sized each outline from a cell estimate at 0.14 um2 a cell. At RTL freeze
 the outlines were derived again from the measured areas: the cell area of the
 synthesized netlist with its scan flops and taps, grown by the share that the
 clock tree, hold buffers and repairs added in the previous final layout, plus
-the macro area, over 0.56. The document *Floorplan* gives the arithmetic.
+the macro area, over 0.56. The document *Wavellite-EUE floorplan* gives the arithmetic.
 
 .. list-table::
    :header-rows: 1
