@@ -3,14 +3,20 @@ Project checks
 
 The sign-off command judges most targets of Wavellite-EUE. The checks below
 cover the rest: they simulate the design where a simulation is the proof,
-read the layout and the reports of the layout stages, and time the three
-levels together. ``make signoff`` runs them all through ``make own-checks``,
-which runs every check and fails at the end if any of them failed. A check
-that cannot read its inputs fails, and each one prints a ``PASS`` or
-``FAIL`` line for every item that it judges.
+read the final layout and the reports of the layout stages, and time the
+three levels together. ``make signoff`` runs them all through
+``make own-checks``, which runs every check and fails at the end if any of
+them failed. A check that cannot read its inputs fails with ``cannot run``,
+and each one prints a ``PASS`` or ``FAIL`` line for every item that it
+judges.
 
 You can run one check by its target, for example ``make check-slvt``. The
-work files go to ``build/checks/``.
+work files go to ``build/checks/``, or to the folder that you give as
+``CHECK_WORK``. Flat timing and the IR split read the sign-off runs in
+``build/signoff/LEVEL/``. You can point them elsewhere with
+``CHECK_SIGNOFF``, or point flat timing alone with ``FLAT_SIGNOFF``, for
+example at a folder of parasitics that you extracted with
+``signoff run signoff/LEVEL.toml --only parasitics --out DIR/LEVEL``.
 
 Checks
 ------
@@ -22,14 +28,13 @@ Checks
      - reads
      - bound
    * - ``check-fourstate``
-     - the top RTL, then every level's final netlist (or, until all three
-       exist, the synthesized ones) with the ASAP7 cell models
+     - the top RTL, then every level's ``6_final.v`` (or, until all three
+       exist, ``1_synth.v``) with the ASAP7 cell models
      - no control output unknown at any clock edge after reset, and
        ``STATUS`` reports the pass done
    * - ``check-scan-shift-LEVEL``
-     - the level's stitched netlist (``6_final.v``, ``6_place.v``, or a
-       netlist written from ``6_place.def``), with the partitions' netlists
-       at the top
+     - the level's ``6_final.v``, with the partitions' ``6_final.v`` at the
+       top
      - every chain runs from ``scan_in[k]`` to ``scan_out[k]``, holds at
        least one flop and one clock, and shifts a random pattern without a
        mismatch
@@ -37,26 +42,24 @@ Checks
      - each level's ``6_final.v``, else ``1_synth.v``
      - at most 32% of the level's own standard cells are SLVT
    * - ``check-outline``
-     - the top's ``6_final.def``, else ``6_place.def``, and the partitions'
-       abstracts
-     - die aspect ratio 1.1 to 1.3, every channel between partitions more
-       than 0 and at most 10 um
+     - the top's ``6_final.def`` and the partitions' ``views/LEVEL.lef``
+     - die aspect ratio 1.1 to 1.3, every partition inside the die, every
+       channel between partitions more than 0 and at most 10 um
    * - ``check-route-LEVEL``
-     - ``reports/congestion.rpt``, ``reports/route_drc.rpt`` and
-       ``logs/route.log`` of the level, and its layout
-     - no overflow box in a macro channel, no router violation or
-       pin-access message at an SRAM
+     - the routing stage's reports and log, and ``6_final.def``
+     - no overflow in a macro channel, no router violation or pin-access
+       message at an SRAM
    * - ``check-flat-timing``
-     - every level's final netlist and parasitics from sign-off, and the
-       top's functional and shift constraints
+     - the netlist and the ``SS`` and ``FF`` parasitics of each level's
+       sign-off run, and the top's functional and shift constraints
      - no negative setup or hold slack at the slow and fast corners
    * - ``check-clock-skew``
-     - the boundary tables of flat timing, else each level's clock arrival
-       report
-     - registers on either side of a partition boundary within 40 ps at
-       every corner
+     - the register tables of flat timing
+     - registers on either side of a partition boundary within 40 ps in
+       every mode and corner
    * - ``check-ir-split``
-     - each level's ``build/signoff/LEVEL/report.json``
+     - each level's ``report.json`` of a whole sign-off run of the current
+       ``6_final.def``
      - each partition at most 0.6%, the top at most 2.4%, and the top with
        the worst partition at most 3%
 
@@ -84,52 +87,114 @@ also traces each flop's clock back through buffers and clock gates to a
 port. The shift itself runs in Icarus Verilog with ``scan_en`` high and both
 clocks at 10 ns, and compares each ``scan_out`` bit after the chain's length.
 
+Flat timing
+-----------
+
+One timing session runs for each mode (``func``, ``shift``) and corner
+(``slow``, ``fast``). It links the three levels from the netlists that
+sign-off extracted (``layout/final.v``), so that the netlist and the
+parasitics are of one layout, and falls back to ``6_final.v`` where that
+file is missing. Each partition copy reads its level's
+``parasitics/SS.spef`` or ``parasitics/FF.spef`` under its instance, and the
+top reads its own. A missing parasitics file fails the session, and so
+does a sign-off run whose ``layout/final.def`` is older than the level's
+``6_final.def``. Clocks are propagated, and the top constraints set the 5%
+derates.
+
+A boundary path is one that passes a port of a partition copy and whose
+launching and capturing registers lie on different sides. The session
+writes these files to ``CHECK_WORK/flat/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``flat_MODE_CORNER.rpt``
+     - worst setup and hold slack of the whole design and of each boundary,
+       and the worst paths in full
+   * - ``boundary_MODE_CORNER.tsv``
+     - the worst path to every boundary endpoint, for setup and hold, with
+       its slack and the clock arrival at the launching and the capturing
+       register's clock pin
+   * - ``registers_MODE_CORNER.tsv``
+     - every register of those paths, with its side (``top``, ``u_tile0``
+       and so on), the side it talks to, and its clock arrival
+
+Clock arrivals are read at the register's clock pin from the propagated
+clock, in ps from the clock edge at the ``clk`` or ``pclk`` port. In the
+path table the launch takes the late arrival and the capture the early one
+for setup, and the reverse for hold. The register table is written with
+the derates taken off, because the boundary budget counts the OCV on the
+two trees apart from the spread. It gives the late arrival at the slow
+corner and the early arrival at the fast corner.
+
+Clock spread
+------------
+
+The skew check groups the registers of ``registers_MODE_CORNER.tsv`` by the
+pair of sides (``u_agg / u_tile1``, for example) and judges the spread, the
+latest arrival less the earliest, against 40 ps. Registers that only reach
+an input or output port of the top are not in the table.
+
 Macro channels
 --------------
 
 A macro channel is the space between two facing macros, or between a macro
 and the core edge, that is at most 15 um wide and holds no other macro. At
 the top the partitions count as macros. Overflow outside those regions is
-counted but not judged here.
+reported but not judged here.
 
-Report formats
---------------
+Routing reports
+---------------
 
-The routing stages write these files in ``build/LEVEL/``:
+The routing stage runs the global router twice, first (``groute``) and
+after the repair of the global routes (``repair``), and then the detailed
+router. The route check reads these files in ``build/LEVEL/``, and fails on
+any line of a report that it cannot read:
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - written by
      - content
-   * - ``reports/congestion.rpt``
-     - global routing, with ``-congestion_report_file``
-     - one ``violation type:`` entry with a ``bbox`` line for each
-       overflowing box, empty when none overflows
+   * - ``reports/groute_overflow.rpt``, ``reports/repair_overflow.rpt``
+     - the tracks over capacity after each global route, summed over macro
+       channels, beside macros and elsewhere
+   * - ``reports/groute_congestion.rpt``, ``reports/repair_congestion.rpt``
+     - one ``violation type:`` entry with ``srcs``, ``comment`` and ``bbox``
+       lines for each overflowing box, written only when that route
+       overflows
    * - ``reports/route_drc.rpt``
-     - detailed routing, with ``-output_drc``
-     - one ``violation type:`` entry with ``srcs`` and ``bbox`` lines for each
-       violation, empty when there is none
-   * - ``logs/route.log``
-     - detailed routing
-     - the router's messages, read for pin-access messages that name an
-       SRAM
-   * - ``reports/clock_arrival_CORNER.tsv``
-     - the clock tree stage, at the slow and fast corners
-     - columns ``pin``, ``arrival_ps`` and ``peer``, described below
+     - one ``violation type:`` entry with ``srcs`` and ``bbox`` lines for
+       each violation that detailed routing leaves, empty when there is none
+   * - ``logs/8_route.log``
+     - the final congestion table of each global route, the overflow lines
+       of each summary, the count of routing violations at the end, and any
+       pin-access message
 
-In the clock arrival report, each row gives a register clock pin on a port
-path and its propagated arrival from the level's ``clk`` port, in ps. A
-partition gives ``-`` as the peer. The top gives the partition instance that
-its register talks to, and one row for each partition's clock pin
-(``u_tile0/clk``) with the peer ``clock``. The skew check reads these only
-when flat timing has not run.
+The check holds each summary to the overflow lines of the log and counts
+the final congestion tables, so a summary left from an earlier run fails.
+A congestion report older than ``7_cts.odb`` is of an earlier run and is
+left out. The check places each congestion box against its own channel
+regions, taken from the macros in ``6_final.def``, and fails when a box
+falls in a channel or a summary counts tracks in macro channels. A router
+violation fails when its sources name an SRAM or its box touches one, and a
+pin-access message fails when it names an SRAM.
+
+IR split
+--------
+
+The IR split reads the ``ir_drop_pct`` figure of each level's sign-off
+report. It cannot run, and fails, while a level's report is missing, stops
+before its ``ir`` check, or lists a ``6_final.def`` whose hash differs from
+the file now in ``build/LEVEL/``.
 
 Failure cases
 -------------
 
 Each check has a bad input in ``tests/cases/bad_*`` and a target
-``check-NAME-bad`` that passes only when the check fails on it.
-``make own-checks-bad`` runs them all. ``check-flat-timing-bad`` needs every
-level's final netlist.
+``check-NAME-bad`` that passes only when the check fails on it with the
+expected message. ``make own-checks-bad`` runs them all.
+``check-flat-timing-bad`` links the final netlists and parasitics of every
+level, as the real run does, so it needs them.

@@ -1,5 +1,5 @@
 #!/usr/bin/python3
-"""Clock spread between registers across partition boundaries"""
+"""Clock spread across partition boundaries"""
 
 import argparse
 import csv
@@ -8,8 +8,7 @@ import sys
 
 LIMIT_PS = 40.0
 CORNERS = ["slow", "fast"]
-TILES = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"]
-LEVEL_OF = {"u_tile0": "eue_tile", "u_tile1": "eue_tile", "u_tile2": "eue_tile", "u_tile3": "eue_tile", "u_agg": "eue_agg"}
+COLUMNS = ["pin", "side", "peer", "arrival_ps"]
 
 failures = []
 
@@ -20,84 +19,64 @@ def report(ok, name, detail):
         failures.append(name)
 
 
-def read_table(path, columns):
+def read_registers(path):
+    """Clock arrival at each boundary register, with its side and the side it talks to."""
     with open(path) as handle:
-        rows = list(csv.DictReader((line for line in handle if not line.startswith("#")), delimiter="\t"))
+        rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         raise ValueError(f"{path} has no rows")
-    missing = [column for column in columns if column not in rows[0]]
+    missing = [column for column in COLUMNS if column not in rows[0]]
     if missing:
         raise ValueError(f"{path} lacks columns {missing}")
-    return rows
+    registers = []
+    for number, row in enumerate(rows, 2):
+        try:
+            arrival = float(row["arrival_ps"])
+        except (TypeError, ValueError):
+            raise ValueError(f"{path} line {number} has no arrival: {row}") from None
+        if row["side"] == row["peer"]:
+            raise ValueError(f"{path} line {number} gives the same side twice: {row['pin']}")
+        registers.append((row["side"], row["peer"], arrival, row["pin"]))
+    return registers
 
 
-def from_flat(path, corner):
-    """Launch and capture clock arrivals of every boundary path of flat timing."""
-    rows = read_table(path, ["from", "to", "from_side", "to_side", "launch_clock_ps", "capture_clock_ps"])
-    worst = {}
-    for row in rows:
-        key = " / ".join(sorted([row["from_side"], row["to_side"]]))
-        skew = float(row["capture_clock_ps"]) - float(row["launch_clock_ps"])
-        if key not in worst or abs(skew) > abs(worst[key][0]):
-            worst[key] = (skew, row["from"], row["to"])
-    for key, (skew, start, end) in sorted(worst.items()):
-        report(abs(skew) <= LIMIT_PS, f"skew/{corner}/{key}", f"{skew:+.1f} ps from {start} to {end} (limit {LIMIT_PS:.0f} ps)")
-    return bool(worst)
-
-
-def from_levels(build, corner):
-    """Arrivals composed from each level's own clock report."""
-    tables = {}
-    for level in ("eue_tile", "eue_agg", "eue_top"):
-        path = os.path.join(build, level, "reports", f"clock_arrival_{corner}.tsv")
-        if not os.path.exists(path):
-            raise FileNotFoundError(path)
-        print(f"skew: reading {path}")
-        tables[level] = read_table(path, ["pin", "arrival_ps", "peer"])
-
-    # Add each partition copy's own arrival to the top's arrival at its clock pin
-    block_clock = {row["pin"].split("/")[0]: float(row["arrival_ps"]) for row in tables["eue_top"] if row["peer"] == "clock"}
+def judge(path, mode, corner):
+    """Spread of the registers on either side of each boundary."""
     groups = {}
-    for instance, level in LEVEL_OF.items():
-        if instance not in block_clock:
-            raise ValueError(f"the top report gives no clock arrival at {instance}/clk")
-        peers = ["top"] + (["u_agg"] if instance in TILES else TILES)
-        for row in tables[level]:
-            for peer in peers:
-                key = " / ".join(sorted([instance, peer]))
-                groups.setdefault(key, []).append((block_clock[instance] + float(row["arrival_ps"]), f"{instance}/{row['pin']}"))
-    for row in tables["eue_top"]:
-        if row["peer"] not in ("clock", "-"):
-            key = " / ".join(sorted(["top", row["peer"]]))
-            groups.setdefault(key, []).append((float(row["arrival_ps"]), row["pin"]))
+    for side, peer, arrival, pin in read_registers(path):
+        key = " / ".join(sorted([side, peer]))
+        groups.setdefault(key, []).append((arrival, pin, side))
     for key, members in sorted(groups.items()):
         low, high = min(members), max(members)
+        sides = {side for _, _, side in members}
         spread = high[0] - low[0]
-        report(spread <= LIMIT_PS, f"skew/{corner}/{key}", f"spread {spread:.1f} ps, {low[1]} to {high[1]} (limit {LIMIT_PS:.0f} ps)")
-    return bool(groups)
+        detail = (f"spread {spread:.1f} ps over {len(members)} registers, {low[0]:.1f} ps at {low[1]} "
+                  f"to {high[0]:.1f} ps at {high[1]} (limit {LIMIT_PS:.0f} ps)")
+        if len(sides) < 2:
+            report(False, f"skew/{mode}/{corner}/{key}", f"registers on one side only: {detail}")
+            continue
+        report(spread <= LIMIT_PS, f"skew/{mode}/{corner}/{key}", detail)
+    return len(groups)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", default="build/checks/flat", help="folder of the flat timing tables")
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     arguments = parser.parse_args()
 
-    for corner in CORNERS:
-        flat = os.path.join(arguments.flat, f"boundary_{arguments.mode}_{corner}.tsv")
-        try:
-            if os.path.exists(flat):
-                print(f"skew: reading {flat}")
-                found = from_flat(flat, corner)
-            else:
-                print(f"skew: no flat table {flat}, composing the levels' clock reports")
-                found = from_levels(arguments.build, corner)
-        except (OSError, ValueError, KeyError) as error:
-            report(False, f"skew/{corner}", f"cannot run: {error}")
-            continue
-        if not found:
-            report(False, f"skew/{corner}", "no boundary registers found")
+    for mode in arguments.modes:
+        for corner in CORNERS:
+            path = os.path.join(arguments.flat, f"registers_{mode}_{corner}.tsv")
+            if not os.path.exists(path):
+                report(False, f"skew/{mode}/{corner}", f"cannot run: no register table {path} from flat timing")
+                continue
+            print(f"skew: reading {path}")
+            try:
+                if not judge(path, mode, corner):
+                    report(False, f"skew/{mode}/{corner}", "no boundary registers found")
+            except (OSError, ValueError) as error:
+                report(False, f"skew/{mode}/{corner}", f"cannot run: {error}")
     print(f"skew: {len(failures)} failures")
     return 1 if failures else 0
 

@@ -90,20 +90,22 @@ def main():
     parser.add_argument("--lef", nargs="*", help="partition abstracts to read instead")
     arguments = parser.parse_args()
 
-    # Read the latest top layout and the partitions' abstracts
-    candidates = [os.path.join(arguments.build, "eue_top", name) for name in ("6_final.def", "6_place.def")]
-    path = arguments.def_file or next((name for name in candidates if os.path.exists(name)), None)
-    if path is None or not os.path.exists(path):
-        report(False, "outline", f"no top DEF ({' or '.join(candidates)})")
+    # Read the final top layout and the partitions' final abstracts
+    path = arguments.def_file or os.path.join(arguments.build, "eue_top", "6_final.def")
+    if not os.path.exists(path):
+        report(False, "outline", f"cannot run: no top layout {path}")
         return 1
     print(f"outline: reading {path}")
-    lefs = arguments.lef or [os.path.join(arguments.build, level, f"{level}.lef") for level in ("eue_tile", "eue_agg")]
+    lefs = arguments.lef or [os.path.join(arguments.build, level, "views", f"{level}.lef") for level in ("eue_tile", "eue_agg")]
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     macro_lefs = [os.path.join(platform, f"{name}.lef") for name in ("fakeram_256x64",)]
     missing = [name for name in lefs + macro_lefs if not os.path.exists(name)]
     if missing:
-        report(False, "outline", f"missing abstracts {missing}")
+        report(False, "outline", f"cannot run: missing abstracts {missing}")
         return 1
+    for lef in lefs:
+        if os.path.getmtime(lef) > os.path.getmtime(path):
+            print(f"outline: note: {lef} is newer than {path}, so the top may hold an earlier outline of that partition")
     sizes = lef_sizes(lefs + macro_lefs)
     try:
         die, components = read_def(path)

@@ -12,7 +12,12 @@ from check_outline import box, gap, lef_sizes, read_def  # noqa: E402
 # A gap wider than this between two macros, or a macro and the core edge, is open floor
 MAX_CHANNEL_UM = 15.0
 MACRO_MASTER = re.compile(r"^(fakeram\w*|eue_tile|eue_agg)$")
+SRAM_MACROS = ("fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeram_256x128")
+PASSES = ("groute", "repair")
+REGIONS = {"macro channels": "channel", "beside macros": "macro", "elsewhere": "core"}
 BBOX = re.compile(r"bbox\s*=\s*\(\s*(-?[\d.]+)\s*,\s*(-?[\d.]+)\s*\)\s*-\s*\(\s*(-?[\d.]+)\s*,\s*(-?[\d.]+)\s*\)\s*on\s+Layer\s+(\S*)")
+LAYER_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$")
+PIN_ACCESS = re.compile(r"DRT-0073|DRT-1231|[Nn]o access point")
 
 failures = []
 
@@ -34,23 +39,81 @@ def read_violations(path):
             entry = {"type": text.split(":", 1)[1].strip(), "srcs": "", "box": None, "layer": "", "line": number}
             entries.append(entry)
         elif entry is None:
-            raise ValueError(f"line {number} comes before any violation: {text[:60]}")
+            raise ValueError(f"{path} line {number} comes before any violation: {text[:60]}")
         elif text.startswith("srcs:"):
             entry["srcs"] = text[5:].strip()
         elif text.startswith("bbox"):
             match = BBOX.match(text)
             if not match:
-                raise ValueError(f"line {number} has an unread box: {text[:60]}")
+                raise ValueError(f"{path} line {number} has an unread box: {text[:60]}")
             entry["box"] = tuple(float(value) for value in match.group(1, 2, 3, 4))
             entry["layer"] = match.group(5)
-        elif "congestion information" in text or "overflow" in text:
-            entry["info"] = text
+        elif text.startswith("comment:") or text.startswith("congestion information:"):
+            entry["info"] = text.split(":", 1)[1].strip()
         else:
-            raise ValueError(f"line {number} is not read: {text[:60]}")
+            raise ValueError(f"{path} line {number} is not read: {text[:60]}")
     for entry in entries:
         if entry["box"] is None:
-            raise ValueError(f"violation at line {entry['line']} has no box")
+            raise ValueError(f"{path}: the violation at line {entry['line']} has no box")
     return entries
+
+
+def read_overflow_summary(path):
+    """Tracks over capacity by region, from the routing stage's own summary."""
+    lines = [line.rstrip("\n") for line in open(path)]
+    if not lines or lines[0].split() != ["region", "tracks", "over", "capacity"]:
+        raise ValueError(f"{path} line 1 is not the summary header: {lines[0][:60] if lines else 'empty file'}")
+    tracks = {}
+    for number, line in enumerate(lines[1:], 2):
+        match = re.match(r"^(macro channels|beside macros|elsewhere)\s+(\d+)$", line.strip())
+        if not match:
+            raise ValueError(f"{path} line {number} is not read: {line[:60]}")
+        tracks[REGIONS[match.group(1)]] = int(match.group(2))
+    if sorted(tracks) != sorted(REGIONS.values()):
+        raise ValueError(f"{path} lacks regions: has {sorted(tracks)}")
+    return tracks
+
+
+def read_route_log(path):
+    """Final congestion tables, overflow lines, pin-access messages and the end of detailed routing."""
+    lines = open(path, errors="replace").read().splitlines()
+    tables, summaries, access, finished = [], {}, [], None
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if "Final congestion report:" in line:
+            # Read the table up to its total, every line of it
+            rows, index = {}, index + 1
+            while index < len(lines) and lines[index].strip() == "":
+                index += 1
+            if index >= len(lines) or not lines[index].split()[:2] == ["Layer", "Resource"]:
+                raise ValueError(f"{path} line {index + 1}: no header after the final congestion report")
+            index += 1
+            while index < len(lines):
+                text = lines[index].strip()
+                index += 1
+                if set(text) == {"-"}:
+                    continue
+                match = LAYER_ROW.match(text)
+                if not match:
+                    raise ValueError(f"{path} line {index}: congestion row not read: {text[:70]}")
+                rows[match.group(1)] = int(match.group(7))
+                if match.group(1) == "Total":
+                    break
+            if "Total" not in rows:
+                raise ValueError(f"{path}: a final congestion report has no total row")
+            tables.append(rows)
+            continue
+        match = re.match(r"^route: (\w+) overflow (macro channels|beside macros|elsewhere) (\d+) tracks$", line)
+        if match:
+            summaries.setdefault(match.group(1), {})[REGIONS[match.group(2)]] = int(match.group(3))
+        match = re.match(r"^route: (\d+) routing violations", line)
+        if match:
+            finished = int(match.group(1))
+        if PIN_ACCESS.search(line):
+            access.append(line.strip())
+        index += 1
+    return tables, summaries, access, finished
 
 
 def channels(macros, core):
@@ -70,8 +133,7 @@ def channels(macros, core):
         edges = {"west": (core[0], bottom, left, top), "east": (right, bottom, core[2], top),
                  "south": (left, core[1], right, bottom), "north": (left, top, right, core[3])}
         for side, space in edges.items():
-            width = max(space[2] - space[0], space[3] - space[1]) if side in () else \
-                (space[2] - space[0] if side in ("west", "east") else space[3] - space[1])
+            width = space[2] - space[0] if side in ("west", "east") else space[3] - space[1]
             if 0 < width <= MAX_CHANNEL_UM and not any(
                     gap(other, space) and gap(other, space)[0] == "overlap" for name, other in macros if name != first_name):
                 regions.append((f"{first_name}-{side} edge", space))
@@ -86,32 +148,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--build", default="build")
-    parser.add_argument("--reports", help="folder of the routing reports instead of build/LEVEL/reports")
-    parser.add_argument("--def", dest="def_file", help="layout DEF instead of the level's own")
-    parser.add_argument("--log", help="detailed-route log instead of build/LEVEL/logs/route.log")
+    parser.add_argument("--level-dir", help="folder with reports/, logs/ and 6_final.def instead of build/LEVEL")
     arguments = parser.parse_args()
     level = arguments.level
-    reports = arguments.reports or os.path.join(arguments.build, level, "reports")
-    congestion_path = os.path.join(reports, "congestion.rpt")
+    folder = arguments.level_dir or os.path.join(arguments.build, level)
+    reports = os.path.join(folder, "reports")
+    layout = os.path.join(folder, "6_final.def")
+    log_path = os.path.join(folder, "logs", "8_route.log")
+    summaries = [os.path.join(reports, f"{name}_overflow.rpt") for name in PASSES]
     drc_path = os.path.join(reports, "route_drc.rpt")
-    log_path = arguments.log or os.path.join(arguments.build, level, "logs", "route.log")
-    layouts = [os.path.join(arguments.build, level, name) for name in ("6_final.def", "6_place.def")]
-    layout = arguments.def_file or next((name for name in layouts if os.path.exists(name)), None)
 
-    missing = [path for path in (congestion_path, drc_path) if not os.path.exists(path)]
-    if layout is None or not os.path.exists(layout):
-        missing.append(" or ".join(layouts))
+    missing = [path for path in [layout, log_path, drc_path] + summaries if not os.path.exists(path)]
     if missing:
-        report(False, f"route/{level}", f"missing {missing}")
+        report(False, f"route/{level}", f"cannot run: missing {missing}")
         return 1
-    print(f"route: reading {layout}, {congestion_path}, {drc_path}")
+    print(f"route: reading {layout}, {log_path} and {reports}")
 
     # Find the macros and their channels
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-    lefs = [os.path.join(platform, f"{name}.lef") for name in
-            ("fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeram_256x128")]
-    lefs += [path for path in (os.path.join(arguments.build, name, f"{name}.lef") for name in ("eue_tile", "eue_agg"))
-             if os.path.exists(path)]
+    lefs = [os.path.join(platform, f"{name}.lef") for name in SRAM_MACROS]
+    for name in ("eue_tile", "eue_agg"):
+        abstract = os.path.join(arguments.build, name, "views", f"{name}.lef")
+        if os.path.exists(abstract):
+            lefs.append(abstract)
     sizes = lef_sizes(lefs)
     try:
         die, components = read_def(layout)
@@ -122,42 +181,67 @@ def main():
               if MACRO_MASTER.match(master) and master in sizes]
     unknown = [master for _, master, _, _, _ in components if MACRO_MASTER.match(master) and master not in sizes]
     if unknown:
-        report(False, f"route/{level}", f"no abstract for {sorted(set(unknown))}")
+        report(False, f"route/{level}", f"cannot run: no abstract for {sorted(set(unknown))}")
         return 1
     regions = channels(macros, die)
     print(f"route: {len(macros)} macros, {len(regions)} macro channel regions up to {MAX_CHANNEL_UM} um wide")
 
-    # Overflow in macro channels
+    # Read every report, failing on any line that is not understood
     try:
-        congestion = read_violations(congestion_path)
+        tables, logged, log_access, finished = read_route_log(log_path)
+        tracks = {name: read_overflow_summary(path) for name, path in zip(PASSES, summaries)}
         violations = read_violations(drc_path)
-    except ValueError as error:
-        report(False, f"route/{level}", str(error))
+        boxes = []
+        reference = os.path.join(folder, "7_cts.odb")
+        for name in PASSES:
+            path = os.path.join(reports, f"{name}_congestion.rpt")
+            if not os.path.exists(path):
+                continue
+            if os.path.exists(reference) and os.path.getmtime(path) < os.path.getmtime(reference):
+                print(f"route: note: {path} is older than {reference}, so it is left out as a report of an earlier run")
+                continue
+            print(f"route: reading {path}")
+            boxes += [dict(entry, source=name) for entry in read_violations(path)]
+    except (OSError, ValueError) as error:
+        report(False, f"route/{level}", f"cannot run: {error}")
         return 1
-    in_channels = [(entry, name) for entry in congestion for name, space in regions if touches(entry["box"], space)]
+
+    # Hold the summaries to the log, so neither is stale
+    if len(tables) != len(PASSES):
+        report(False, f"route/{level}", f"the log has {len(tables)} final congestion reports, not {len(PASSES)}")
+    for name in PASSES:
+        if logged.get(name) != tracks[name]:
+            report(False, f"route/{level}/{name}", f"the summary {tracks[name]} differs from the log {logged.get(name)}")
+    if finished is None:
+        report(False, f"route/{level}", "the log does not show detailed routing to its end")
+
+    # Overflow in macro channels
+    for name, table in zip(PASSES, tables):
+        print(f"route: {name} global route, {table['Total']} tracks over capacity in all, "
+              f"{tracks[name]['channel']} in macro channels, {tracks[name]['macro']} beside macros")
+    in_channels = [(entry, name) for entry in boxes for name, space in regions if touches(entry["box"], space)]
     for entry, name in in_channels[:10]:
         print(f"route: overflow in channel {name}: {entry['type']} {entry['box']} {entry['layer']} {entry.get('info', '')}")
-    report(not in_channels, f"overflow/{level}",
-           f"{len(congestion)} overflow boxes, {len({id(entry) for entry, _ in in_channels})} in macro channels")
+    channel_tracks = max(tracks[name]["channel"] for name in PASSES)
+    report(not in_channels and channel_tracks == 0, f"overflow/{level}",
+           f"{channel_tracks} tracks over capacity in macro channels, "
+           f"{len({id(entry) for entry, _ in in_channels})} of {len(boxes)} congestion boxes in macro channels")
 
-    # Pin access on SRAM pins
-    srams = {name for name, _ in macros if not name.startswith("u_tile") and not name.startswith("u_agg")}
+    # Router violations and pin access on SRAM pins
+    srams = {name.replace("\\", "") for name, master, _, _, _ in components if master in SRAM_MACROS}
     sram_boxes = [space for name, space in macros if name in srams]
     access = []
     for entry in violations:
         named = [sram for sram in srams if re.search(rf"(inst|iterm):{re.escape(sram)}\b", entry["srcs"].replace("\\", ""))]
         if named or any(touches(entry["box"], space) for space in sram_boxes):
             access.append((entry, named))
-    if os.path.exists(log_path):
-        print(f"route: reading {log_path}")
-        for line in open(log_path):
-            if re.search(r"DRT-0073|DRT-1231|[Nn]o access point", line) and any(sram in line.replace("\\", "") for sram in srams):
-                access.append(({"type": line.strip(), "box": None, "layer": ""}, []))
-    else:
-        print(f"route: note: no router log at {log_path}, so its pin-access messages are not read")
+    for line in log_access:
+        if any(sram in line.replace("\\", "") for sram in srams):
+            access.append(({"type": line, "box": None, "layer": ""}, []))
     for entry, named in access[:10]:
         print(f"route: at an SRAM: {entry['type']} {entry['box']} {entry['layer']} {named}")
-    report(not access, f"pin_access/{level}", f"{len(violations)} router violations, {len(access)} at SRAM pins")
+    report(not access, f"pin_access/{level}",
+           f"{len(violations)} router violations left, {len(log_access)} pin-access messages, {len(access)} at SRAM pins")
 
     print(f"route: {len(failures)} failures in {level}")
     return 1 if failures else 0

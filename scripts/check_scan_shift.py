@@ -29,30 +29,6 @@ def report(ok, name, detail):
         failures.append(name)
 
 
-def pick_netlist(level, build, work):
-    """The latest stitched netlist of a level, written from its DEF if need be."""
-    for stage in ("6_final", "6_place"):
-        path = os.path.join(build, level, f"{stage}.v")
-        if os.path.exists(path):
-            return path
-    definition = os.path.join(build, level, "6_place.def")
-    if not os.path.exists(definition):
-        return None
-    target = os.path.join(work, "netlists", f"{level}_6_place.v")
-    if os.path.exists(target) and os.path.getmtime(target) >= os.path.getmtime(definition):
-        return target
-    os.makedirs(os.path.dirname(target), exist_ok=True)
-    print(f"scan: writing {target} from {definition}", flush=True)
-    environment = dict(os.environ, CHECK_DEF=definition, CHECK_VERILOG=target, CHECK_BUILD=build)
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "def_to_verilog.tcl")
-    result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4", script],
-                            env=environment, capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(target):
-        print(result.stdout[-2000:] + result.stderr[-2000:])
-        return None
-    return target
-
-
 def write_cell_models(path):
     """Copy the kit's RVT cell models for every threshold, timing blocks replaced by plain wires."""
     source = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
@@ -229,16 +205,10 @@ def main():
     # Pick the netlists
     files = arguments.netlist
     if not files:
-        files = []
-        for name in [level] + PARTITIONS.get(level, []):
-            path = pick_netlist(name, arguments.build, arguments.work)
-            if path is None:
-                report(False, f"netlist/{name}", f"no stitched netlist or placed DEF under {arguments.build}/{name}")
-                return 1
-            files.append(path)
+        files = [os.path.join(arguments.build, name, "6_final.v") for name in [level] + PARTITIONS.get(level, [])]
     for path in files:
         if not os.path.exists(path):
-            report(False, "netlist", f"{path} does not exist")
+            report(False, "netlist", f"cannot run: {path} does not exist")
             return 1
         print(f"scan: reading {path}", flush=True)
 

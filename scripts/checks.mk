@@ -3,6 +3,8 @@
 CHECK_PYTHON ?= /usr/bin/python3
 CHECK_BUILD ?= build
 CHECK_WORK ?= $(CHECK_BUILD)/checks
+CHECK_SIGNOFF ?= $(CHECK_BUILD)/signoff
+FLAT_SIGNOFF ?= $(CHECK_SIGNOFF)
 CHECK_LEVELS := eue_tile eue_agg eue_top
 STA ?= sta
 FLAT_MODES := func shift
@@ -59,20 +61,20 @@ check-flat-timing:
 	@mkdir -p $(CHECK_WORK)/flat; failed=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat: $$mode $$corner"; \
-	  FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(CHECK_BUILD)/signoff FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_OUT=$(CHECK_WORK)/flat timeout 3600 $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl \
 	    > $(CHECK_WORK)/flat/$${mode}_$${corner}.log 2>&1 || failed="$$failed $$mode/$$corner"; \
 	  grep '^flat:' $(CHECK_WORK)/flat/$${mode}_$${corner}.log; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed:$$failed"; exit 1; fi
 
-# Clock spread across partition boundaries, from flat timing where it has run
+# Clock spread across partition boundaries, from the register tables of flat timing
 check-clock-skew:
-	$(CHECK_PYTHON) scripts/check_clock_skew.py --flat $(CHECK_WORK)/flat --build $(CHECK_BUILD)
+	$(CHECK_PYTHON) scripts/check_clock_skew.py --flat $(CHECK_WORK)/flat --modes $(FLAT_MODES)
 
 # Static IR drop shared out between the levels
 check-ir-split:
-	$(CHECK_PYTHON) scripts/check_ir_split.py --signoff $(CHECK_BUILD)/signoff
+	$(CHECK_PYTHON) scripts/check_ir_split.py --signoff $(CHECK_SIGNOFF) --build $(CHECK_BUILD)
 
 # Each check must fail on its bad input
 own-checks-bad:
@@ -107,11 +109,10 @@ check-outline-bad:
 	  --lef tests/cases/bad_outline/partitions.lef,FAIL outline/aspect)
 
 check-route-bad:
-	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_route_reports.py eue_tile --reports tests/cases/bad_route \
-	  --def tests/cases/bad_route/layout.def --log tests/cases/bad_route/none.log,FAIL overflow/eue_tile)
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_route_reports.py eue_tile --level-dir tests/cases/bad_route,FAIL overflow/eue_tile)
 
 check-clock-skew-bad:
-	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_clock_skew.py --flat tests/cases/bad_clock_skew,FAIL skew/slow)
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_clock_skew.py --flat tests/cases/bad_clock_skew --modes func,FAIL skew/func/slow)
 
 check-ir-split-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_ir_split.py --signoff tests/cases/bad_ir,FAIL ir/eue_tile)
@@ -119,6 +120,6 @@ check-ir-split-bad:
 # Needs each level's final netlist, as the real run does
 check-flat-timing-bad:
 	@mkdir -p $(CHECK_WORK)/bad/flat
-	@$(call expect_miss,env FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(CHECK_BUILD)/signoff FLAT_MODE=func \
+	@$(call expect_miss,env FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_MODE=func \
 	  FLAT_CORNER=slow FLAT_OUT=$(CHECK_WORK)/bad/flat FLAT_SDC=tests/cases/bad_flat_timing/eue_top_func_late.sdc \
 	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl,negative setup slack)

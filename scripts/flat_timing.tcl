@@ -8,6 +8,7 @@ set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
 set path_limit 20000
 file mkdir $out_dir
+file delete $out_dir/flat_${mode}_$corner.rpt $out_dir/boundary_${mode}_$corner.tsv $out_dir/registers_${mode}_$corner.tsv
 set partitions {u_tile0 eue_tile u_tile1 eue_tile u_tile2 eue_tile u_tile3 eue_tile u_agg eue_agg}
 set problems {}
 
@@ -35,15 +36,21 @@ foreach level {eue_tile eue_agg eue_top} {
     puts "flat: FAIL no final netlist of $level"
     exit 1
   }
+  set extracted $signoff/$level/layout/final.def
+  set layout $build/$level/6_final.def
+  if {[file exists $extracted] && [file exists $layout] && [file mtime $extracted] < [file mtime $layout]} {
+    lappend problems "the sign-off run of $level is older than $layout"
+  }
   puts "flat: reading $netlist"
   read_verilog $netlist
 }
 link_design eue_top
 
 # Read parasitics, one file for each partition copy
+# Sign-off names its extraction corners as the kit does (SS, TT, FF).
 set spef_count 0
 foreach {instance level} $partitions {
-  set spef $signoff/$level/parasitics/$corner.spef
+  set spef $signoff/$level/parasitics/$corner_tag.spef
   if {[file exists $spef]} {
     puts "flat: reading $spef for $instance"
     read_spef -path $instance $spef
@@ -52,7 +59,7 @@ foreach {instance level} $partitions {
     lappend problems "no parasitics $spef for $instance"
   }
 }
-set spef $signoff/eue_top/parasitics/$corner.spef
+set spef $signoff/eue_top/parasitics/$corner_tag.spef
 if {[file exists $spef]} {
   puts "flat: reading $spef for the top"
   read_spef $spef
@@ -82,6 +89,21 @@ proc side {pin} {
   return top
 }
 
+# Clock arrival at a register clock pin, in ps
+# The path end's own source latency reads 0 in this timer, so the arrival is taken from the pin itself.
+proc clock_arrival {pin min_max} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc is_register_clock {pin} {
+  return [expr {![sta::Pin_is_top_level_port $pin] && [get_property $pin is_register_clock]}]
+}
+
 # Whole-design slack
 set report [open $out_dir/flat_${mode}_$corner.rpt w]
 puts $report "mode $mode, corner $corner, $spef_count parasitic files"
@@ -99,12 +121,14 @@ foreach {instance level} $partitions {
 set table [open $out_dir/boundary_${mode}_$corner.tsv w]
 puts $table "check\tfrom\tto\tfrom_side\tto_side\tslack_ps\tlaunch_clock_ps\tcapture_clock_ps"
 set boundary_worst {max {} min {}}
-foreach {check kind} {max setup min hold} {
+set registers {}
+foreach {check kind other} {max setup min min hold max} {
   set ends [find_timing_paths -through $boundary_pins -path_delay $check -group_path_count $path_limit \
     -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
   set count 0
   foreach path_end $ends {
     set end_pin [$path_end pin]
+
     # Take the launching register's clock pin, the last clock pin before the data starts
     set pins [[$path_end path] pins]
     if {[get_full_name [lindex $pins 0]] eq [get_full_name $end_pin]} {
@@ -122,11 +146,28 @@ foreach {check kind} {max setup min hold} {
     if {$from_side eq $to_side} {
       continue
     }
+
+    # Find the capturing register's clock pin, none at an output port
+    set capture_pin ""
+    if {![sta::Pin_is_top_level_port $end_pin]} {
+      set capture_pin [get_property $path_end endpoint_clock_pin]
+    }
+
+    # Read both clock arrivals at the pins, launch late and capture early for setup
+    set launch ""
+    if {[is_register_clock $start_pin]} {
+      set launch [clock_arrival $start_pin $check]
+      dict set registers "[get_full_name $start_pin] $to_side" [list $start_pin $from_side $to_side]
+    }
+    set capture ""
+    if {$capture_pin ne "" && [is_register_clock $capture_pin]} {
+      set capture [clock_arrival $capture_pin $other]
+      dict set registers "[get_full_name $capture_pin] $from_side" [list $capture_pin $to_side $from_side]
+    }
     set slack [sta::time_sta_ui [$path_end slack]]
-    set launch [sta::time_sta_ui [$path_end source_clk_latency]]
-    set capture [sta::time_sta_ui [$path_end target_clk_delay]]
-    puts $table [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $kind [get_full_name $start_pin] \
-      [get_full_name $end_pin] $from_side $to_side $slack $launch $capture]
+    puts $table [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $kind [get_full_name $start_pin] \
+      [get_full_name $end_pin] $from_side $to_side $slack \
+      [expr {$launch eq "" ? "-" : [format %.1f $launch]}] [expr {$capture eq "" ? "-" : [format %.1f $capture]}]]
     set key "$from_side -> $to_side"
     if {![dict exists $boundary_worst $check $key] || $slack < [dict get $boundary_worst $check $key]} {
       dict set boundary_worst $check $key $slack
@@ -165,6 +206,28 @@ with_output_to_variable text {
 set report [open $out_dir/flat_${mode}_$corner.rpt a]
 puts $report "\nWorst paths of the whole design\n$text"
 close $report
+
+# Clock arrival at every register of a boundary path
+# The derates are taken off first, because the boundary budget counts the
+# spread apart from the OCV on the two trees. The slow corner then gives the
+# late arrival and the fast corner the early one.
+unset_timing_derate
+set register_side [dict get {slow max typical max fast min} $corner]
+sta::worst_slack_cmd $register_side
+set arrivals [open $out_dir/registers_${mode}_$corner.tsv w]
+puts $arrivals "pin\tside\tpeer\tarrival_ps"
+dict for {key entry} $registers {
+  lassign $entry pin own peer
+  set name [get_full_name $pin]
+  set arrival [clock_arrival $pin $register_side]
+  if {$arrival eq ""} {
+    lappend problems "no clock arrival at $name"
+    continue
+  }
+  puts $arrivals [format "%s\t%s\t%s\t%.1f" $name $own $peer $arrival]
+}
+close $arrivals
+puts "flat: $mode $corner [dict size $registers] boundary registers, $register_side clock arrivals"
 
 # Judge
 if {$worst_setup < 0} {
