@@ -4,6 +4,7 @@ import argparse
 import fnmatch
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -36,6 +37,23 @@ def reader_options(platform, lef_files, cell_gds):
     return options
 
 
+def partition_places(def_file, names):
+    """{instance: (x, y)} in DEF units of the components whose cell is one of names, and the DEF's units a micron."""
+    places = {}
+    microns = 1000
+    units = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)")
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(def_file) as text:
+        for line in text:
+            found = units.match(line)
+            if found:
+                microns = int(found.group(1))
+            match = pattern.match(line)
+            if match and match.group(2) in names:
+                places[match.group(1)] = (int(match.group(3)), int(match.group(4)))
+    return places, microns
+
+
 def main():
     arguments = parse_arguments()
     platform = arguments.platform
@@ -55,6 +73,27 @@ def main():
         options = db.LoadLayoutOptions()
         options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
         layout.read(path, options)
+
+    # Put each partition where the DEF places it. The DEF reader mirrors a
+    # partition about its origin without moving it back into its box, because
+    # the partition's layout is not known yet when the DEF is read.
+    partitions = {os.path.basename(os.path.dirname(os.path.abspath(path))) for path in arguments.gds}
+    places, def_microns = partition_places(arguments.def_file, partitions)
+    def_units = layout.dbu
+    for instance in top.each_inst():
+        if instance.cell.name not in partitions:
+            continue
+        box = instance.bbox()
+        name = instance.property("NAME") or instance.property(1)
+        wanted = places.get(name) if name else None
+        if wanted is None:
+            print(f"merge: no DEF place for an instance of {instance.cell.name}", file=sys.stderr)
+            return 1
+        shift = db.Vector(round(wanted[0] / def_microns / def_units) - box.left,
+                          round(wanted[1] / def_microns / def_units) - box.bottom)
+        if shift != db.Vector(0, 0):
+            print(f"merge: {name} moved by {shift.x * def_units:.3f}, {shift.y * def_units:.3f} um to its DEF place")
+            instance.transform(db.Trans(shift))
 
     # Drop the partitions' own top-level leftovers and report what stays empty
     for cell in list(layout.top_cells()):

@@ -54,3 +54,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after floorplan and placement"
+
+# Every message feature is 0 to 127, so bit 7 of each of the 32 features on
+# the four links carries nothing and the aggregator does not read it
+[[allow]]
+what = "unread_input"
+names = ["msg_data[7]", "msg_data[15]", "msg_data[23]", "msg_data[31]", "msg_data[39]", "msg_data[47]", "msg_data[55]", "msg_data[63]", "msg_data[71]", "msg_data[79]", "msg_data[87]", "msg_data[95]", "msg_data[103]", "msg_data[111]", "msg_data[119]", "msg_data[127]", "msg_data[135]", "msg_data[143]", "msg_data[151]", "msg_data[159]", "msg_data[167]", "msg_data[175]", "msg_data[183]", "msg_data[191]", "msg_data[199]", "msg_data[207]", "msg_data[215]", "msg_data[223]", "msg_data[231]", "msg_data[239]", "msg_data[247]", "msg_data[255]"]
+reason = "a new edge state feature is clamped to 0..127, so bit 7 of every message feature is always 0 and is not read"

@@ -49,6 +49,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after floorplan and placement"
 
+# Functional mode drops setup on the scan ports, which makes them read as
+# asynchronous inputs there
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_agg.scan_in", "u_tile*.scan_in"]
+reason = "scan data moves only while scan_en is high; functional mode holds scan_en low, so no scan flop takes scan_in and nothing crosses"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "presetn"]
@@ -63,3 +72,9 @@ reason = "the request, acknowledge and core-alive flags of the register crossing
 scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata", "u_bridge.response_rdata", "u_bridge.response_error"]
 reason = "held while the request or the acknowledge is high, and loaded on the other side only under its synchronized flag"
+
+# The register map is word-aligned
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte-address bits 1 and 0 are ignored"
