@@ -38,6 +38,9 @@ one into ``placed.png``. The stage targets are:
    * - ``views-LEVEL`` (partitions)
      - ``flow/views.tcl``
      - ``views/LEVEL.lef``, ``views/LEVEL_CORNER.lib``
+   * - ``insertion-LEVEL`` (partitions)
+     - ``flow/insertion.tcl``
+     - ``views/LEVEL_CORNER_insertion.tcl`` (slow, fast)
 
 A stage runs again only when the content of its inputs changes. Every stage
 keeps a hash of its inputs (the checkpoint before it, its script, the shared
@@ -79,13 +82,38 @@ only on paths from the port, and one chain serves all of the port's registers. T
 corner's setup slack at the end, and routing does not start unless it is at
 least 0.
 
-At the top, the partitions are sinks of the tree with the clock insertion
-delay that their views give, so the tree delays the top's own registers to
-meet the partitions' registers. The registers on either side of a partition
-boundary must lie within 40 ps of each other at every corner. The top's clock
-reports (``cts_skew_CORNER.rpt``, ``final_clock_CORNER.rpt``) include the
-partitions' inner latency. Flat timing across the levels is the final check of
-that spread.
+At the top, the partitions are sinks of the tree, so the tree delays the top's
+own registers to meet the partitions' registers. The registers on either side
+of a partition boundary must lie within 40 ps of each other at every corner.
+A partition view gives the insertion delay of the partition's latest register,
+but the port registers of a tile are among its earliest (about 160 ps against
+196 ps at the slow corner), so a tree balanced against the view leaves them
+about 35 ps ahead of the top.
+
+The tree is therefore balanced at the port registers. For each partition and
+for the slow and fast corners, ``flow/insertion.tcl`` times the final layout
+as the views are timed and writes the clock arrival at the registers next to a
+data port to ``build/LEVEL/views/LEVEL_CORNER_insertion.tcl``. Scan and reset
+ports are left out, because they reach every register. The top's clock-tree
+stage then reads copies of the views (``build/eue_top/balance/``) whose clock
+tree paths start in the middle of the range of these arrivals, because the
+spread is judged from the earliest register to the latest, and builds the tree
+against them. Only the clock tree paths differ from the views, and routing and
+the final stage read the views themselves. The top's clock reports from the
+tree stage (``cts_skew_CORNER.rpt``) therefore count the partitions' inner
+latency at their port registers, and ``final_clock_CORNER.rpt`` at their latest
+registers.
+
+The tree builder may still place a partition anywhere within its skew limit,
+which is most of the 40 ps. Once the tree stands, the stage therefore compares,
+at the slow corner and without derates, the clock arrival at each partition's
+clock pin plus the middle of its port registers' insertion with the middle of
+the top registers that talk to that partition. Where the partition comes
+early, ``BUFx4f`` buffers are put in series at its clock pin, one at a time,
+while each brings the two closer. The log tells the offset before and after
+(``cts: u_tile0 port registers 24.6 ps before the top's boundary registers,
+4.1 ps after 1 buffers``). A partition that comes late is only reported. Flat
+timing across the levels is the final check of the spread.
 
 .. list-table:: Clock-tree settings
    :header-rows: 1
@@ -108,6 +136,12 @@ that spread.
    * - ``clock_min_layer``
      - M4
      - lowest layer of clock wires
+   * - ``clock_delay_buffer``
+     - ``BUFx4f_ASAP7_75t_L``
+     - buffer that delays a partition's clock pin at the top
+   * - ``partition_clock_buffers``
+     - 6
+     - most buffers at one partition's clock pin
    * - ``setup_margin``
      - 10 ps
      - setup slack that the repair aims at after the tree
@@ -150,6 +184,11 @@ only.
 M2 is held back most because the cells' pins are reached on it. With 0.5 on
 M2, the aggregator's first global route overflowed in the strip between its
 SRAMs and its south edge.
+
+The top holds back only 0.20 of M2. With 0.30, its global route left one
+track of overflow on M2 at the west edge of the third node bank once the tree
+was balanced at the partitions' port registers. Other settings that were tried
+there left one to three tracks, so the margin is small.
 
 The stage sums the overflow that global routing leaves in three regions and
 writes it to ``groute_overflow.rpt`` (``repair_overflow.rpt`` after a timing

@@ -1,13 +1,69 @@
 # Clock tree
 
+# Balance the partitions at their port registers
+# A partition view gives the insertion delay of its latest register, which the
+# tree would meet with the top's registers. The registers that talk across the
+# boundary come earlier, so the tree is built against a copy of the view whose
+# clock tree paths start in the middle of the port registers' insertion, as
+# measured on the partition's final layout. Timing arcs are left as they are.
+set balance_targets {}
+proc balance_view {path} {
+  set view_dir [file dirname $path]
+  set name [file rootname [file tail $path]]
+  set insertion_file $view_dir/${name}_insertion.tcl
+  if {![regexp {^(.+)_(slow|fast)$} $name -> design corner] || ![file exists $insertion_file]} {
+    return $path
+  }
+  set port_insertion {}
+  source $insertion_file
+  dict with port_insertion $design $corner {
+    set target [expr {($port_min + $port_max) / 2.0}]
+  }
+  dict set ::balance_targets $design $corner $target
+
+  set source [open $path]
+  set lines [split [read $source] \n]
+  close $source
+  set shift ""
+  set balanced {}
+  foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path} $line -> kind]} {
+      set shift first
+    } elseif {[regexp {timing\(\)|pin\(} $line]} {
+      set shift ""
+    } elseif {$shift ne "" && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail]} {
+      set values [split $numbers ,]
+      if {$shift eq "first"} {
+        set shift [expr {$target - [lindex $values 0]}]
+        puts [format "cts: %s %s clock tree path moved by %.1f ps to start at %.1f ps" $design $kind $shift $target]
+      }
+      set moved {}
+      foreach value $values {
+        lappend moved [format %.2f [expr {$value + $shift}]]
+      }
+      set line $head[join $moved ,]$tail
+      set shift first
+    }
+    lappend balanced $line
+  }
+  file mkdir $::build_dir/balance
+  set copy $::build_dir/balance/[file tail $path]
+  set output [open $copy w]
+  puts -nonewline $output [join $balanced \n]
+  close $output
+  puts [format "cts: %s %s port registers %.1f to %.1f ps, all registers %.1f to %.1f ps" \
+    $design $corner $port_min $port_max $all_min $all_max]
+  return $copy
+}
+
 # Read the slow and the fast corner
 # load.tcl reads one corner's views, so each file it reads is also read for the
 # fast corner (FF cells, the partition's fast view, the same SRAM view).
 define_corners slow fast
 rename read_liberty read_liberty_once
 proc read_liberty {path} {
-  read_liberty_once -corner slow $path
-  read_liberty_once -corner fast [string map {_SS_ _FF_ _slow.lib _fast.lib} $path]
+  read_liberty_once -corner slow [balance_view $path]
+  read_liberty_once -corner fast [balance_view [string map {_SS_ _FF_ _slow.lib _fast.lib} $path]]
 }
 source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
@@ -24,6 +80,8 @@ foreach {name value} {
   clock_max_skew 30
   clock_cluster_size 24
   clock_cluster_diameter 50
+  clock_delay_buffer BUFx4f_ASAP7_75t_L
+  partition_clock_buffers 6
   clock_min_layer M4
   setup_margin 10
   hold_margin 8
@@ -134,6 +192,110 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Delay each partition's clock pin to meet the top's registers at its boundary
+# The tree may place a partition anywhere within its skew limit, which is most
+# of the 40 ps that the registers on either side of a boundary may lie apart.
+# Buffers at the partition's clock pin bring the middle of its port registers
+# to the middle of the top registers that talk to it, at the slow corner and
+# without derates. A partition that comes late is only reported.
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+proc boundary_middle {instance partition_pattern} {
+  set data_pins {}
+  foreach pin [get_pins $instance/*] {
+    if {![regexp {/(clk|rst_n|scan_.*)$} [get_full_name $pin]]} {
+      lappend data_pins $pin
+    }
+  }
+  set clock_pins {}
+  foreach pin [get_fanout -from $data_pins -endpoints_only] {
+    if {![sta::Pin_is_top_level_port $pin] && ![regexp $partition_pattern [get_full_name $pin]]} {
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"] {
+        dict set clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  foreach pin [get_fanin -to $data_pins -startpoints_only] {
+    if {![sta::Pin_is_top_level_port $pin] && [get_property $pin is_register_clock]
+        && ![regexp $partition_pattern [get_full_name $pin]]} {
+      dict set clock_pins [get_full_name $pin] $pin
+    }
+  }
+  set arrivals {}
+  foreach pin [dict values $clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+if {[dict size $balance_targets] > 0} {
+  set instances {}
+  foreach placement [concat {*}[dict values $partitions]] {
+    lappend instances [lindex $placement 0]
+  }
+  set partition_pattern "^([join $instances |])/"
+  unset_timing_derate
+  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+  set core_area [$block getCoreArea]
+  set index 0
+  dict for {partition placements} $partitions {
+    set target [dict get $balance_targets $partition slow]
+    foreach placement $placements {
+      set instance [lindex $placement 0]
+      set clock_pin [[$block findInst $instance] findITerm clk]
+      estimate_parasitics -placement
+      set top_middle [boundary_middle $instance $partition_pattern]
+      set early [expr {$top_middle - [clock_arrival [get_pins $instance/clk]] - $target}]
+      set before $early
+      set count 0
+      while {$count < $partition_clock_buffers} {
+        set box [$clock_pin getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin]), [$core_area xMax] - [$delay_master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin]), [$core_area yMax] - [$delay_master getHeight])}]
+        set buffer [odb::dbInst_create $block $delay_master partition_clock_buffer_$index]
+        set net [odb::dbNet_create $block partition_clock_$index]
+        $net setSigType CLOCK
+        set feed [$clock_pin getNet]
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set next [expr {$top_middle - [clock_arrival [get_pins $instance/clk]] - $target}]
+
+        # Take the buffer out again where it overshoots by more than it helps
+        if {abs($next) >= abs($early)} {
+          $clock_pin disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          $clock_pin connect $feed
+          estimate_parasitics -placement
+          break
+        }
+        set early $next
+        incr count
+        incr index
+      }
+      puts [format "cts: %s port registers %.1f ps before the top's boundary registers, %.1f ps after %d buffers" \
+        $instance $before $early $count]
+    }
+  }
+  detailed_placement
+  global_connect
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 set reports $build_dir/reports
 foreach corner {slow fast} {

@@ -33,6 +33,9 @@ set pin_regions {
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+# Hold back less of M2 than the partitions do. The top's M2 overflowed by a
+# track at the west edge of the third node bank with 0.3 held back.
+set route_adjustments {M2 0.2 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
 set supply_pin_layer M9
 
 # Power grid

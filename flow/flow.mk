@@ -80,3 +80,17 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(lev
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) abstract check-floorplan picture-placed picture-final)) picture
 
 include flow/route.mk
+
+# Measure each partition's port registers for the top's clock tree
+INSERTION_CORNERS := slow fast
+define port_insertion
+$(BUILD)/$(1)/views/$(1)_%_insertion.tcl: $(BUILD)/$(1)/views/$(1)_%.lib $(BUILD)/$(1)/6_final.odb flow/insertion.tcl $$(call route_common,$(1)) FORCE
+	$$(call hashed_stage,$(1),insertion,insertion_$$*,$$@,$$(filter-out FORCE,$$^),FLOW_CORNER=$$*)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call port_insertion,$(level))))
+PORT_INSERTION := $(foreach level,$(PARTITIONS),$(foreach corner,$(INSERTION_CORNERS),\
+  $(BUILD)/$(level)/views/$(level)_$(corner)_insertion.tcl))
+$(BUILD)/eue_top/7_cts.odb: $(PORT_INSERTION)
+.PRECIOUS: $(PORT_INSERTION)
+$(foreach level,$(PARTITIONS),$(eval insertion-$(level): $(filter $(BUILD)/$(level)/%,$(PORT_INSERTION))))
+.PHONY: $(addprefix insertion-,$(PARTITIONS))
