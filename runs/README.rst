@@ -100,5 +100,88 @@ that stage.
      -
      - 5,298 / 6,928
 
-Areas of R01 and R05 are cell and macro area. Percentages are utilization of
-the core.
+   * - R06
+     - eue_tile
+     - final
+     - +34.6
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 58.7%
+   * - R06
+     - eue_agg
+     - final
+     - +61.5
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 59.1%
+   * - R06
+     - eue_top
+     - final
+     - +166.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 76,309 (die)
+   * - R07
+     - eue_tile
+     - final
+     - +20.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 11,081 (die), 56.3%
+   * - R07
+     - eue_agg
+     - final
+     - +40.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 14,109 (die), 56.1%
+   * - R07
+     - eue_top
+     - final
+     - +137.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 79,616 (die)
+   * - R08
+     - eue_tile
+     - sign-off, PASS
+     - +29.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 11,081 (die), 56.3%
+   * - R08
+     - eue_agg
+     - sign-off, PASS
+     - +41.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 14,109 (die), 56.1%
+   * - R08
+     - eue_top
+     - sign-off, FAIL (5 checks)
+     - +142.4
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 79,616 (die)
+
+Areas of R01 and R05 are cell and macro area; the others give the die area
+or the utilization of the core. R08's figures are the sign-off command's, after
+its own extraction; the others are the flow's.

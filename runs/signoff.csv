@@ -1,0 +1,41 @@
+name,figure,value
+eue_agg,bench_edge_cycles,7.999
+eue_agg,cell_area_um2,2021.74
+eue_agg,core_area_um2,13792.5
+eue_agg,die_area_um2,14108.7
+eue_agg,excepted_endpoints,0
+eue_agg,exceptions,2
+eue_agg,hold_slack_ns,0.009715
+eue_agg,period_ns,1.25
+eue_agg,power_mw,26.0784
+eue_agg,setup_slack_ns,0.041574
+eue_agg,synth_cells,8767
+eue_agg,timed_endpoints,11398
+eue_agg,wire_length_um,150762
+eue_tile,bench_edge_cycles,7.999
+eue_tile,cell_area_um2,3186.71
+eue_tile,core_area_um2,10816.5
+eue_tile,die_area_um2,11081
+eue_tile,excepted_endpoints,0
+eue_tile,exceptions,2
+eue_tile,hold_slack_ns,0.007625
+eue_tile,period_ns,1.25
+eue_tile,power_mw,28.4907
+eue_tile,setup_slack_ns,0.029762
+eue_tile,synth_cells,15647
+eue_tile,timed_endpoints,19860
+eue_tile,wire_length_um,109447
+eue_top,bench_edge_cycles,7.999
+eue_top,cell_area_um2,2602.11
+eue_top,core_area_um2,79615.9
+eue_top,die_area_um2,79615.9
+eue_top,excepted_endpoints,372
+eue_top,exceptions,20
+eue_top,hold_slack_ns,0.001648
+eue_top,max_delays_ns,11.25
+eue_top,period_ns,1.25
+eue_top,power_mw,161.153
+eue_top,setup_slack_ns,0.142384
+eue_top,synth_cells,11253
+eue_top,timed_endpoints,15738
+eue_top,wire_length_um,242086
