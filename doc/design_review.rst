@@ -101,16 +101,19 @@ Findings
      - medium
      - Each bump is the strap points under a 16 um pad, with M8 and M9 straps
        of at least 1.6 um, and a grid-only IR run comes before placement.
-     - grid-only IR run and the sign-off IR check, neither run yet
+     - grid-only IR run (R02: top 0.59% on VDD, 0.73% on VSS, an estimate
+       from macro power alone), and the sign-off IR check (R08: tile 0.39%,
+       aggregator 0.28%, top 1.93%)
    * - 11
      - The aggregator's height is fixed by the 84 um macro and its width by
        the tiles' message pins. At about 10,000 cells it sits at 47% in
        171 x 88 um against 56%.
      - medium
-     - The aggregator's width follows its synthesis at 56%, the top region
-       takes the rest of the band, and messages that miss it pass one top
-       register stage.
-     - utilization check on the placed aggregator, not run yet
+     - The aggregator's width follows its synthesis at 56%, and the top
+       region takes the rest of the band. Every tile's message pins land over
+       the aggregator, so no top register stage is needed.
+     - floorplan check on the placed aggregator, and the sign-off's
+       utilization figure (R07, R08: 56.1%)
    * - 12
      - A tile message register drives an aggregator input register 10 um
        away. At the fast corner about 45 ps of arrival meets about 52 ps of
@@ -119,14 +122,16 @@ Findings
      - Every partition input has a minimum input delay of -55 ps, so the
        receiving partition pads its port paths. Flat hold at the fast corner
        runs from the first clock-tree views.
-     - flat timing script at the fast corner, not run yet
+     - flat timing script at the fast corner (fast hold +1.6 ps over the
+       whole design), and the boundary clock spread check
    * - 13
      - Routing at -62 ps of WNS leaves -17 to -42 ps at sign-off, because
        routing gives back only 20 to 45 ps on similar blocks.
      - medium
      - WNS within 5% of the period at placement before RTL freeze, and at
        least 0 after the clock tree before global routing.
-     - run records at each level, none yet
+     - run records R02 to R08 (placed WNS within 62 ps at every level, WNS
+       at least 0 after every clock tree)
    * - 14
      - A registered ready input can reorder or repeat beats, because the
        logic behind it acts on a ready one cycle old.
@@ -153,8 +158,9 @@ Findings
 Status of the covering runs
 ---------------------------
 
-The testbench runs named above are being written from the specification. None
-of them has been run yet, and neither have the Murphi pipeline model, the
-four-state run, the trial synthesis, the IR runs, the utilization check or the
-flat timing script, so no finding is closed by a run yet. The reference model
-and its test cases exist, and the model's self-test passes.
+Every testbench run named above passes on the RTL and on the synthesized and
+final netlists of each partition, from random start states. The protocol
+models pass, and the aggregator's unit testbench covers the two clear
+counterexamples that the top cannot provoke. The sign-off command passes on
+the tile and the aggregator (R08). The top's whole run and the boundary clock
+spread are still open, as the table of runs and the pending list say.
