@@ -108,12 +108,22 @@ The tree builder may still place a partition anywhere within its skew limit,
 which is most of the 40 ps. Once the tree stands, the stage therefore compares,
 at the slow corner and without derates, the clock arrival at each partition's
 clock pin plus the middle of its port registers' insertion with the middle of
-the top registers that talk to that partition. Where the partition comes
-early, ``BUFx4f`` buffers are put in series at its clock pin, one at a time,
-while each brings the two closer. The log tells the offset before and after
-(``cts: u_tile0 port registers 24.6 ps before the top's boundary registers,
-4.1 ps after 1 buffers``). A partition that comes late is only reported. Flat
+every register across its boundaries. Where the partition comes early,
+``BUFx4f`` buffers are put in series at its clock pin, one at a time, while
+each brings the two closer. The log tells the offset before and after
+(``cts: u_agg port registers 24.9 ps before the registers across its boundary,
+7.4 ps after 1 buffers``). A partition that comes late is only reported. Flat
 timing across the levels is the final check of the spread.
+
+The partitions are trimmed in the order of ``partitions`` in the level's
+settings, the tiles first. A partition that is already trimmed counts across
+a later one's boundary with its clock pin arrival plus the middle of its port
+registers' insertion, and one that is not yet trimmed is left out. The tiles
+are therefore trimmed against the top's registers alone, and the aggregator
+against the top's registers and the tiles' message links. You must keep the
+aggregator last. The aggregator's input registers are among its latest, and
+the tiles' message-link registers among their earliest, so a trim that counts
+only the top's registers puts the aggregator late against the tiles.
 
 .. list-table:: Clock-tree settings
    :header-rows: 1

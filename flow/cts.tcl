@@ -193,12 +193,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Delay each partition's clock pin to meet the top's registers at its boundary
+# Delay each partition's clock pin to meet the registers across its boundary
 # The tree may place a partition anywhere within its skew limit, which is most
 # of the 40 ps that the registers on either side of a boundary may lie apart.
 # Buffers at the partition's clock pin bring the middle of its port registers
-# to the middle of the top registers that talk to it, at the slow corner and
-# without derates. A partition that comes late is only reported.
+# to the middle of every register that talks to it, at the slow corner and
+# without derates. A partition counts there with its clock pin arrival plus its
+# port register target, and only once its own pin is trimmed, so the tiles are
+# trimmed against the top and the aggregator against the top and the tiles'
+# message links. A partition that comes late is only reported.
 proc clock_arrival {pin} {
   sta::worst_slack_cmd max
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -206,6 +209,15 @@ proc clock_arrival {pin} {
     return ""
   }
   return [sta::time_sta_ui [$path arrival]]
+}
+proc register_arrival {pin} {
+  set arrival [clock_arrival $pin]
+  set name [get_full_name $pin]
+  if {$arrival ne "" && [regexp {^([^/]+)/clk$} $name -> instance]
+      && [dict exists $::trimmed_targets $instance]} {
+    set arrival [expr {$arrival + [dict get $::trimmed_targets $instance]}]
+  }
+  return $arrival
 }
 proc boundary_middle {instance partition_pattern} {
   set data_pins {}
@@ -230,7 +242,7 @@ proc boundary_middle {instance partition_pattern} {
   }
   set arrivals {}
   foreach pin [dict values $clock_pins] {
-    set arrival [clock_arrival $pin]
+    set arrival [register_arrival $pin]
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }
@@ -242,7 +254,7 @@ if {[dict size $balance_targets] > 0} {
   foreach placement [concat {*}[dict values $partitions]] {
     lappend instances [lindex $placement 0]
   }
-  set partition_pattern "^([join $instances |])/"
+  set trimmed_targets {}
   unset_timing_derate
   set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
   set core_area [$block getCoreArea]
@@ -252,9 +264,16 @@ if {[dict size $balance_targets] > 0} {
     foreach placement $placements {
       set instance [lindex $placement 0]
       set clock_pin [[$block findInst $instance] findITerm clk]
+      set untrimmed {}
+      foreach other $instances {
+        if {![dict exists $trimmed_targets $other]} {
+          lappend untrimmed $other
+        }
+      }
+      set partition_pattern "^([join $untrimmed |])/"
       estimate_parasitics -placement
-      set top_middle [boundary_middle $instance $partition_pattern]
-      set early [expr {$top_middle - [clock_arrival [get_pins $instance/clk]] - $target}]
+      set across [boundary_middle $instance $partition_pattern]
+      set early [expr {$across - [clock_arrival [get_pins $instance/clk]] - $target}]
       set before $early
       set count 0
       while {$count < $partition_clock_buffers} {
@@ -272,7 +291,7 @@ if {[dict size $balance_targets] > 0} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
-        set next [expr {$top_middle - [clock_arrival [get_pins $instance/clk]] - $target}]
+        set next [expr {$across - [clock_arrival [get_pins $instance/clk]] - $target}]
 
         # Take the buffer out again where it overshoots by more than it helps
         if {abs($next) >= abs($early)} {
@@ -287,7 +306,8 @@ if {[dict size $balance_targets] > 0} {
         incr count
         incr index
       }
-      puts [format "cts: %s port registers %.1f ps before the top's boundary registers, %.1f ps after %d buffers" \
+      dict set trimmed_targets $instance $target
+      puts [format "cts: %s port registers %.1f ps before the registers across its boundary, %.1f ps after %d buffers" \
         $instance $before $early $count]
     }
   }

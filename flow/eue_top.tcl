@@ -3,6 +3,8 @@
 # Design
 set design eue_top
 set macro_masters {fakeram_256x64}
+# The clock trim takes the partitions in this order and counts a trimmed one
+# across the next one's boundary, so the aggregator must stay last.
 set partitions {
   eue_tile {{u_tile0 north west R0} {u_tile1 north east R0} {u_tile2 south west MX} {u_tile3 south east MX}}
   eue_agg {{u_agg band east R0}}
