@@ -181,7 +181,16 @@ that stage.
      - 0
      - 0
      - 79,616 (die)
+   * - R09
+     - eue_top
+     - sign-off, PASS
+     - +136.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 79,616 (die)
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
-its own extraction; the others are the flow's.
+its own extraction, as are R09's; the others are the flow's.

@@ -26,16 +26,16 @@ eue_tile,synth_cells,15647
 eue_tile,timed_endpoints,19860
 eue_tile,wire_length_um,109447
 eue_top,bench_edge_cycles,7.999
-eue_top,cell_area_um2,2602.11
+eue_top,cell_area_um2,2583.18
 eue_top,core_area_um2,79615.9
 eue_top,die_area_um2,79615.9
 eue_top,excepted_endpoints,372
 eue_top,exceptions,20
-eue_top,hold_slack_ns,0.001648
+eue_top,hold_slack_ns,0.008334
 eue_top,max_delays_ns,11.25
 eue_top,period_ns,1.25
-eue_top,power_mw,161.153
-eue_top,setup_slack_ns,0.142384
+eue_top,power_mw,161.165
+eue_top,setup_slack_ns,0.136623
 eue_top,synth_cells,11253
 eue_top,timed_endpoints,15738
-eue_top,wire_length_um,242086
+eue_top,wire_length_um,241749
