@@ -55,3 +55,15 @@ $(addprefix eqcheck-,$(LEVELS)): eqcheck-%: build/%/1_synth.v
 	  tools/eqcheck.sh $* build/$*/$(EQ_NETLIST).v "$(EQ_CLOCKS_$*)" "$(SYNTH_BOXES_$*)" $(CELL_LIBS) $(MACRO_LIBS)
 
 FORCE:
+
+# Testbench runs in the simulator
+BENCH_RUNS := workload backpressure counts saturation apb_errors reset_core reset_apb reset_both \
+  scan_start ordering iterations random
+
+.PHONY: bench-sim
+bench-sim:
+	@for run in $(BENCH_RUNS); do \
+	  $(POPPY) sim -f tb/bench.f --top eue_tb --seed 1 +test=$$run +period_ns=1.25 > build/bench-sim-$$run.log 2>&1; \
+	  grep -E 'FIGURE|BENCH' build/bench-sim-$$run.log | sed "s/^/bench-sim: test=$$run: /"; \
+	  tail -n 5 build/bench-sim-$$run.log | grep -q '^BENCH PASS' || { echo "bench-sim: test=$$run failed"; exit 1; }; \
+	done
