@@ -16,7 +16,7 @@ include tests/agg/agg.mk
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
 
-.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci signoff signoff-runs
+.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci signoff signoff-runs handoff
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -26,6 +26,7 @@ help:
 	@echo "make place-LEVEL   run a level through placement"
 	@echo "make gds-LEVEL     run a level to its GDS"
 	@echo "make signoff       rebuild every level and run the sign-off and the own checks"
+	@echo "make handoff       collect the hand-off views of every level in build/handoff"
 
 # Reference model and its cases
 cases:
@@ -63,3 +64,18 @@ signoff-runs: gds-eue_tile views-eue_tile gds-eue_agg views-eue_agg gds-eue_top
 
 signoff: signoff-runs
 	$(MAKE) own-checks
+
+# Hand-off views: GDS, netlist, SPEF and SDC of every level, LEF and Liberty of the partitions
+HANDOFF_FILES = 6_final.gds 6_final.v 6_final.spef 6_final.sdc
+
+handoff: gds-eue_tile views-eue_tile gds-eue_agg views-eue_agg gds-eue_top
+	for level in $(LEVELS); do \
+	  mkdir -p build/handoff/$$level; \
+	  for file in $(HANDOFF_FILES); do \
+	    cp build/$$level/$$file build/handoff/$$level/$$level.$${file#6_final.} || exit 1; \
+	  done; \
+	done
+	for level in eue_tile eue_agg; do \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/handoff/$$level/ || exit 1; \
+	done
+	@echo "handoff: views in build/handoff"

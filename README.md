@@ -43,8 +43,6 @@ Still open:
 - `make signoff` was not run end to end from one clean checkout. Each of its
   parts was run on the build that gave the figures below: the flow stages of
   every level, the three whole sign-off runs, and the own checks.
-- The hand-off views beyond the layout's own (a Liberty of the top, SPEF
-  written by the flow for the top) have no make target yet.
 - The boundary clock spread and the top's fast-corner hold have little margin
   (31.8 ps against 40 ps, and 8.3 ps).
 
@@ -95,6 +93,7 @@ Other targets:
 | `make place-LEVEL` | runs a level through placement |
 | `make gds-LEVEL views-LEVEL` | runs a level to its GDS, and writes a partition's views |
 | `make signoff` | rebuilds every level to GDS, runs the sign-off command on each, then the own checks |
+| `make handoff` | collects GDS, netlist, SPEF and SDC of every level, and LEF and Liberty of the partitions, in `build/handoff` |
 | `make own-checks` | the project's own checks of targets that the sign-off command does not measure |
 | `make model` | the aggregator's protocol models (needs the Debian package `rumur`; outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
