@@ -45,6 +45,12 @@ Still open:
   every level, the three whole sign-off runs, and the own checks.
 - The boundary clock spread and the top's fast-corner hold have little margin
   (31.8 ps against 40 ps, and 8.3 ps).
+- Mutants are caught at the bar over all modules (26 of 30 at every level).
+  The survivors left change no port-level behaviour that the specification
+  states (round-robin order, idle SRAM reads, power-only clock-gate enables).
+  One of them is set aside only when the command's analysis finishes within
+  its time, which it did not on a heavily loaded machine, where the top then
+  read 25 of 30.
 
 ## Targets against results
 
