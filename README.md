@@ -86,10 +86,11 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the reference model's self-test, the testbench, design rules and
-mutants of the sign-off command on the RTL of every level, the tile's flow
-through placement with the equivalence check of its placed netlist, the early
-sign-off checks of every placed level, and the floorplan check.
+It runs the reference model's self-test, the aggregator's unit testbench, the
+testbench with the design rules, coverage and mutants of the sign-off command
+on the RTL of every level, the tile's flow through placement with the
+equivalence check of its placed netlist, the early sign-off checks of every
+placed level, and the floorplan check. It takes about 12 minutes.
 
 Other targets:
 
