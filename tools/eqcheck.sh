@@ -65,6 +65,12 @@ sed -e "s|@TOP@|$level|g" \
 if [ $scan = yes ]; then
   echo 'constants: {scan_en: 0}' >> "$work/job.yaml"
 fi
+# Hold the resets for eight ticks, so that a register without a reset, such
+# as a pin register, starts from a state that the RTL also reaches
+if [ -n "$EQ_RESET" ]; then
+  echo "reset: {$EQ_RESET}" >> "$work/job.yaml"
+  echo 'reset_cycles: 8' >> "$work/job.yaml"
+fi
 if [ $(wc -w <<< "$clocks") -gt 1 ]; then
   echo 'control_rule: off' >> "$work/job.yaml"
 fi

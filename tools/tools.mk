@@ -49,9 +49,12 @@ EQ_BUDGET_S ?= 3600
 EQ_CLOCKS_eue_tile := clk
 EQ_CLOCKS_eue_agg := clk
 EQ_CLOCKS_eue_top := clk pclk
+EQ_RESET_eue_tile := rst_n: 0
+EQ_RESET_eue_agg := rst_n: 0
+EQ_RESET_eue_top := rst_n: 0, presetn: 0
 
 $(addprefix eqcheck-,$(LEVELS)): eqcheck-%: build/%/1_synth.v
-	@GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+	@GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET="$(EQ_RESET_$*)" \
 	  tools/eqcheck.sh $* build/$*/$(EQ_NETLIST).v "$(EQ_CLOCKS_$*)" "$(SYNTH_BOXES_$*)" $(CELL_LIBS) $(MACRO_LIBS)
 
 FORCE:
