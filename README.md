@@ -34,10 +34,16 @@ The project's own checks of the targets that the sign-off command does not
 measure pass on the same layouts: boundary clock spread, flat timing in both
 modes, IR drop split, SLVT share, outline and channels, routing reports, scan
 shift through every chain, and the four-state run (see `doc/checks.rst`).
-`signoff/pending` is empty.
+`signoff/pending` holds one row of the project's own, below.
 
 Still open:
 
+- The equivalence tool's proof of the placed tile netlist against the RTL is
+  undecided: it ended inconclusive after 10 minutes, and with the resets held
+  it was still searching at 9 minutes. It passed in 5 s on the netlists from
+  before the pin registers. It is therefore not in `make ci` but in
+  `make eqcheck-placed`. The sign-off command's own `equiv` and `rtl` checks
+  pass on the final netlist of every level.
 - The functional ECO (the pruning threshold) of the statement of work is not
   started; both revisions are due at hand-off.
 - `make signoff` was not run end to end from one clean checkout. Each of its
@@ -88,9 +94,10 @@ The test command, which CI runs on every landing, is:
 
 It runs the reference model's self-test, the aggregator's unit testbench, the
 testbench with the design rules, coverage and mutants of the sign-off command
-on the RTL of every level, the tile's flow through placement with the
-equivalence check of its placed netlist, the early sign-off checks of every
-placed level, and the floorplan check. It takes about 12 minutes.
+on the RTL of every level, the tile's flow through placement, the early
+sign-off checks of every placed level, and the floorplan check. It takes about
+12 minutes. The equivalence check of the placed tile netlist, which CI should
+also run, stays out of it while its proof is undecided (see Status).
 
 Other targets:
 
