@@ -40,7 +40,7 @@ Still open:
 
 - The equivalence tool's proof of the placed tile netlist against the RTL is
   undecided: it ended inconclusive after 10 minutes, and with the resets held
-  it was still searching at 9 minutes. It passed in 5 s on the netlists from
+  again after 635 s. It passed in 5 s on the netlists from
   before the pin registers. It is therefore not in `make ci` but in
   `make eqcheck-placed`. The sign-off command's own `equiv` and `rtl` checks
   pass on the final netlist of every level.
