@@ -30,7 +30,7 @@ CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram_256x128,$(LIB_DIR)/$(macro).lib)
 
-.PHONY: synth $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) FORCE
+.PHONY: synth $(addprefix synth-,$(LEVELS)) $(addprefix equivalence-,$(LEVELS)) tools-present FORCE
 
 synth: $(addprefix synth-,$(LEVELS))
 
@@ -53,7 +53,7 @@ EQ_RESET_eue_tile := rst_n: 0
 EQ_RESET_eue_agg := rst_n: 0
 EQ_RESET_eue_top := rst_n: 0, presetn: 0
 
-$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: build/%/1_synth.v
+$(addprefix equivalence-,$(LEVELS)): equivalence-%: build/%/1_synth.v
 	@GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET="$(EQ_RESET_$*)" \
 	  tools/eqcheck.sh $* build/$*/$(EQ_NETLIST).v "$(EQ_CLOCKS_$*)" "$(SYNTH_BOXES_$*)" $(CELL_LIBS) $(MACRO_LIBS)
 
@@ -70,3 +70,10 @@ bench-sim:
 	  grep -E 'FIGURE|BENCH' build/bench-sim-$$run.log | sed "s/^/bench-sim: test=$$run: /"; \
 	  tail -n 5 build/bench-sim-$$run.log | grep -q '^BENCH PASS' || { echo "bench-sim: test=$$run failed"; exit 1; }; \
 	done
+
+# Check that the machine has the tools, which no registry serves
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
+	done
+	@echo "tools: synthesis, layout, simulation and equivalence tools present"
