@@ -16,7 +16,7 @@ include tests/agg/agg.mk
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
 
-.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci eqcheck-placed signoff signoff-runs handoff
+.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci equivalence-placed signoff signoff-runs handoff
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -46,8 +46,8 @@ flow-ci: place-eue_tile
 
 # The placed tile's netlist against the RTL. It stays out of CI while its proof
 # is undecided within the budget (see signoff/pending).
-eqcheck-placed: place-eue_tile
-	$(MAKE) eqcheck-eue_tile EQ_NETLIST=6_place EQ_BUDGET_S=1800
+equivalence-placed: place-eue_tile
+	$(MAKE) equivalence-eue_tile EQ_NETLIST=6_place EQ_BUDGET_S=1800
 
 # Constraints and taps of every level on its placed layout
 signoff-early: place-eue_tile place-eue_agg place-eue_top
@@ -57,7 +57,7 @@ signoff-early: place-eue_tile place-eue_agg place-eue_top
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-ci: model-test test-agg signoff-function flow-ci signoff-early check-floorplan
+ci: tools-present model-test test-agg signoff-function flow-ci signoff-early check-floorplan
 	@echo "ci: all checks passed"
 
 # Every level to GDS, then the sign-off of each level and the own checks

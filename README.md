@@ -42,7 +42,7 @@ Still open:
   undecided: it ended inconclusive after 10 minutes, and with the resets held
   again after 635 s. It passed in 5 s on the netlists from
   before the pin registers. It is therefore not in `make ci` but in
-  `make eqcheck-placed`. The sign-off command's own `equiv` and `rtl` checks
+  `make equivalence-placed`. The sign-off command's own `equiv` and `rtl` checks
   pass on the final netlist of every level.
 - The functional ECO (the pruning threshold) of the statement of work is not
   started; both revisions are due at hand-off.
