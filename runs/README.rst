@@ -190,6 +190,15 @@ that stage.
      - 0
      - 0
      - 79,616 (die)
+   * - R10
+     - eue_tile
+     - placement (CI rehearsal)
+     - as R07
+     -
+     -
+     -
+     -
+     -
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
