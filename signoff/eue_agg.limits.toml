@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 160.326 x 88 um
+[[goal]]
+figure = "die_area_um2"
+min = 14107
+max = 14110

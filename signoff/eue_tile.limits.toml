@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 151.794 x 73 um
+[[goal]]
+figure = "die_area_um2"
+min = 11080
+max = 11082

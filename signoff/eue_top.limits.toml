@@ -72,3 +72,9 @@ load_ff = 8
 [[goal]]
 figure = "bench_edge_cycles"
 max = 8.0
+
+# Outline fixed at RTL freeze: 313.362 x 254.07 um
+[[goal]]
+figure = "die_area_um2"
+min = 79615
+max = 79617
