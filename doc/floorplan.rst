@@ -568,6 +568,30 @@ The partitions' hold misses are on input ports, whose -55 ps minimum delay
 makes each partition pad its own port paths. They are left to hold repair after
 the clock tree. The top is timed against the partitions' final views.
 
+Final layouts
+-------------
+
+The pictures below show the routed partitions of run R11 (commit 98849e8),
+drawn by ``make picture-final-LEVEL FLOW_PICTURE_WIDTH=700``. The supply grid
+is left out, so that the macros, the channels and the pin groups on the
+outline stay visible.
+
+.. figure:: images/eue_tile_final.png
+   :width: 700
+
+   ``eue_tile``. The six macros stand along the north face in three facing
+   pairs (edge lists at the west, weights in the middle, edge states at the
+   east). The logic fills the rows along the south face, where the control,
+   gather and fill pins sit at the west and the message pins at the east.
+
+.. figure:: images/eue_agg_final.png
+   :width: 700
+
+   ``eue_agg``. The four 256x128 banks stand in two pairs in the middle of
+   the core, each pair's bank pipelines in the 16 um channel between its
+   macros. The message pins enter at both ends of the north and south faces,
+   and the readout and control pins sit on the west face.
+
 Checking the floorplan
 ----------------------
 

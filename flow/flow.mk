@@ -6,6 +6,7 @@ BUILD ?= build
 LAYOUT_LEVELS := eue_tile eue_agg eue_top
 PARTITIONS := eue_tile eue_agg
 OPENROAD ?= openroad
+FLOW_PICTURE_WIDTH ?= 1600
 
 # Stage inputs by level
 netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/1_synth.v)
@@ -55,10 +56,10 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 # Draw a level placed or final, such as make picture-final-eue_top
 define level_pictures
 $(BUILD)/$(1)/reports/placed.png: $(BUILD)/$(1)/6_place.def flow/picture.tcl
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PICTURE=placed QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PICTURE=placed FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl
 $(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PICTURE=final QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_PICTURE=final FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_pictures,$(level))))

@@ -20,5 +20,6 @@ foreach partition [expr {[info exists partitions] ? [dict keys $partitions] : {}
 read_def $build_dir/[dict get {placed 6_place.def final 6_final.def} $stage]
 
 # Draw the cells and signal wires, without the supply grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build_dir/reports/$stage.png
