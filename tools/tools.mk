@@ -43,19 +43,39 @@ build/%/1_synth.v: FORCE
 	  SYNTH_VT_LEF="$(SYNTH_VT_LEF)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BOXES="$(SYNTH_BOXES_$*)" \
 	  SYNTH_EXTRA_LIBS="$(SYNTH_LIBS_$*)" tools/synth.sh $*
 
-# Equivalence of a level's netlist with its RTL
+# Equivalence of a level's netlist with its RTL, through the synthesized
+# netlist. EQ_NETLIST is a name in the level's build folder or a path.
+BUILD ?= build
 EQ_NETLIST ?= 1_synth
-EQ_BUDGET_S ?= 3600
+EQ_RTL_LIST ?=
+EQ_SYNTH ?=
+EQ_STAGES ?=
+EQ_BUDGET_S ?= 180
 EQ_CLOCKS_eue_tile := clk
 EQ_CLOCKS_eue_agg := clk
 EQ_CLOCKS_eue_top := clk pclk
-EQ_RESET_eue_tile := rst_n: 0
-EQ_RESET_eue_agg := rst_n: 0
-EQ_RESET_eue_top := rst_n: 0, presetn: 0
 
-$(addprefix equivalence-,$(LEVELS)): equivalence-%: build/%/1_synth.v
-	@GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_RESET="$(EQ_RESET_$*)" \
-	  tools/eqcheck.sh $* build/$*/$(EQ_NETLIST).v "$(EQ_CLOCKS_$*)" "$(SYNTH_BOXES_$*)" $(CELL_LIBS) $(MACRO_LIBS)
+eq_netlist = $(if $(findstring /,$(EQ_NETLIST)),$(EQ_NETLIST),$(BUILD)/$(1)/$(EQ_NETLIST).v)
+eq_synth = $(or $(EQ_SYNTH),$(BUILD)/$(1)/1_synth.v)
+eq_run = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+  EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_BOXES="$(SYNTH_BOXES_$(1))" EQ_STAGES=$(EQ_STAGES) \
+  tools/eqcheck.sh $(1) $(or $(EQ_RTL_LIST),rtl/$(1).f) $(call eq_synth,$(1)) $(2) $(CELL_LIBS) $(MACRO_LIBS)
+
+$(addprefix equivalence-,$(LEVELS)): equivalence-%: $(or $(EQ_SYNTH),$(BUILD)/%/1_synth.v)
+	@$(call eq_run,$*,$(call eq_netlist,$*))
+
+# The placed tile with one gate changed must fail with a counterexample
+EQ_BAD_NETLIST = $(BUILD)/eue_tile/bad_equivalence/6_place_one_gate.v
+
+.PHONY: equivalence-bad
+equivalence-bad:
+	@mkdir -p $(dir $(EQ_BAD_NETLIST))
+	@awk -f tests/cases/bad_equivalence/one_gate.awk $(BUILD)/eue_tile/6_place.v > $(EQ_BAD_NETLIST)
+	@output=$$($(call eq_run,eue_tile,$(EQ_BAD_NETLIST)) 2>&1); status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ] || ! echo "$$output" | grep -q 'step B: exit 1 .* counterexample in'; then \
+	  echo "eqcheck: the proof did not fail on the changed gate with a counterexample (exit $$status)"; exit 1; \
+	fi; \
+	echo "eqcheck: the proof fails on the changed gate, as it must"
 
 FORCE:
 
