@@ -44,10 +44,9 @@ signoff-function:
 # Flow of the tile through placement
 flow-ci: place-eue_tile
 
-# The placed tile's netlist against the RTL. It stays out of CI while its proof
-# is undecided within the budget (see signoff/pending).
+# The placed tile's netlist against the RTL, through the synthesized netlist
 equivalence-placed: place-eue_tile
-	$(MAKE) equivalence-eue_tile EQ_NETLIST=6_place EQ_BUDGET_S=1800
+	$(MAKE) equivalence-eue_tile EQ_NETLIST=6_place
 
 # Constraints and taps of every level on its placed layout
 signoff-early: place-eue_tile place-eue_agg place-eue_top
@@ -57,7 +56,7 @@ signoff-early: place-eue_tile place-eue_agg place-eue_top
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-ci: tools-present model-test test-agg signoff-function flow-ci signoff-early check-floorplan
+ci: tools-present model-test test-agg signoff-function flow-ci equivalence-placed signoff-early check-floorplan
 	@echo "ci: all checks passed"
 
 # Every level to GDS, then the sign-off of each level and the own checks
