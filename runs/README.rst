@@ -199,6 +199,42 @@ that stage.
      -
      -
      -
+   * - R11
+     - eue_tile
+     - sign-off, PASS (clean make signoff)
+     - +29.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 11,081 (die), 56.3%
+   * - R11
+     - eue_agg
+     - sign-off, PASS (clean make signoff)
+     - +41.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 14,109 (die), 56.1%
+   * - R11
+     - eue_top
+     - sign-off, PASS (clean make signoff)
+     - +136.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 79,616 (die)
+   * - R12
+     - eue_tile
+     - equivalence of the placed and routed netlists
+     - as R11
+     -
+     -
+     -
+     -
+     -
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
