@@ -235,6 +235,15 @@ that stage.
      -
      -
      -
+   * - R13
+     - eue_top
+     - global route and final, trial (not kept)
+     - +170.4
+     - 0
+     - +4.6
+     - 0 (1 track at 20 ps)
+     -
+     - 79,616 (die)
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
