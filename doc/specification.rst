@@ -443,6 +443,139 @@ concatenation, numbered as in the *Scan* section of the interface. No chain
 mixes clocks or ends on the first stage of a synchronizer. Clock gates take
 ``scan_en`` on their test enable. In shift mode both clocks run at 100 MHz.
 
+Clock gates and SRAM enables
+----------------------------
+
+Clock gating is a requirement of the block. Each gate below clocks the
+registers named in its row and is open only in the cycles that the row gives,
+and while ``scan_en`` is high. Every gate but the three of the APB crossing is
+also open while the core reset is held. The crossing's gates ignore both
+resets, so that a request that one side is still taking keeps its address,
+data and response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate
+     - registers
+     - open when
+   * - tile
+     - ``u_array.g_gate[g].u_group_gate``, g = 0 to 3
+     - activations, weights and sums of lane group ``g``
+     - an array step is in one of the three stages that work in group ``g``
+   * - tile
+     - ``u_fetch.g_entry[n]``: ``u_own_gate``, ``u_sender_gate``,
+       ``u_receiver_gate``
+     - the three states of operand entry ``n``
+     - that state is written into the entry
+   * - tile
+     - ``u_params.u_bias_gate``
+     - biases
+     - the biases are copied at pass start
+   * - tile
+     - ``u_params.u_config_gate``
+     - requantization parameters and configuration slots
+     - the parameters are copied at pass start, or a slot is written
+   * - tile
+     - ``u_requant.g_result[g]``: ``u_layer1_gate``, ``u_layer2_gate``
+     - the layer-1 and layer-2 sums of group ``g``
+     - group ``g``'s sums of that layer are captured
+   * - tile
+     - ``u_requant.u_stage_gate``
+     - requantization pipeline
+     - a requantization job or one of its three stages is valid
+   * - tile
+     - ``u_writeback.u_state_gate``
+     - new edge state
+     - a layer-2 output arrives
+   * - aggregator
+     - ``g_input[t].u_input.u_gate``
+     - input FIFO of tile ``t``
+     - a beat arrives or waits, or ``msg_ready`` must change
+   * - aggregator
+     - ``g_bank[b].u_bank.u_read_gate``
+     - message of the read slot
+     - a message is granted to bank ``b``
+   * - aggregator
+     - ``g_bank[b].u_bank.u_sum_gate``
+     - sum register
+     - a message is added, or a clear loads zero
+   * - aggregator
+     - ``u_readout.u_gate``
+     - readout stage
+     - a readout runs
+   * - top
+     - ``u_load.g_entry[n].u_entry_gate``
+     - loader entry ``n``
+     - an edge is taken into the entry
+   * - top
+     - ``u_load.g_tile[t].u_hold_gate``
+     - edge being sent to tile ``t``
+     - the loader passes an edge to tile ``t``
+   * - top
+     - ``g_fill[t].u_fill.u_stage_gate``
+     - fill-bus stage of tile ``t``
+     - a fill beat is offered to the stage or waits in it
+   * - top
+     - ``u_gather.u_write_gate``
+     - node-state write data
+     - a node-state beat is taken
+   * - top
+     - ``u_gather.g_response[t].u_stage_gate``
+     - gather response stage of tile ``t``
+     - a response arrives or waits
+   * - top
+     - ``u_drain.u_drain_gate``
+     - drain
+     - from DRAIN until the drain ends
+   * - top
+     - ``u_readout.u_readout_gate``
+     - readout output stage
+     - from READOUT until its last beat is taken
+   * - top
+     - ``u_apb.u_hold_gate``, ``u_bridge.u_capture_gate``,
+       ``u_bridge.u_response_gate``
+     - address, data and response held by the APB crossing
+     - an access to the core domain is taken, its request is taken, or its
+       response is stored
+
+An SRAM macro is enabled only for the accesses below, once for each, and is
+idle in every other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - accesses
+   * - node-state banks (top)
+     - a node-state beat taken on ``nl_*`` for a node of the bank, and a
+       gather of a node of the bank (two gathers an edge in a pass)
+   * - edge lists (tile)
+     - an edge loaded into a slot of the macro, and such an edge in a pass
+   * - edge states (tile)
+     - an edge loaded into a slot of the macro, written with its high half,
+       such an edge twice in a pass (fetch and write-back), and such an edge
+       in a drain
+   * - weights (tile)
+     - an odd weight word for the macro, and in a pass over edges of the tile
+       7 parameter rows at pass start and 32 rows an edge
+   * - sum banks (aggregator)
+     - 256 rows in a clear, a message to a node of the bank twice (read and
+       write), and a node of the bank in a readout
+
+The block is at rest when no command runs, no ``valid`` input and no
+``apb_psel`` is high, and 16 ``clk`` cycles have passed since the last transfer
+on any port and the end of the last APB access. At rest every clock gate is
+closed and every SRAM idle.
+
+The testbench checks these rules at every gate cell and SRAM macro. A gated
+clock that pulses at rest, a gate other than the crossing's that stays shut
+in a core reset, or a count of SRAM enables over a clear, pass, drain or
+readout that differs from the table fails the run. Because the sign-off
+command's bench may not look inside the design, only the builds from the
+testbench's own file list contain these checks.
+
 Power
 -----
 

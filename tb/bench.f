@@ -41,3 +41,4 @@ tb/eue_tb_pkg.sv
 tb/eue_tb_if.sv
 tb/eue_tb_env_pkg.sv
 tb/eue_tb.sv
+tb/eue_tb_watch.sv

@@ -59,6 +59,7 @@ package eue_tb_env_pkg;
     int           ed_ready_percent;
     int           rs_ready_percent;
     int           ready_run_max;
+    int           ready_drop_max;
     int           apb_gap_max;
     bit           nl_abort;
     bit           el_abort;
@@ -82,6 +83,16 @@ package eue_tb_env_pkg;
     bit           judge_apb;
     bit           scan_mode;
 
+    // SRAM enables owed by the operations since the last check
+    bit           watched;
+    int unsigned  enables_mark [KINDS][16];
+    int unsigned  enables_owed [KINDS][16];
+    bit           enables_known;
+    bit           accounting;
+
+    // Start of the last STATUS read that found the pass running
+    realtime      pass_seen_time;
+
     // Last APB access
     logic [31:0]  apb_rdata;
     logic         apb_error;
@@ -95,6 +106,8 @@ package eue_tb_env_pkg;
     endtask
 
     task automatic finish_run();
+      wait_idle("the end of the run");
+      check_rest("at the end of the run");
       if (error_count == 0) begin
         $display("BENCH PASS");
       end
@@ -144,6 +157,10 @@ package eue_tb_env_pkg;
     task automatic monitor_core();
       forever begin
         core_tick();
+        core_gates_open = bus.core_reset_ticks >= 8 && !scan_mode;
+        if (bus.rst_n !== 1'b1) begin
+          enables_known = 1'b0;
+        end
         if (bus.core_reset_ticks >= 4 && !scan_mode) begin
           judge_core = 1'b1;
           if (bus.nl_ready !== 1'b0 || bus.el_ready !== 1'b0 || bus.ed_valid !== 1'b0 || bus.rs_valid !== 1'b0) begin
@@ -213,6 +230,9 @@ package eue_tb_env_pkg;
       if ($isunknown(apb_error)) begin
         fail($sformatf("apb_pslverr unknown at 0x%03h", address));
       end
+      if (write && address == ADDR_COMMAND && apb_error === 1'b0 && !accounting) begin
+        enables_known = 1'b0;
+      end
       apb_tick();
       bus.apb_psel = 1'b0;
       bus.apb_penable = 1'b0;
@@ -267,9 +287,14 @@ package eue_tb_env_pkg;
     task automatic wait_idle(input string what);
       logic [31:0] status;
       int polls;
+      realtime asked;
       polls = 0;
       forever begin
+        asked = $realtime;
         read_status(status);
+        if (status[STATUS_PASS]) begin
+          pass_seen_time = asked;
+        end
         if (status[3:0] == 4'd0) begin
           break;
         end
@@ -354,6 +379,152 @@ package eue_tb_env_pkg;
       join
       apb_tick();
       wait_core_ready();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Clock gates and SRAMs at rest
+
+    // Let the block settle with every input idle, then require every clock
+    // gate closed and every SRAM disabled
+    task automatic check_rest(input string when);
+      if (!watched) begin
+        return;
+      end
+      repeat (REST_SETTLE) begin
+        core_tick();
+      end
+      note($sformatf("clock gates and SRAMs at rest %s", when));
+      at_rest = 1'b1;
+      repeat (REST_CYCLES) begin
+        core_tick();
+      end
+      at_rest = 1'b0;
+    endtask
+
+    // The sign-off command's bench may not look inside the design, so only
+    // the builds from tb/bench.f compile the watches
+    task automatic check_watches();
+      int expected [KINDS] = '{4, 12, 8, 8};
+      watched = gate_count != 0;
+      for (int kind = 0; kind < KINDS; kind++) begin
+        watched |= sram_count[kind] != 0;
+      end
+      if (!watched) begin
+        note("clock gates and SRAMs are not watched in this build");
+        return;
+      end
+      for (int kind = 0; kind < KINDS; kind++) begin
+        if (sram_count[kind] != expected[kind]) begin
+          fail($sformatf("%0d SRAMs of kind %0d are watched, expected %0d", sram_count[kind], kind,
+                         expected[kind]));
+        end
+      end
+      if (gate_count != CLOCK_GATES) begin
+        fail($sformatf("%0d clock gates are watched, expected %0d", gate_count, CLOCK_GATES));
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // SRAM enables owed by each operation
+
+    // Edge e lies in tile e mod 4, bank (e div 4) div 256
+    function automatic int edge_macro(input int e);
+      return 2 * (e % 4) + (e / 4) / 256;
+    endfunction
+
+    function automatic void owe_node_write(input logic [9:0] node);
+      enables_owed[KIND_STATE][node[1:0]]++;
+    endfunction
+
+    function automatic void owe_edge_write(input int e);
+      enables_owed[KIND_LIST][edge_macro(e)]++;
+      enables_owed[KIND_STATE][4 + edge_macro(e)]++;
+    endfunction
+
+    // An odd weight word writes one macro in each tile
+    function automatic void owe_weight_write(input int word);
+      if (word % 2 == 1) begin
+        for (int tile = 0; tile < 4; tile++) begin
+          enables_owed[KIND_WEIGHT][2 * tile + (word / 2) % 2]++;
+        end
+      end
+    endfunction
+
+    function automatic void owe_clear();
+      for (int bank = 0; bank < 4; bank++) begin
+        enables_owed[KIND_SUM][bank] += 256;
+      end
+    endfunction
+
+    function automatic void owe_readout(input int count);
+      for (int n = 0; n < count; n++) begin
+        enables_owed[KIND_SUM][n % 4]++;
+      end
+    endfunction
+
+    function automatic void owe_drain(input int count);
+      for (int e = 0; e < count; e++) begin
+        enables_owed[KIND_STATE][4 + edge_macro(e)]++;
+      end
+    endfunction
+
+    // A pass reads each edge's list entry, reads and writes its state,
+    // gathers two node states and reads and writes one sum. Each weight macro
+    // of a tile with edges gives 7 parameter rows and 32 rows an edge.
+    function automatic void owe_pass(input int count);
+      int tile_edges [4] = '{0, 0, 0, 0};
+      for (int e = 0; e < count; e++) begin
+        tile_edges[e % 4]++;
+        enables_owed[KIND_LIST][edge_macro(e)]++;
+        enables_owed[KIND_STATE][4 + edge_macro(e)] += 2;
+        enables_owed[KIND_STATE][edge_list[e][1:0]]++;
+        enables_owed[KIND_STATE][edge_list[e][11:10]]++;
+        enables_owed[KIND_SUM][edge_list[e][11:10]] += 2;
+      end
+      for (int tile = 0; tile < 4; tile++) begin
+        if (tile_edges[tile] > 0) begin
+          enables_owed[KIND_WEIGHT][2 * tile] += 7 + 32 * tile_edges[tile];
+          enables_owed[KIND_WEIGHT][2 * tile + 1] += 7 + 32 * tile_edges[tile];
+        end
+      end
+    endfunction
+
+    // Compare the enables of each kind, sorted over its macros, with those
+    // owed since the last check. A reset or an operation issued outside the
+    // accounted tasks leaves the count unknown until the next check.
+    task automatic check_enables(input string what);
+      int unsigned seen [$];
+      int unsigned owed [$];
+      string       seen_text;
+      string       owed_text;
+      if (watched && enables_known) begin
+        for (int kind = 0; kind < KINDS; kind++) begin
+          seen.delete();
+          owed.delete();
+          for (int i = 0; i < sram_count[kind]; i++) begin
+            seen.push_back(sram_enables[kind][i] - enables_mark[kind][i]);
+            owed.push_back(enables_owed[kind][i]);
+          end
+          seen.sort();
+          owed.sort();
+          seen_text = "";
+          owed_text = "";
+          for (int i = 0; i < seen.size(); i++) begin
+            seen_text = {seen_text, $sformatf(" %0d", seen[i])};
+            owed_text = {owed_text, $sformatf(" %0d", owed[i])};
+          end
+          if (seen_text != owed_text) begin
+            fail($sformatf("%s: SRAMs of kind %0d enabled%s times, expected%s", what, kind, seen_text, owed_text));
+          end
+        end
+      end
+      for (int kind = 0; kind < KINDS; kind++) begin
+        for (int i = 0; i < 16; i++) begin
+          enables_mark[kind][i] = sram_enables[kind][i];
+          enables_owed[kind][i] = 0;
+        end
+      end
+      enables_known = 1'b1;
     endtask
 
     // ------------------------------------------------------------------
@@ -486,6 +657,7 @@ package eue_tb_env_pkg;
     // Mirror the pairing rule: an odd word stores the last held even word
     task automatic write_weight(input int word, input logic [31:0] value);
       reg_write(ADDR_WEIGHTS + 12'(4 * word), value);
+      owe_weight_write(word);
       if (word % 2 == 0) begin
         weight_held = value;
       end else begin
@@ -552,6 +724,7 @@ package eue_tb_env_pkg;
           holding = 1'b1;
         end
         if (bus.nl_valid && bus.nl_ready === 1'b1) begin
+          owe_node_write(nl_beat_index[nl_sent]);
           nl_sent++;
           holding = 1'b0;
           idle = 0;
@@ -596,6 +769,7 @@ package eue_tb_env_pkg;
           if (el_sent == 0) begin
             el_first_time = $realtime;
           end
+          owe_edge_write(first + el_sent);
           el_sent++;
           holding = 1'b0;
           idle = 0;
@@ -633,17 +807,37 @@ package eue_tb_env_pkg;
       return chance(state, percent);
     endfunction
 
+    // With ready_drop_max set, drop ready for 1 to ready_drop_max cycles from
+    // the cycle after each one in which valid rises
+    function automatic bit drop_after_rise(inout logic [63:0] state, input logic valid, inout bit valid_before,
+                                           inout int drop_left);
+      bit drop;
+      drop = drop_left > 0;
+      if (drop) begin
+        drop_left--;
+      end else if (ready_drop_max > 0 && valid === 1'b1 && !valid_before) begin
+        drop_left = random_range(state, 1, ready_drop_max);
+      end
+      valid_before = valid === 1'b1;
+      return drop;
+    endfunction
+
     // A valid beat that is not taken must stay with the same data
     task automatic collect_drain(input int count);
       bit          waiting;
       logic [63:0] waiting_data;
       int          run_left;
       bit          run_value;
+      bit          valid_before;
+      int          drop_left;
+      bit          drop;
       int          idle;
       waiting = 1'b0;
       waiting_data = '0;
       run_left = 0;
       run_value = 1'b0;
+      valid_before = 1'b0;
+      drop_left = 0;
       idle = 0;
       drain_got = 0;
       drain_last_time = 0;
@@ -652,7 +846,8 @@ package eue_tb_env_pkg;
         if (waiting && (bus.ed_valid !== 1'b1 || bus.ed_data !== waiting_data)) begin
           fail($sformatf("ed_ beat %0d withdrawn or changed while stalled", drain_got));
         end
-        bus.ed_ready = !ed_hold && next_ready(rng_ed, ed_ready_percent, run_left, run_value);
+        drop = drop_after_rise(rng_ed, bus.ed_valid, valid_before, drop_left);
+        bus.ed_ready = !ed_hold && !drop && next_ready(rng_ed, ed_ready_percent, run_left, run_value);
         if (bus.ed_valid === 1'b1 && bus.ed_ready) begin
           drain_data[drain_got] = bus.ed_data;
           drain_got++;
@@ -675,11 +870,16 @@ package eue_tb_env_pkg;
       logic [137:0] waiting_data;
       int           run_left;
       bit           run_value;
+      bit           valid_before;
+      int           drop_left;
+      bit           drop;
       int           idle;
       waiting = 1'b0;
       waiting_data = '0;
       run_left = 0;
       run_value = 1'b0;
+      valid_before = 1'b0;
+      drop_left = 0;
       idle = 0;
       readout_got = 0;
       core_tick();
@@ -687,7 +887,8 @@ package eue_tb_env_pkg;
         if (waiting && (bus.rs_valid !== 1'b1 || {bus.rs_index, bus.rs_data} !== waiting_data)) begin
           fail($sformatf("rs_ beat %0d withdrawn or changed while stalled", readout_got));
         end
-        bus.rs_ready = !rs_hold && next_ready(rng_rs, rs_ready_percent, run_left, run_value);
+        drop = drop_after_rise(rng_rs, bus.rs_valid, valid_before, drop_left);
+        bus.rs_ready = !rs_hold && !drop && next_ready(rng_rs, rs_ready_percent, run_left, run_value);
         if (bus.rs_valid === 1'b1 && bus.rs_ready) begin
           if (bus.rs_index !== 10'(readout_got)) begin
             fail($sformatf("readout beat %0d carries rs_index %0d", readout_got, bus.rs_index));
@@ -752,12 +953,16 @@ package eue_tb_env_pkg;
     task automatic drain_and_check(input int count, input string what);
       note($sformatf("draining %0d edge states", count));
       ed_abort = 1'b0;
+      accounting = 1'b1;
       fork
         collect_drain(count);
         send_command(OP_DRAIN, 0);
       join
+      accounting = 1'b0;
       wait_idle("drain");
       check_quiet("after the drain");
+      owe_drain(count);
+      check_enables({what, ", SRAM enables"});
       compare_drain(count, what);
     endtask
 
@@ -765,12 +970,16 @@ package eue_tb_env_pkg;
       note($sformatf("reading out %0d sums", count));
       rs_abort = 1'b0;
       reg_write(ADDR_NODE_COUNT, 32'(count));
+      accounting = 1'b1;
       fork
         collect_readout(count);
         send_command(OP_READOUT, 0);
       join
+      accounting = 1'b0;
       wait_idle("readout");
       check_quiet("after the readout");
+      owe_readout(count);
+      check_enables({what, ", SRAM enables"});
       compare_readout(count, what);
     endtask
 
@@ -778,8 +987,12 @@ package eue_tb_env_pkg;
     // Passes
 
     task automatic clear_sums();
+      accounting = 1'b1;
       send_command(OP_CLEAR, 0);
+      accounting = 1'b0;
       wait_idle("clear");
+      owe_clear();
+      check_enables("clear, SRAM enables");
       for (int n = 0; n < MAX_NODES; n++) begin
         sum_model[n] = '0;
       end
@@ -795,9 +1008,13 @@ package eue_tb_env_pkg;
 
     task automatic run_pass(input int iteration, input int count);
       note($sformatf("pass of %0d edges, iteration %0d", count, iteration));
+      accounting = 1'b1;
       send_command(OP_START, iteration);
+      accounting = 1'b0;
       wait_idle("pass");
       check_done("pass");
+      owe_pass(count);
+      check_enables("pass, SRAM enables");
       model_pass(iteration, count);
     endtask
 
@@ -930,9 +1147,13 @@ package eue_tb_env_pkg;
       load_edges(case_edge_count);
       clear_sums();
       note($sformatf("pass of case %s", name));
+      accounting = 1'b1;
       send_command(OP_START, case_iteration);
+      accounting = 1'b0;
       wait_idle("pass");
       check_done(name);
+      owe_pass(case_edge_count);
+      check_enables({name, ", SRAM enables"});
       reg_read(ADDR_PASS_CYCLES, value);
       pass_cycles = int'(value);
       reg_read(ADDR_STALL_CYCLES, value);
@@ -1035,6 +1256,14 @@ package eue_tb_env_pkg;
       drain_and_check(count, "states with toggling ed_ready");
       readout_and_check(517, "sums with toggling rs_ready");
       ready_run_max = 0;
+
+      // Drop ready in the cycle after valid rises
+      ed_ready_percent = 100;
+      rs_ready_percent = 100;
+      ready_drop_max = 3;
+      drain_and_check(count, "states with ed_ready dropped after each rise of ed_valid");
+      readout_and_check(1022, "sums with rs_ready dropped after each rise of rs_valid");
+      ready_drop_max = 0;
     endtask
 
     // ------------------------------------------------------------------
@@ -1157,23 +1386,122 @@ package eue_tb_env_pkg;
         for (int e = 0; e < count; e += 4) begin
           sender = 10'(4 * random_range(rng_main, 0, 255) + bank);
           receiver = 10'(4 * random_range(rng_main, 0, 255) + bank);
+          other = 4 * random_range(rng_main, 0, 255) + bank;
           for (int tile = 0; tile < 4; tile++) begin
 
-            // Give every tile the same nodes in alternate steps, and nodes of its own otherwise
-            if (e % 8 == 4) begin
+            // Give every tile the same nodes, or nodes of its own, or two
+            // receivers in turn across the tiles
+            if (e % 12 == 4) begin
               sender = 10'(4 * random_range(rng_main, 0, 255) + bank);
               receiver = 10'(4 * random_range(rng_main, 0, 255) + bank);
             end
-            edge_list[e + tile] = {random_64(rng_main), receiver, sender};
+            edge_list[e + tile] = {random_64(rng_main), (e % 12 == 8 && tile % 2 == 1) ? 10'(other) : receiver,
+                                   sender};
           end
         end
         load_edges(count);
         clear_sums();
-        run_pass(0, count);
+        pass_with_offers(0, count);
         expect_from_model(count);
         drain_and_check(count, $sformatf("states gathered from bank %0d", bank));
-        readout_and_check(MAX_NODES, $sformatf("sums collected in bank %0d", bank));
+        rs_ready_percent = 60;
+        ready_run_max = 3;
+        readout_and_check(MAX_NODES, $sformatf("sums collected in bank %0d, with rs_ready dropping", bank));
+        rs_ready_percent = 100;
+        ready_run_max = 0;
       end
+      lone_gathers();
+    endtask
+
+    // Run a pass while an edge beat, and from the end of the START access a
+    // node beat, are offered and both output readies toggle. The edge beat
+    // must never be taken, because every edge is loaded, and the node beat
+    // only once the pass has ended.
+    task automatic pass_with_offers(input int iteration, input int count);
+      int          node;
+      bit          started;
+      bit          ended;
+      bit          node_taken;
+      realtime     node_time;
+      logic [31:0] value;
+      node = random_range(rng_main, 0, MAX_NODES - 1);
+      note($sformatf("pass of %0d edges with node %0d and an edge offered", count, node));
+      started = 1'b0;
+      ended = 1'b0;
+      node_taken = 1'b0;
+      accounting = 1'b1;
+      fork
+        begin
+          send_command(OP_START, iteration);
+          accounting = 1'b0;
+          started = 1'b1;
+          wait_idle("pass with offered beats");
+          check_done("pass with offered beats");
+          ended = 1'b1;
+        end
+        begin
+          core_tick();
+          while (!ended || !node_taken) begin
+            bus.nl_valid = started && !node_taken;
+            bus.nl_index = 10'(node);
+            bus.nl_data = node_state[node];
+            bus.el_valid = !ended;
+            bus.el_data = {random_64(rng_el), 20'(next_random(rng_el))};
+            bus.rs_ready = chance(rng_rs, 50);
+            bus.ed_ready = chance(rng_ed, 50);
+            if (bus.el_valid && bus.el_ready === 1'b1) begin
+              fail("el_ready high during a pass with every edge loaded");
+            end
+            if (bus.nl_valid && bus.nl_ready === 1'b1) begin
+              node_taken = 1'b1;
+              node_time = $realtime;
+              owe_node_write(10'(node));
+            end
+            if (bus.rs_valid !== 1'b0 || bus.ed_valid !== 1'b0) begin
+              fail("rs_valid or ed_valid raised during a pass");
+            end
+            core_tick();
+          end
+          bus.nl_valid = 1'b0;
+          bus.el_valid = 1'b0;
+          bus.rs_ready = 1'b0;
+          bus.ed_ready = 1'b0;
+        end
+      join
+      if (node_time < pass_seen_time) begin
+        fail($sformatf("node beat taken at %0.3f us, before a STATUS read found the pass running", node_time / 1000.0));
+      end
+      reg_expect(ADDR_LOAD_COUNT, 32'(count), "LOAD_COUNT after an edge offered during the pass");
+      owe_pass(count);
+      check_enables("pass with offered beats, SRAM enables");
+      model_pass(iteration, count);
+    endtask
+
+    // Give one tile a node bank to itself after each tile in turn has used
+    // it last, so that a lone request meets the bank's round-robin pointer
+    // at every offset
+    task automatic lone_gathers();
+      int node_bank;
+      clear_sums();
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("lone gathers on node bank %0d", bank));
+        for (int last = 0; last < 4; last++) begin
+          for (int e = 0; e < 4; e++) begin
+            node_bank = (e == last) ? bank : (bank + 1) % 4;
+            edge_list[e] = {random_64(rng_main), 10'(4 * random_range(rng_main, 0, 255) + node_bank),
+                            10'(4 * random_range(rng_main, 0, 255) + node_bank)};
+          end
+          load_edges(4);
+          run_pass(0, 4);
+          edge_list[0] = {random_64(rng_main), 10'(4 * random_range(rng_main, 0, 255) + bank),
+                          10'(4 * random_range(rng_main, 0, 255) + bank)};
+          load_edges(1);
+          run_pass(0, 1);
+        end
+      end
+      expect_from_model(1);
+      drain_and_check(1, "state of the last lone gather");
+      readout_and_check(MAX_NODES, "sums of the lone gathers");
     endtask
 
     // ------------------------------------------------------------------
@@ -1549,6 +1877,8 @@ package eue_tb_env_pkg;
         check_reset_values($sformatf("after a core reset %0d cycles into START", offset));
       end
 
+      reset_with_messages();
+
       // Every port works after all this
       load_edges(count);
       clear_sums();
@@ -1559,6 +1889,38 @@ package eue_tb_env_pkg;
       readout_and_check(MAX_NODES, "sums at the end");
     endtask
 
+    // Reset the core while messages wait in the aggregator's input FIFOs.
+    // Every receiver lies in sum bank 1, so the four tiles' messages of each
+    // edge queue behind one another. The resets move in steps of 4 cycles
+    // over one 32-cycle edge period, and a pass from a fresh load follows.
+    task automatic reset_with_messages();
+      int count;
+      count = 64;
+      for (int e = 0; e < count; e++) begin
+        edge_list[e] = {random_64(rng_main), 10'(4 * random_range(rng_main, 0, 255) + 1),
+                        10'(random_range(rng_main, 0, MAX_NODES - 1))};
+      end
+      load_edges(count);
+      for (int offset = 0; offset < 32; offset += 4) begin
+        note($sformatf("core reset %0d cycles into the messages of a pass", 120 + offset));
+        reg_write(ADDR_EDGE_COUNT, 32'(count));
+        send_command(OP_START, 2);
+        repeat (120 + offset) begin
+          core_tick();
+        end
+        pulse_core_reset(CORE_RESET_CYCLES);
+        apb_tick();
+        wait_core_ready();
+      end
+      load_edges(count);
+      clear_sums();
+      reg_write(ADDR_NODE_COUNT, 32'd1024);
+      run_pass(2, count);
+      expect_from_model(count);
+      drain_and_check(count, "states after resets among queued messages");
+      readout_and_check(MAX_NODES, "sums after resets among queued messages");
+    endtask
+
     // ------------------------------------------------------------------
     // Run: reset_apb
 
@@ -1566,6 +1928,7 @@ package eue_tb_env_pkg;
     task automatic start_then_reset(input int cycle, input int iteration, input bit apb_reset, input bit core_reset);
       bit completing;
       bit finished;
+      enables_known = 1'b0;
       bus.apb_psel = 1'b1;
       bus.apb_penable = 1'b0;
       bus.apb_pwrite = 1'b1;
@@ -2264,6 +2627,7 @@ package eue_tb_env_pkg;
       ed_ready_percent = 100;
       rs_ready_percent = 100;
       ready_run_max = 0;
+      ready_drop_max = 0;
       apb_gap_max = 0;
       nl_abort = 1'b0;
       el_abort = 1'b0;
@@ -2278,6 +2642,9 @@ package eue_tb_env_pkg;
       judge_core = 1'b0;
       judge_apb = 1'b0;
       scan_mode = 1'b0;
+      enables_known = 1'b0;
+      accounting = 1'b0;
+      watched = 1'b0;
       weight_held = '0;
       weights_valid = 1'b0;
       nodes_valid = 1'b0;
@@ -2298,6 +2665,8 @@ package eue_tb_env_pkg;
         reset_domains(CORE_RESET_CYCLES + 16, APB_RESET_CYCLES + 2);
       end
       check_reset_values("after the first reset");
+      check_watches();
+      check_enables("first reset");
 
       case (test_name)
         "workload":     test_workload();
