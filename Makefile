@@ -12,6 +12,8 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 include tests/agg/agg.mk
+include eco/eco.mk
+include flow/eco.mk
 
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:

@@ -5,7 +5,9 @@ The architecture plan was reviewed against the statement of work before any
 design work, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix that the plan and the interface now hold,
 and the run that covers it. A second review of the plan found three more
-cases, listed after the first thirteen.
+cases, listed after the first thirteen. The plan of the functional ECO was
+reviewed in the same way before its work began, and its findings have a
+section of their own.
 
 Findings
 --------
@@ -155,6 +157,79 @@ Findings
      - The lane count is fixed at 16.
      - trial synthesis record, ``workload``
 
+Review of the functional ECO plan
+---------------------------------
+
+The specification's *Functional ECO* section, the interface and the base
+revision's RTL, build and sign-off files were worked through for ordinary
+operation, limits and mode changes, and budgets. Thresholds 0, 127, 128 and
+255, a pruned last edge, every edge of a tile pruned, a tile with no edges, a
+threshold write during a pass, the read-back of slot 1, and a scan shift with
+the new flops on the configuration registers' clock gate hold. The four cases
+below did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO is proved against the changed RTL by comparing the patched,
+       routed tile with it, guided by the base synthesis. The same proof of
+       the base placed tile already ends inconclusive, so the ECO's proof
+       rests on an undecided one.
+     - high
+     - Prove in two steps: the changed RTL against its own synthesized
+       netlist, then that netlist against the patched routed netlist, with
+       registers paired by name.
+     - the ECO equivalence run, which passes only with exit 0
+   * - E2
+     - The ECO rewrites the tile's views in ``build/eue_tile``. The top
+       depends on them, so it is placed, trimmed and routed again, although
+       the top level is frozen. If the ECO writes elsewhere instead, the
+       top's checks never see the changed tile.
+     - high
+     - The ECO revision has a build folder of its own. An ECO top
+       configuration takes the base top database unchanged with the ECO
+       tile's LEF, Liberty and GDS and a top GDS merged again, and holds it
+       ``[frozen]`` against the base top. The tile's port-register clock
+       insertion is measured again after the ECO.
+     - the ECO top sign-off with ``[frozen]``, and the boundary clock spread
+       check on the ECO tile
+   * - E3
+     - The specification allowed the ECO to add at most 200 cells, where the
+       statement of work counts 200 cells added or moved. A detailed
+       placement of the whole tile moves neighbours, and copying the cone of
+       every changed register takes the 268 flops of the message FIFO. If
+       the patch gated the FIFO reservation too, four pruned edges would keep
+       their reservations, the array would wait for space that no message
+       fills, and the pass would never send its end marker.
+     - medium
+     - The specification counts cells added or moved, at most 200, as a goal
+       on their sum. Unchanged cells are locked around detailed placement.
+       The patch changes one point, the message push and the count of held
+       entries, and every write-back still releases its reservation.
+     - the ECO tile's ``[frozen]`` figures and goal, and the ECO step
+       ``pruning``, in which ``prune_tiles`` prunes all 16 edges of
+       ``u_tile1`` and hangs if a pruned edge keeps its reservation
+   * - E4
+     - A testbench written from the interface expects slot 1 to read 0 and
+       every message to be summed. The integration notes said that a
+       threshold of 0 behaves exactly as the base revision, but ``CAPS``
+       reads revision 2.
+     - medium
+     - The interface gives slot 1 of the ECO revision (bits ``[7:0]``,
+       cleared by the core reset, refused during a pass or a drain),
+       ``CAPS`` revision 2 and the message rule with the threshold. The
+       integration notes say that a threshold of 0 sends every message as
+       the base revision does while ``CAPS`` reads revision 2. The pruning
+       run is in the specification's verification table.
+     - the ECO steps ``pruning`` and ``window`` of the testbench
+
 Status of the covering runs
 ---------------------------
 
@@ -164,3 +239,18 @@ models pass, and the aggregator's unit testbench covers the two clear
 counterexamples that the top cannot provoke. The sign-off command passes on
 the tile and the aggregator (R08). The top's whole run and the boundary clock
 spread are still open, as the table of runs and the pending list say.
+
+For the ECO revision, every run of the testbench with its ECO steps passes on
+the ECO RTL, also in the four-state simulator, and so does the self-test of
+the ECO model against the base revision's cases. The sign-off command's lock,
+design, bench and coverage checks pass on the ECO RTL of the tile and the top,
+with coverage as in the base revision. Its mutants are those of the base
+revision, with the same survivors, all in logic that the ECO does not change.
+The tile catches 26 of 30 and 18 of 20, and the top 25 of 30 and 15 of 20,
+where the base revision's whole run set one more of the top's survivors
+aside.
+Four faults put into the ECO logic by hand (a compare without equality, the
+reservation released only on a push, the threshold kept through the core
+reset, and a write of any slot taken as a threshold write) each fail at least
+one ECO step. The ECO equivalence run (E1) and the ECO top's sign-off with
+``[frozen]`` (E2) belong to the layout ECO and are not covered by these runs.

@@ -140,8 +140,16 @@ ECO revision
 
 The block comes in two revisions with the same outline, pins, clock tree and
 top level. The ECO revision adds a pruning threshold in slot 1 of the tile
-configuration window (0x104) and reports revision 2 in ``CAPS`` (0x100). A
-threshold of 0, the reset value, makes it behave exactly as the base revision.
-With a threshold above 0, an edge whose new feature 0 is below it sends no
-message, so the receiver sums leave it out, but its new state is still written
-and drained.
+configuration window (0x104) and reports revision 2 in ``CAPS`` (0x100), where
+the base revision reports 1. Read ``CAPS`` to tell the revisions apart.
+
+With a threshold of 0, the reset value, the ECO revision sends every message
+and gives the same states and sums as the base revision, but ``CAPS`` reads
+revision 2. With a threshold above 0, an edge whose
+new feature 0 is below it sends no message, so the receiver sums leave it out,
+but its new state is still written and drained. A threshold of 128 or more
+sends no message at all, and every pass still ends with the done bit.
+
+Write the threshold while no pass or drain runs, since such a write then ends
+with ``apb_pslverr`` and changes nothing. The core reset clears it, so write
+it again after a core reset.

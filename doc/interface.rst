@@ -270,8 +270,8 @@ START
   not loaded is processed with whatever it holds. Only START and the core
   reset clear the done bit.
   The pass ends when every tile has written back its last edge and the
-  aggregator has added every message and taken all four end markers. The done
-  bit is then set and the running bit cleared.
+  aggregator has added every message sent and taken all four end markers. The
+  done bit is then set and the running bit cleared.
 CLEAR
   Writes zero to all 1,024 receiver sums. Takes 256 cycles.
 READOUT
@@ -330,11 +330,25 @@ a spare slot changes nothing. A read returns the slot of ``u_tile0``.
    * - 0
      - ``CAPS``
      - R
-     - ``[7:0]`` lanes of the MAC array (16), ``[15:8]`` revision (1)
-   * - 1 to 15
+     - ``[7:0]`` lanes of the MAC array (16), ``[15:8]`` revision: 1 in the
+       base revision, 2 in the ECO revision
+   * - 1
+     - ``THRESHOLD`` in the ECO revision, spare in the base revision
+     - RW in the ECO revision
+     - ``[7:0]`` pruning threshold, reset value 0. Bits ``[31:8]`` are
+       ignored and read as 0.
+   * - 2 to 15
      - spare
      - R
      - read as 0, writes ignored
+
+In the ECO revision, a write of ``THRESHOLD`` reaches all four tiles and
+applies from the next pass. Like every write of the window, it ends with
+``apb_pslverr`` and changes nothing in any tile while a pass or a drain runs,
+and a read waits until the pass or drain ends. A write during a clear or a
+readout is taken. The core reset clears the threshold in every tile, and the
+APB reset leaves it as it is. Software reads revision 2 in ``CAPS`` before it
+relies on slot 1.
 
 Weights and biases
 ~~~~~~~~~~~~~~~~~~
@@ -395,7 +409,9 @@ pass writes anything. Node states are never changed by a pass. All sums are
      return min(r, 127)
 
 Each feature of a new state is therefore 0 to 127. The new state ``y`` replaces
-the edge's state in place and is sent as a message to the edge's receiver.
+the edge's state in place and is sent as a message to the edge's receiver. In
+the ECO revision the message is sent only if ``y[0]`` is at least the
+threshold (see Messages).
 
 Tile partition ports (``eue_tile``)
 -----------------------------------
@@ -546,6 +562,16 @@ its ``edge_count`` is 0, it sends one end marker: ``msg_last`` high, with
 ``msg_node`` and ``msg_data`` ignored. Messages leave in edge order and the end
 marker leaves last. A message to the aggregator is never dropped.
 
+In the ECO revision the tile compares feature 0 of the new state
+(``msg_data[7:0]``, 0 to 127) with the threshold as unsigned 8-bit numbers.
+It sends the message when feature 0 is at least the threshold, and sends
+nothing for that edge when it is below. The new state is written back in both
+cases, and the end marker follows the last edge whether or not that edge's
+message was sent. A threshold of 0 therefore sends every message, as the base
+revision does, and a threshold of 128 or more sends none. Pruning changes no
+edge state, and a pass without stalls takes the same ``PASS_CYCLES`` at any
+threshold.
+
 Aggregator partition ports (``eue_agg``)
 ----------------------------------------
 
@@ -658,7 +684,8 @@ reset.
 
 A core reset alone stops a pass, clear, readout or drain. After it ends, the
 core's registers hold their reset values (``EDGE_COUNT``, ``NODE_COUNT`` and
-``LOAD_COUNT`` 0, ``STATUS`` 0, counters 0). The APB domain keeps working:
+``LOAD_COUNT`` 0, ``STATUS`` 0, counters 0, and in the ECO revision
+``THRESHOLD`` 0 in every tile). The APB domain keeps working:
 ``ID`` and ``BRIDGE`` answer, and every other access ends with
 ``apb_pslverr`` until ``BRIDGE`` bit 0 is set again. An access that was waiting
 for the core domain when the reset came ends with ``apb_pslverr``, and may or

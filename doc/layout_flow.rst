@@ -283,3 +283,145 @@ wires and the built tree, from a copy of the constraints without
 ``set_driving_cell``. A driving cell on the clock port would otherwise be
 counted into every arc and shift the insertion delay that the top balances
 its tree against.
+
+Functional ECO
+--------------
+
+The ECO revision of the tile (the *Wavellite-EUE specification*, section
+Functional ECO) is made on the base revision's routed tile, so that the
+outline, the pins, the clock tree and the placement of every other cell stay
+as they are. The base tile is built by its own stages from the frozen RTL, and
+the ECO reads ``build/eue_tile/6_final.odb`` and ``6_final.v`` without writing
+to that folder. The changed RTL is the copy that ``make eco-src`` patches from
+``eco/rtl.patch``. All outputs of the ECO go to ``build/eue_tile_eco/``, and
+those of the top with the ECO tile to ``build/eue_top_eco/``.
+
+You run the ECO with ``make eco-eue_tile``, and merge the top's GDS with
+``make eco-eue_top``. The base folders are make variables
+(``ECO_TILE_BASE``, ``ECO_TOP_BASE``, ``ECO_AGG_BASE``), which default to the
+levels' own folders under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - output in ``build/eue_tile_eco/``
+   * - synthesis of the changed RTL, with the base's script and settings
+     - ``tools/eco.mk``
+     - ``1_synth.v``, ``stages/``
+   * - patch list
+     - ``scripts/eco_patch.py``
+     - ``eco_patch.tcl``
+   * - patch, placement and routing
+     - ``flow/eco.tcl``
+     - ``8_route.odb``, ``reports/eco_*.rpt``
+   * - final layout, GDS and views
+     - ``flow/finish.tcl``, ``scripts/merge_gds.py``, ``flow/views.tcl``,
+       ``flow/insertion.tcl``
+     - ``6_final.*``, ``views/``
+   * - top GDS with the ECO tile in all four places
+     - ``scripts/merge_gds.py``
+     - ``build/eue_top_eco/6_final.gds``
+
+The stages after the patch are the base's own scripts, run with the ECO
+folder and the settings in ``flow/eue_tile_eco.tcl``, which adds the ECO's
+settings to those of the tile.
+
+Patch list
+~~~~~~~~~~
+
+Synthesis numbers its gates and nets afresh in every run, and it builds wide
+logic differently after a small change, so the two netlists cannot be
+compared gate by gate. ``scripts/eco_patch.py`` therefore compares them by
+function. It simulates the routed netlist and the changed one on the same
+4,096 random values at every port, register and macro output, and takes as
+changed every register, macro or port input whose values differ. The new
+registers are those of the changed netlist that the base lacks.
+
+For each changed input the script then looks for a patch point, a net of the
+routed netlist behind that input. It forces the net to 0 and to 1 in turn and
+finds where either value gives the changed netlist's value at every register
+behind the net, changed or not. A net where one value always serves is a patch
+point, and a net of the changed netlist with those values becomes its new
+source. Patch points that cover the most changed inputs are taken first, and
+among those the one whose source needs the fewest new cells. The source's
+logic is copied from the changed netlist back to nets that the routed netlist
+already has. A net is taken from the routed netlist where its structure from
+the registers is the same, or where its simulated values are equal and
+neither value occurs in under 2% of the patterns, since a rarely set net can
+agree with an unrelated one by chance. The equivalence check, not the
+simulation, proves the result.
+
+In the ECO revision the message push is patched at one net, the base's
+``in_valid`` of the message FIFO, which feeds the FIFO's four entries, its
+pointers and count, and the held count of the write-back stage. Each changed
+read-back bit is patched at the net that feeds both registers of the response
+link. You can follow this in the script's log, which names each patch point
+and the changed inputs it covers.
+
+Patch
+~~~~~
+
+``flow/eco.tcl`` reads the base's final layout with the slow and the fast
+corner and takes out the fill. It then makes the new nets and cells, each
+flop as the scan flop of its drive, and moves the loads of each patch point to
+the new source. Gates that then drive nothing are removed, back to the first
+gate with another load. Copied cells and new nets keep their names from the
+changed netlist, so that the registers pair by name in the equivalence check.
+A combinational cell or net whose name the base already uses gets the prefix
+``eco``.
+
+Each new cell is placed at the middle of the cells it connects. The new flops
+are clocked from the leaf of the configuration registers' clock gate
+(``eco_clock_gate``) whose buffer is nearest to them, so no clock-tree cell is
+added. They are stitched, nearest flop next, between the last flop and the
+output buffer of the scan chain that ends nearest to them, so that chain grows
+by eight flops and no pin changes. Every other cell is then set ``LOCKED`` for
+detailed placement, which moves only the new cells to legal sites, and set
+back to ``PLACED`` after it.
+
+Routing is incremental. The wires of every net whose pins changed are
+removed inside an incremental global route, and detailed routing then routes
+those nets and keeps the others' wires, which it may move aside. New flops
+that miss hold by the margin ``eco_hold_margin`` get ``eco_hold_buffer``
+delay cells at their data input, one at a time, and are routed again. Setup
+and hold are reported at both corners on the global routes, with the setup
+paths through the patch points in ``reports/eco_setup_CORNER.rpt`` and the
+hold paths into the new flops and through the patch points in
+``reports/eco_hold_CORNER.rpt``. The final stage reports the extracted
+layout as for the base.
+
+The stage counts the cells added, moved and removed, writes them by name to
+``reports/eco_cells.rpt`` and prints a line such as:
+
+.. code-block:: text
+
+   eco: 67 cells added, 0 moved, 13 removed; 67 added and moved against a limit of 200
+
+The stage fails when more than 200 cells are added and moved, the
+specification's limit. The final stage then fills the rows again, so fill
+cells are not counted.
+
+Sign-off of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/eue_tile_eco.toml`` judges the ECO tile with the base's locked limits
+and the changed RTL (``designs/eue_tile_eco.json``). Its ``[frozen]`` table
+holds the outline, pins, pin order, clock tree and placement to those of the
+base's final layout, and lists the new flops and the removed gates as
+exceptions. The removed gates are named in ``reports/eco_cells.rpt``, so you
+must copy them into the table whenever the patch changes. A goal holds the
+cells added and moved to 200.
+
+``signoff/eue_top_eco.toml`` judges the base top's layout with the ECO tile's
+abstract, GDS and Liberty views in all four places. The top is not laid out
+again: ``make eco-eue_top`` copies the base top's DEF unchanged and merges it
+with the ECO tile's GDS and the aggregator's. The merge names a partition's
+cell by the folder of its GDS, so the ECO tile's GDS is copied to
+``build/eue_top_eco/eue_tile/``. Sign-off refuses a ``[frozen]`` start that
+equals the final layout, so the table holds the top's ports, netlist, logic
+and clock tree to the base top's netlist, and the placement, pins and wires
+are the base's by the copy. The port registers' clock arrival of the
+ECO tile is measured again (``views/eue_tile_CORNER_insertion.tcl``), since the
+top's tree was balanced against the base tile's.

@@ -815,8 +815,17 @@ that edge's message, so the aggregator and the top need no change. The ECO
 revision reports revision 2 in ``CAPS``, so that software can tell whether
 slot 1 holds a threshold.
 
-The ECO adds at most 200 cells to the routed tile, and its new flops join
-existing clock leaves and scan chains. The base revision leaves room for it:
+The threshold gates only the push into the message FIFO and the count of
+entries that the FIFO holds. Every write-back still releases the FIFO entry
+that the array reserved for its edge. If a pruned edge kept its reservation,
+four pruned edges would leave the array waiting for FIFO space that no
+message fills, and the pass would never send its end marker. The state
+write, the count of written edges and the end of the tile's pass do not
+change.
+
+The ECO is a script on the routed tile database. At most 200 cells of the
+tile are added or moved by it, and its new flops join existing clock leaves
+and scan chains. The base revision leaves room for it:
 the spare slot decode and the write-back stage sit beside the edge-state
 macros, the configuration registers' clock gate has a free leaf, and a scan
 chain ends near that stage.
@@ -874,6 +883,31 @@ expected values.
        states that the previous pass wrote, and the ``iteration2`` case
    * - ``random``
      - random graphs and weights, every edge compared with the model
+   * - ``workload``, ECO step ``workload``
+     - passes over ``prune1024`` and ``prune2048`` at a threshold of 64,
+       every state and sum checked. Prints ``FIGURE edge_cycles_pruned X``
+       and fails if X is above 8.0 or ``STALL_CYCLES`` is not zero.
+   * - ``counts``, ECO step ``pruning``
+     - one 256-edge graph at thresholds 0, 1, 64, 127, 128 and 255. Every
+       tile holds edges with feature 0 of 0, 1, 63, 64, 126 and 127, so
+       feature 0 equal to the threshold and one below it meet in each pass.
+       Then ``prune_tiles``, with every edge of one tile pruned and the last
+       edge of another, and ``prune_empty``, with two tiles that have no
+       edges. ``PASS_CYCLES`` must not change with the threshold.
+   * - ``apb_errors``, ECO step ``window``
+     - slot 1 read back with random upper bits, writes to every other slot,
+       threshold writes refused during a pass and a drain, and a threshold
+       read held through a pass, each followed by a pass that must prune in
+       all four tiles
+   * - ``reset_core`` and ``reset_apb``, ECO steps of the same names
+     - each reset alone at its minimum length with a threshold set, in
+       mid-pass and while idle, and a threshold access in the first cycle
+       after it. The core reset clears the threshold in every tile, and the
+       APB reset leaves it, also in each ``pclk`` cycle of a threshold write.
+
+The ECO revision's testbench runs the steps above after the runs that they
+name, and the reference model of that revision writes the cases with a
+threshold. The *Wavellite-EUE ECO revision* document describes both.
 
 Beside the testbench, a four-state simulation runs from power-up through the
 first pass and fails if any control output is unknown after reset, and a scan
