@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 LEVELS := eue_tile eue_agg eue_top
 
 include tools/tools.mk
@@ -61,26 +61,84 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 ci: tools-present model-test test-agg signoff-function flow-ci equivalence-placed signoff-early check-floorplan
 	@echo "ci: all checks passed"
 
-# Every level to GDS, then the sign-off of each level and the own checks
-signoff-runs: gds-eue_tile views-eue_tile gds-eue_agg views-eue_agg gds-eue_top
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
-	done; exit $${status:-0}
+# Whole sign-off runs of both revisions
+# A top's run reads its partitions' reports, so it waits for their runs. Two
+# runs go side by side (SIGNOFF_PARALLEL), each with SIGNOFF_JOBS jobs, and
+# each run's output is kept in build/signoff/NAME.log.
+SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco
+SIGNOFF_FLAGS ?=
+SIGNOFF_PARALLEL ?= 2
 
-signoff: signoff-runs
-	$(MAKE) own-checks
+signoff-run-eue_tile: gds-eue_tile views-eue_tile
+signoff-run-eue_agg: gds-eue_agg views-eue_agg
+signoff-run-eue_top: gds-eue_top signoff-run-eue_tile signoff-run-eue_agg
+signoff-run-eue_tile_eco: eco-eue_tile eco-src
+signoff-run-eue_top_eco: eco-eue_top eco-src signoff-run-eue_tile_eco signoff-run-eue_agg
 
-# Hand-off views: GDS, netlist, SPEF and SDC of every level, LEF and Liberty of the partitions
-HANDOFF_FILES = 6_final.gds 6_final.v 6_final.spef 6_final.sdc
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "signoff: $* started $$(date +%H:%M:%S)"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
+	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
 
-handoff: gds-eue_tile views-eue_tile gds-eue_agg views-eue_agg gds-eue_top
-	for level in $(LEVELS); do \
-	  mkdir -p build/handoff/$$level; \
-	  for file in $(HANDOFF_FILES); do \
-	    cp build/$$level/$$file build/handoff/$$level/$$level.$${file#6_final.} || exit 1; \
-	  done; \
-	done
-	for level in eue_tile eue_agg; do \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/handoff/$$level/ || exit 1; \
-	done
-	@echo "handoff: views in build/handoff"
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) release own-checks-eco eco-view
+
+signoff-runs:
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+# Every level of both revisions to GDS, the sign-off runs, then the own checks
+signoff:
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	exit $${status:-0}
+
+# The release runs every check with its release bars, and nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+
+# The ECO revision seen as the base's folders: the ECO tile, the base
+# aggregator and the top's own layout, which the ECO leaves as it is
+ECO_VIEW := build/eco_view
+eco-view:
+	mkdir -p $(ECO_VIEW)/signoff
+	ln -sfn ../eue_tile_eco $(ECO_VIEW)/eue_tile
+	ln -sfn ../eue_agg $(ECO_VIEW)/eue_agg
+	ln -sfn ../eue_top $(ECO_VIEW)/eue_top
+	ln -sfn ../../signoff/eue_tile_eco $(ECO_VIEW)/signoff/eue_tile
+	ln -sfn ../../signoff/eue_agg $(ECO_VIEW)/signoff/eue_agg
+	ln -sfn ../../signoff/eue_top_eco $(ECO_VIEW)/signoff/eue_top
+
+# The own checks on the ECO revision, with the patched RTL in the four-state run
+own-checks-eco: eco-view eco-src
+	mkdir -p build/checks_eco
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/eue_top.f > build/checks_eco/eue_top.f
+	$(MAKE) own-checks CHECK_BUILD=$(ECO_VIEW) CHECK_SIGNOFF=$(ECO_VIEW)/signoff CHECK_WORK=build/checks_eco \
+	  FOURSTATE_RTL=build/checks_eco/eue_top.f
+
+# Hand-off views of both revisions: GDS, LEF, Liberty at each corner, netlist,
+# SPEF at each corner from the sign-off extraction, and SDC for each mode
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	cp $(4)/views/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
+	for corner in $(CORNERS); do cp $(4)/views/$(2)_$$$$corner.lib $(HANDOFF)/$(1)/$(2)/ || exit 1; done
+	for corner in $(HANDOFF_CORNERS); do cp build/signoff/$(5)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$$$corner.spef || exit 1; done
+	for mode in func shift; do cp constraints/$(2)_$$$$mode.sdc $(HANDOFF)/$(1)/$(2)/ || exit 1; done
+
+endef
+
+handoff: gds-eue_tile views-eue_tile gds-eue_agg views-eue_agg gds-eue_top views-eue_top eco-eue_tile eco-eue_top \
+    views-eue_top_eco
+	rm -rf $(HANDOFF)
+	$(call handoff_level,base,eue_tile,build/eue_tile,build/eue_tile,eue_tile)
+	$(call handoff_level,base,eue_agg,build/eue_agg,build/eue_agg,eue_agg)
+	$(call handoff_level,base,eue_top,build/eue_top,build/eue_top,eue_top)
+	$(call handoff_level,eco,eue_tile,build/eue_tile_eco,build/eue_tile_eco,eue_tile_eco)
+	$(call handoff_level,eco,eue_agg,build/eue_agg,build/eue_agg,eue_agg)
+	$(call handoff_level,eco,eue_top,build/eue_top_eco,build/eue_top_eco,eue_top_eco)
+	@echo "handoff: views of both revisions in $(HANDOFF)"

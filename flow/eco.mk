@@ -8,6 +8,7 @@ ECO_AGG_BASE ?= $(BUILD)/eue_agg
 ECO_TILE := $(BUILD)/eue_tile_eco
 ECO_TOP := $(BUILD)/eue_top_eco
 SDC_eue_tile_eco := constraints/eue_tile_func.sdc
+SDC_eue_top_eco := constraints/eue_top_func.sdc
 SRAMS_eue_tile_eco := $(SRAMS_eue_tile)
 ECO_VIEWS := $(ECO_TILE)/views/eue_tile.lef $(foreach corner,$(CORNERS),$(ECO_TILE)/views/eue_tile_$(corner).lib) \
   $(foreach corner,$(INSERTION_CORNERS),$(ECO_TILE)/views/eue_tile_$(corner)_insertion.tcl)
@@ -47,8 +48,23 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP_BASE)/6_final.def $(ECO_TILE)/6_final.gds $(EC
 	  --lef $(abspath $(ECO_TILE)/views/eue_tile.lef) --gds $(abspath $(ECO_TOP)/eue_tile/6_final.gds) \
 	  --lef $(abspath $(ECO_AGG_BASE)/views/eue_agg.lef) --gds $(abspath $(ECO_AGG_BASE)/6_final.gds)
 
+# Views of the unchanged top with the ECO tile in its four places. The top's
+# abstract is the base's, and its timing views are written again from the
+# base top's database with the ECO tile's views loaded.
+$(ECO_TOP)/views/eue_top.lef: $(ECO_TOP_BASE)/views/eue_top.lef
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_TOP)/views/eue_top_%.lib: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_final.spef $(ECO_VIEWS) flow/views.tcl \
+    flow/eue_top_eco.tcl $(call route_common,eue_top) eco-view FORCE
+	mkdir -p $(ECO_TOP)
+	ln -sfn $(abspath $(ECO_TOP_BASE))/6_final.odb $(ECO_TOP)/6_final.odb
+	ln -sfn $(abspath $(ECO_TOP_BASE))/6_final.spef $(ECO_TOP)/6_final.spef
+	$(call hashed_stage,eue_top_eco,views,views_$*,$@,$(filter-out FORCE eco-view,$^),FLOW_VIEW=lib FLOW_CORNER=$* FLOW_BUILD_ROOT=$(ECO_VIEW))
+
 .PRECIOUS: $(ECO_TILE)/8_route.odb $(ECO_VIEWS)
 
-.PHONY: eco-eue_tile eco-eue_top
+.PHONY: eco-eue_tile eco-eue_top views-eue_top_eco
+views-eue_top_eco: $(ECO_TOP)/views/eue_top.lef $(foreach corner,$(CORNERS),$(ECO_TOP)/views/eue_top_$(corner).lib)
 eco-eue_tile: $(ECO_TILE)/6_final.gds $(ECO_VIEWS)
 eco-eue_top: $(ECO_TOP)/6_final.gds

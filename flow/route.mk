@@ -64,7 +64,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def scripts/merge_gds.py \
 	    && echo $$hash > $(BUILD)/$*/gds.stamp; \
 	fi
 
-# Write each partition view in a session of its own, one corner loaded
+# Write each view in a session of its own, one corner loaded
 define final_views
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/views.tcl $$(call route_common,$(1)) FORCE
 	$$(call hashed_stage,$(1),views,views_lef,$$@,$$(filter-out FORCE,$$^),FLOW_VIEW=lef FLOW_CORNER=slow)
@@ -72,16 +72,16 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/views.tcl $$(call r
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb flow/views.tcl $$(call route_common,$(1)) FORCE
 	$$(call hashed_stage,$(1),views,views_$$*,$$@,$$(filter-out FORCE,$$^),FLOW_VIEW=lib FLOW_CORNER=$$*)
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call final_views,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call final_views,$(level))))
 
 # Stage targets, such as make route-eue_tile
 $(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/7_cts.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_route.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
-$(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD)/$(level)/views/$(level).lef \
+$(foreach level,$(LAYOUT_LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views/$(level).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib)))
 
 .PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level)) \
-  $(foreach level,$(PARTITIONS),views-$(level)) FORCE
+  $(foreach level,$(LAYOUT_LEVELS),views-$(level)) FORCE
 FORCE:

@@ -1,4 +1,4 @@
-# Final partition views
+# Final views
 
 source [file join [file dirname [info script]] load.tcl]
 read_db $build_dir/6_final.odb

@@ -31,8 +31,11 @@ own-checks:
 # Four-state run of the first pass, on the RTL and on the netlists
 check-fourstate: check-fourstate-rtl check-fourstate-netlist
 
+# FOURSTATE_RTL names another file list of the design, such as a patched copy
+FOURSTATE_RTL ?=
 check-fourstate-rtl:
-	$(CHECK_PYTHON) scripts/check_fourstate.py rtl --build $(CHECK_BUILD) --work $(CHECK_WORK)
+	$(CHECK_PYTHON) scripts/check_fourstate.py rtl --build $(CHECK_BUILD) --work $(CHECK_WORK) \
+	  $(if $(FOURSTATE_RTL),--files $$(cat $(FOURSTATE_RTL)))
 
 check-fourstate-netlist:
 	$(CHECK_PYTHON) scripts/check_fourstate.py netlist --build $(CHECK_BUILD) --work $(CHECK_WORK)
