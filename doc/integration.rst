@@ -96,36 +96,55 @@ A command written while another runs ends with ``apb_pslverr`` and is not
 carried out, so poll ``STATUS`` between commands. A pass of 2,048 edges takes
 about 16,400 ``clk`` cycles.
 
+Power
+-----
+
+``VDD`` and ``VSS`` are taken on M9, over 25 pin shapes each, from the chip's
+bumps. The grid runs from M1 rails through M5 and M6 straps in the partitions
+to M7, M8 and M9 at the top. The static IR-drop limit of 3% is shared out
+between the levels, because their drops add: 0.6% for each partition and 2.4%
+for the top's own grid. The sign-off figures are 0.39% (tile), 0.28%
+(aggregator) and 1.93% (top), 2.32% in the worst stack, with 1.5 mW for each
+256x32 or 128x64 macro, 2.5 mW for each 256x64 and 4 mW for each 256x128.
+
 Views
 -----
+
+``make handoff`` writes the views of both revisions into
+``build/handoff/base`` and ``build/handoff/eco``, a folder for each level.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``eue_top``
-     - ``eue_tile``, ``eue_agg``
+     - files
+     - how it is made
    * - GDS
-     - yes, partitions merged
-     - yes
+     - ``LEVEL.gds``
+     - the routed DEF streamed with the cells' and the partitions' GDS; the
+       SRAMs stay as black boxes of their abstract
    * - LEF
-     - yes
-     - yes
-   * - Liberty, slow and fast corners
-     - yes
-     - yes
+     - ``LEVEL.lef``
+     - the router's abstract of the routed level
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - a timing model of the routed level with its own clock tree and
+       parasitics, written in a session of its own for each corner, from the
+       functional constraints without their driving cells
    * - Verilog netlist
-     - yes
-     - yes
+     - ``LEVEL.v``
+     - the router's final netlist, with scan chains, clock tree and fill
    * - SPEF
-     - yes
-     - yes
-   * - SDC, functional and shift modes
-     - yes
-     - yes
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the sign-off command's extraction of the routed level at each corner
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints for each mode
 
-The Makefile builds these views from a clean checkout. Timing figures that
-rest on the typical-only SRAM models are estimates.
+The SRAM macros have only a typical Liberty view. Every constraint file
+derates their delays by 10% each way, and timing figures of paths that start
+or end at an SRAM pin are therefore estimates. The SRAMs' power is the
+figure given above, not a characterized one.
 
 Scan
 ----
@@ -133,7 +152,27 @@ Scan
 The block carries 24 scan chains straight to its ports. Chains 0 to 22 shift
 on ``clk`` and chain 23 on ``pclk``, and ``scan_en`` is shared. Hold
 ``scan_en`` low in functional mode. The chain numbering is given in the *Scan*
-section of the interface.
+section of the interface. The chains of ``u_agg`` and chain 20 invert the data
+that they shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops, base revision
+     - flops, ECO revision
+   * - 0 to 15, ``u_tile<t>`` chain ``k`` is chain ``4t + k``
+     - 1,178 each
+     - 1,178, and 1,186 in chains 3, 7, 11 and 15
+   * - 16 to 19, ``u_agg``
+     - 627 each
+     - 627 each
+   * - 20 to 22, the top's core domain
+     - 1,037, 1,038, 1,038
+     - the same
+   * - 23, the top's APB domain
+     - 132
+     - 132
 
 ECO revision
 ------------
@@ -153,3 +192,11 @@ sends no message at all, and every pass still ends with the done bit.
 Write the threshold while no pass or drain runs, since such a write then ends
 with ``apb_pslverr`` and changes nothing. The core reset clears it, so write
 it again after a core reset.
+
+Between the revisions only the tile's layout differs. The ECO adds 67 cells
+to each tile and moves none: the eight threshold flops, which join a leaf of
+the configuration registers' clock gate and the end of the tile's scan chain
+3, and the compare and read-back logic. Pins, outline, clock tree, the
+aggregator and the top's own layout are the same, so the LEF of every level
+is unchanged. The GDS, netlist, SPEF and Liberty of the tile change, and the
+top's GDS and Liberty follow from them.
