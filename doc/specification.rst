@@ -569,12 +569,15 @@ The block is at rest when no command runs, no ``valid`` input and no
 on any port and the end of the last APB access. At rest every clock gate is
 closed and every SRAM idle.
 
-The testbench checks these rules at every gate cell and SRAM macro. A gated
+The testbench checks these rules through the models of the gate cell and the
+SRAM macros, which count into a package that the testbench reads. A gated
 clock that pulses at rest, a gate other than the crossing's that stays shut
 in a core reset, or a count of SRAM enables over a clear, pass, drain or
-readout that differs from the table fails the run. Because the sign-off
-command's bench may not look inside the design, only the builds from the
-testbench's own file list contain these checks.
+readout that differs from the table fails the run. The SRAM checks run in
+every build, the sign-off command's included, because its benches take the
+project's SRAM models. The gate checks run only where the project's model of
+the gate cell is compiled (``make bench-watch``), because the sign-off
+command simulates that kit cell from its own model.
 
 Power
 -----
@@ -883,6 +886,13 @@ expected values.
        states that the previous pass wrote, and the ``iteration2`` case
    * - ``random``
      - random graphs and weights, every edge compared with the model
+   * - every run
+     - the SRAM models count each macro's enabled cycles, and the counts over
+       every clear, pass, drain and readout must equal those of *Clock gates
+       and SRAM enables*. At rest no SRAM may be enabled and no gated clock
+       may pulse, and in a core reset every gate but the crossing's must
+       pulse. The gate checks run only where the gate cell's model is
+       compiled.
    * - ``workload``, ECO step ``workload``
      - passes over ``prune1024`` and ``prune2048`` at a threshold of 64,
        every state and sum checked. Prints ``FIGURE edge_cycles_pruned X``

@@ -34,7 +34,7 @@
        reg_write(ADDR_COMMAND, {26'd0, 2'(iteration), 1'b0, op});
      endtask
  
-@@ -479,7 +484,9 @@
+@@ -470,7 +475,9 @@
          enables_owed[KIND_STATE][4 + edge_macro(e)] += 2;
          enables_owed[KIND_STATE][edge_list[e][1:0]]++;
          enables_owed[KIND_STATE][edge_list[e][11:10]]++;
@@ -45,7 +45,7 @@
        end
        for (int tile = 0; tile < 4; tile++) begin
          if (tile_edges[tile] > 0) begin
-@@ -585,7 +592,9 @@
+@@ -576,7 +583,9 @@
        end
        for (int e = 0; e < count; e++) begin
          edge_list[e][83:20] = updated[e];
@@ -56,7 +56,7 @@
        end
      endtask
  
-@@ -1040,7 +1049,7 @@
+@@ -1031,7 +1040,7 @@
      task automatic read_case(input string name, output bit found);
        string path;
        int    handle;
@@ -65,7 +65,7 @@
        handle = $fopen({path, "meta.hex"}, "r");
        found = handle != 0;
        if (!found) begin
-@@ -1546,8 +1555,8 @@
+@@ -1537,8 +1546,8 @@
        reg_expect(ADDR_EDGE_COUNT, 32'd2048, "EDGE_COUNT after a refused write");
        reg_expect(ADDR_NODE_COUNT, 32'd1024, "NODE_COUNT after a refused write");
  
@@ -76,7 +76,7 @@
          apb_access(1'b1, ADDR_TILE_WINDOW + 12'(4 * slot), next_random(rng_main) | 32'h1);
          reg_expect(ADDR_TILE_WINDOW + 12'(4 * slot), 32'd0, $sformatf("spare slot %0d", slot));
        end
-@@ -2591,6 +2600,7 @@
+@@ -2582,6 +2591,7 @@
        void'($value$plusargs("seed=%d", seed));
        void'($value$plusargs("period_ns=%f", period_ns));
        void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -84,7 +84,7 @@
        rng_main = 64'h2545_F491_4F6C_DD1D ^ 64'(seed);
        rng_nl = 64'h1F83_D9AB_FB41_BD6B ^ 64'(seed);
        rng_el = 64'h5BE0_CD19_137E_2179 ^ 64'(seed);
-@@ -2683,6 +2693,7 @@
+@@ -2673,6 +2683,7 @@
          "random":       test_random();
          default:        fail($sformatf("unknown test %s", test_name));
        endcase

@@ -13,7 +13,9 @@ FLAT_CORNERS := slow fast
 OWN_CHECKS := check-fourstate $(addprefix check-scan-shift-,$(CHECK_LEVELS)) check-slvt check-outline \
   $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split
 BAD_CHECKS := check-fourstate-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
-  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad equivalence-bad
+  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad equivalence-bad bench-watch-bad
+
+include scripts/bench.mk
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist \
   $(addprefix check-slvt-,$(CHECK_LEVELS))

@@ -34,20 +34,20 @@ load_ff = 15
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 
 # SRAMs elsewhere in the block, for the testbench
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

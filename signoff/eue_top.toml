@@ -16,20 +16,20 @@ sdc = ["constraints/eue_top_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 # The partitions' SRAMs, for their RTL
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "eue_tile"

@@ -32,6 +32,7 @@ rtl/eue_top_gather.sv
 rtl/eue_top_load.sv
 rtl/eue_top_readout.sv
 rtl/eue_top.sv
+tb/models/eue_macro_watch_pkg.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram7_256x32.sv
@@ -41,4 +42,3 @@ tb/eue_tb_pkg.sv
 tb/eue_tb_if.sv
 tb/eue_tb_env_pkg.sv
 tb/eue_tb.sv
-tb/eue_tb_watch.sv

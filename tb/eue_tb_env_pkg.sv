@@ -6,6 +6,7 @@ package eue_tb_env_pkg;
   timeprecision 1ps;
 
   import eue_tb_pkg::*;
+  import eue_macro_watch_pkg::*;
 
   class eue_tb_env;
 
@@ -84,7 +85,6 @@ package eue_tb_env_pkg;
     bit           scan_mode;
 
     // SRAM enables owed by the operations since the last check
-    bit           watched;
     int unsigned  enables_mark [KINDS][16];
     int unsigned  enables_owed [KINDS][16];
     bit           enables_known;
@@ -387,9 +387,6 @@ package eue_tb_env_pkg;
     // Let the block settle with every input idle, then require every clock
     // gate closed and every SRAM disabled
     task automatic check_rest(input string when);
-      if (!watched) begin
-        return;
-      end
       repeat (REST_SETTLE) begin
         core_tick();
       end
@@ -401,25 +398,19 @@ package eue_tb_env_pkg;
       at_rest = 1'b0;
     endtask
 
-    // The sign-off command's bench may not look inside the design, so only
-    // the builds from tb/bench.f compile the watches
+    // The SRAM models count their enables in every build. A build that
+    // simulates the kit's own clock-gate cell leaves the gates unwatched.
     task automatic check_watches();
       int expected [KINDS] = '{4, 12, 8, 8};
-      watched = gate_count != 0;
-      for (int kind = 0; kind < KINDS; kind++) begin
-        watched |= sram_count[kind] != 0;
-      end
-      if (!watched) begin
-        note("clock gates and SRAMs are not watched in this build");
-        return;
-      end
       for (int kind = 0; kind < KINDS; kind++) begin
         if (sram_count[kind] != expected[kind]) begin
           fail($sformatf("%0d SRAMs of kind %0d are watched, expected %0d", sram_count[kind], kind,
                          expected[kind]));
         end
       end
-      if (gate_count != CLOCK_GATES) begin
+      if (gate_count == 0) begin
+        note("clock gates are not watched in this build");
+      end else if (gate_count != CLOCK_GATES) begin
         fail($sformatf("%0d clock gates are watched, expected %0d", gate_count, CLOCK_GATES));
       end
     endtask
@@ -497,7 +488,7 @@ package eue_tb_env_pkg;
       int unsigned owed [$];
       string       seen_text;
       string       owed_text;
-      if (watched && enables_known) begin
+      if (enables_known) begin
         for (int kind = 0; kind < KINDS; kind++) begin
           seen.delete();
           owed.delete();
@@ -2644,7 +2635,6 @@ package eue_tb_env_pkg;
       scan_mode = 1'b0;
       enables_known = 1'b0;
       accounting = 1'b0;
-      watched = 1'b0;
       weight_held = '0;
       weights_valid = 1'b0;
       nodes_valid = 1'b0;

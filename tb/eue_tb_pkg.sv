@@ -38,44 +38,10 @@ package eue_tb_pkg;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int APB_RESET_CYCLES  = 4;
 
-  // Clock gates and SRAMs, watched at the cells
-  localparam int KIND_SUM    = 0;
-  localparam int KIND_STATE  = 1;
-  localparam int KIND_LIST   = 2;
-  localparam int KIND_WEIGHT = 3;
-  localparam int KINDS       = 4;
-
+  // Clock gates and SRAMs at rest
   localparam int CLOCK_GATES = 121;
   localparam int REST_SETTLE = 16;
   localparam int REST_CYCLES = 32;
-
-  bit          at_rest = 1'b0;
-  bit          core_gates_open = 1'b0;
-  int          gate_count = 0;
-  int          sram_count [KINDS] = '{default: 0};
-  int unsigned sram_enables [KINDS][16];
-
-  // Number each watched SRAM within its kind
-  function automatic int join_sram(input int kind);
-    sram_count[kind]++;
-    return sram_count[kind] - 1;
-  endfunction
-
-  function automatic bit has_text(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // Fail the run from a watch outside the run's class
-  function automatic void watch_failed(input string reason);
-    $display("BENCH FAIL %s", reason);
-    $error("%s", reason);
-    $finish;
-  endfunction
 
   // Step a xorshift generator and return 32 bits
   function automatic logic [31:0] next_random(inout logic [63:0] state);
