@@ -25,6 +25,21 @@ eue_tile,setup_slack_ns,0.029762
 eue_tile,synth_cells,15647
 eue_tile,timed_endpoints,19860
 eue_tile,wire_length_um,109447
+eue_tile_eco,bench_edge_cycles,7.999
+eue_tile_eco,bench_edge_cycles_pruned,8
+eue_tile_eco,cell_area_um2,3193.6
+eue_tile_eco,core_area_um2,10816.5
+eue_tile_eco,die_area_um2,11081
+eue_tile_eco,eco_cells,67
+eue_tile_eco,excepted_endpoints,0
+eue_tile_eco,exceptions,2
+eue_tile_eco,hold_slack_ns,0.007258
+eue_tile_eco,period_ns,1.25
+eue_tile_eco,power_mw,28.9185
+eue_tile_eco,setup_slack_ns,0.029766
+eue_tile_eco,synth_cells,15710
+eue_tile_eco,timed_endpoints,19892
+eue_tile_eco,wire_length_um,110766
 eue_top,bench_edge_cycles,7.999
 eue_top,cell_area_um2,2583.18
 eue_top,core_area_um2,79615.9
@@ -39,3 +54,18 @@ eue_top,setup_slack_ns,0.136623
 eue_top,synth_cells,11253
 eue_top,timed_endpoints,15738
 eue_top,wire_length_um,241749
+eue_top_eco,bench_edge_cycles,7.999
+eue_top_eco,bench_edge_cycles_pruned,8
+eue_top_eco,cell_area_um2,2583.18
+eue_top_eco,core_area_um2,79615.9
+eue_top_eco,die_area_um2,79615.9
+eue_top_eco,excepted_endpoints,372
+eue_top_eco,exceptions,20
+eue_top_eco,hold_slack_ns,0.008334
+eue_top_eco,max_delays_ns,11.25
+eue_top_eco,period_ns,1.25
+eue_top_eco,power_mw,162.947
+eue_top_eco,setup_slack_ns,0.136623
+eue_top_eco,synth_cells,11253
+eue_top_eco,timed_endpoints,15738
+eue_top_eco,wire_length_um,241749
