@@ -35,12 +35,13 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     # Collect the design files
-    models = [f"tb/models/{name}.sv" for name in MACRO_MODELS]
+    models = ["tb/models/eue_macro_watch_pkg.sv"] + [f"tb/models/{name}.sv" for name in MACRO_MODELS]
+    if arguments.design == "rtl":
+        models.append("tb/models/ICGx1_ASAP7_75t_R.sv")
     if arguments.files:
         files = arguments.files
     elif arguments.design == "rtl":
         files = [line.strip() for line in open("rtl/eue_top.f") if line.strip()]
-        models.append("tb/models/ICGx1_ASAP7_75t_R.sv")
     else:
         stage, files = netlist_files(arguments.build, arguments.stage)
         print(f"fourstate: reading the {stage} netlists")

@@ -217,6 +217,7 @@ def main():
     model_files = write_cell_models(cells)
     project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     macros = [os.path.join(project, "tb", "models", f"{name}.sv") for name in MACRO_MODELS]
+    watch = os.path.join(project, "tb", "models", "eue_macro_watch_pkg.sv")
     try:
         modules = netlist.read_modules(files)
         directions = netlist.cell_directions(model_files + macros)
@@ -280,7 +281,7 @@ def main():
     # Simulate the shift
     print(f"scan: simulating {total} shift cycles at {2 * SHIFT_HALF_NS} ns", flush=True)
     compile_command = ["iverilog", "-g2012", "-o", "scan_shift.vvp", "-s", "scan_shift_tb", "scan_shift_tb.v",
-                       "cells.v"] + [os.path.abspath(path) for path in files + macros]
+                       "cells.v"] + [os.path.abspath(path) for path in files + [watch] + macros]
     result = subprocess.run(compile_command, cwd=work, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-3000:] + result.stderr[-3000:])

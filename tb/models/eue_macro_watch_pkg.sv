@@ -18,7 +18,7 @@ package eue_macro_watch_pkg;
 
   // Kept by the macro and cell models
   int          gate_count = 0;
-  int          sram_count [KINDS] = '{default: 0};
+  int          sram_count [KINDS];
   int unsigned sram_enables [KINDS][16];
 
   // Number each SRAM within its kind
