@@ -114,7 +114,7 @@ own-checks-eco: eco-view eco-src
 	mkdir -p build/checks_eco
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/eue_top.f > build/checks_eco/eue_top.f
 	$(MAKE) own-checks CHECK_BUILD=$(ECO_VIEW) CHECK_SIGNOFF=$(ECO_VIEW)/signoff CHECK_WORK=build/checks_eco \
-	  FOURSTATE_RTL=build/checks_eco/eue_top.f
+	  FOURSTATE_RTL=build/checks_eco/eue_top.f IR_BUILD=build
 
 # Hand-off views of both revisions: GDS, LEF, Liberty at each corner, netlist,
 # SPEF at each corner from the sign-off extraction, and SDC for each mode

@@ -78,8 +78,10 @@ check-clock-skew:
 	$(CHECK_PYTHON) scripts/check_clock_skew.py --flat $(CHECK_WORK)/flat --modes $(FLAT_MODES)
 
 # Static IR drop shared out between the levels
+# IR_BUILD is the build folder whose layouts the sign-off runs read
+IR_BUILD ?= $(CHECK_BUILD)
 check-ir-split:
-	$(CHECK_PYTHON) scripts/check_ir_split.py --signoff $(CHECK_SIGNOFF) --build $(CHECK_BUILD)
+	$(CHECK_PYTHON) scripts/check_ir_split.py --signoff $(CHECK_SIGNOFF) --build $(IR_BUILD)
 
 # Each check must fail on its bad input
 own-checks-bad:
