@@ -19,7 +19,7 @@ $(ECO_TILE)/eco_patch.tcl: $(ECO_TILE_BASE)/6_final.v $(ECO_TILE)/1_synth.v scri
 	$(PYTHON) scripts/eco_patch.py $(ECO_TILE_BASE)/6_final.v $(ECO_TILE)/1_synth.v $@ --inserted 'scan_out*'
 
 # Patch, place and route the base's final layout
-$(ECO_TILE)/8_route.odb: $(ECO_TILE_BASE)/6_final.odb $(ECO_TILE)/eco_patch.tcl flow/eco.tcl \
+$(ECO_TILE)/8_route.odb: $(ECO_TILE_BASE)/6_final.odb $(ECO_TILE)/eco_patch.tcl flow/eco.tcl flow/overflow.tcl \
     $(call route_common,eue_tile_eco) FORCE
 	$(call hashed_stage,eue_tile_eco,eco,8_route,$@,$(filter-out FORCE,$^),FLOW_ECO_BASE=$(ECO_TILE_BASE))
 

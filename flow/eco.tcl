@@ -373,18 +373,23 @@ proc corner_slack {corner delay} {
   }
   return [string trim [tcl::mathfunc::min {*}$slacks]]
 }
-proc route_touched {} {
-  global block touched
+source [file join [file dirname [info script]] overflow.tcl]
+proc route_touched {pass} {
+  global block touched reports
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  file delete $reports/congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt -verbose
+  if {[sum_overflow $pass $reports/congestion.rpt] > 0} {
+    error "the incremental global route leaves overflow, so detailed routing is not started"
+  }
   estimate_parasitics -global_routing
 }
-route_touched
+route_touched groute
 set hold_buffers {}
 for {set round 0} {$round < $eco_hold_buffers} {incr round} {
   set late {}
@@ -414,7 +419,14 @@ for {set round 0} {$round < $eco_hold_buffers} {incr round} {
     puts [format "eco: %s hold slack %.1f ps, delay buffer %s added" [$inst getName] $slack [$buffer getName]]
   }
   place_new
-  route_touched
+  route_touched repair
+}
+
+# Measure the repair pass even when it added nothing
+if {[llength $hold_buffers] == 0} {
+  puts "eco: no hold repair, so the repair pass routes nothing new"
+  global_route -start_incremental
+  route_touched repair
 }
 
 # Report both corners and the paths through the new logic
@@ -493,7 +505,7 @@ if {$violations > 0} {
     -top_routing_layer $max_routing_layer -verbose 1 -first_nets $names
   set violations [count_violations $reports/route_drc.rpt]
 }
-puts "eco: $violations routing violations after detailed routing"
+puts "route: $violations routing violations after detailed routing"
 if {$violations > 0} {
   checkpoint 8_route_failed
   error "$violations routing violations are left"

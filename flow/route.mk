@@ -35,7 +35,7 @@ endef
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/6_place.odb flow/cts.tcl $$(call route_common,$$*) FORCE
 	$(call hashed_stage,$*,cts,7_cts,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/route.tcl $$(call route_common,$$*) FORCE
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/route.tcl flow/overflow.tcl $$(call route_common,$$*) FORCE
 	$(call hashed_stage,$*,route,8_route,$@,$(filter-out FORCE,$^))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/8_route.odb flow/finish.tcl $$(call route_common,$$*) FORCE
