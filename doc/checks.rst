@@ -18,6 +18,13 @@ work files go to ``build/checks/``, or to the folder that you give as
 example at a folder of parasitics that you extracted with
 ``signoff run signoff/LEVEL.toml --only parasitics --out DIR/LEVEL``.
 
+``make own-checks-eco`` runs the same checks on the ECO revision. It sees
+the ECO revision through ``build/eco_view/``, whose folders are links to the
+ECO tile, the base aggregator and the top's own layout, which the ECO leaves
+as it is, and whose ``signoff/`` folder links to the ECO runs. The four-state
+run then reads the patched RTL copy, and the IR split compares the runs with
+the layouts in ``build/`` that they read (``IR_BUILD``).
+
 Checks
 ------
 
@@ -173,6 +180,11 @@ any line of a report that it cannot read:
        of each summary, the count of routing violations at the end, and any
        pin-access message
 
+The ECO tile routes incrementally. Its ECO stage writes the same files in
+``build/eue_tile_eco/``: the first incremental global route after the patch
+is the ``groute`` pass, and the one after hold repair, which runs even when
+the repair added nothing, is the ``repair`` pass.
+
 The check holds each summary to the overflow lines of the log and counts
 the final congestion tables, so a summary left from an earlier run fails.
 A congestion report older than ``7_cts.odb`` is of an earlier run and is
@@ -198,3 +210,12 @@ Each check has a bad input in ``tests/cases/bad_*`` and a target
 expected message. ``make own-checks-bad`` runs them all.
 ``check-flat-timing-bad`` links the final netlists and parasitics of every
 level, as the real run does, so it needs them.
+
+Two more failure cases, which ``make own-checks-bad`` also runs, belong to
+checks that CI runs. ``make equivalence-bad`` turns one gate of the placed
+tile netlist into another (``tests/cases/bad_equivalence``) and passes only
+when the equivalence proof fails with a counterexample. ``make
+bench-watch-bad`` builds the testbench with one RTL file replaced from
+``tests/cases/bad_clock_gate``, ``bad_gate_reset`` and ``bad_sram_enable``
+in turn, and passes only when the clock-gate or SRAM watch fails the run
+with its message.
