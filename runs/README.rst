@@ -244,6 +244,24 @@ that stage.
      - 0 (1 track at 20 ps)
      -
      - 79,616 (die)
+   * - R14
+     - eue_tile_eco
+     - sign-off, PASS
+     - +29.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 11,081 (die)
+   * - R14
+     - eue_top_eco
+     - sign-off, FAIL (mutants)
+     - +136.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 79,616 (die)
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
