@@ -16,10 +16,11 @@ SYNTH_VT_LEF := R L SL
 SYNTH_EFFORT := medium
 SYNTH_BOXES_eue_top := eue_tile eue_agg
 
-# Time the partitions at the top by their slow views, routed or else placed,
-# once their layouts have written them
-partition_view = $(firstword $(wildcard build/$(1)/views/$(1)_slow.lib build/$(1)/$(1)_slow.lib))
-SYNTH_LIBS_eue_top = $(call partition_view,eue_tile) $(call partition_view,eue_agg)
+# The top is synthesized with its partitions as black boxes without timing.
+# Taking their views where they happened to exist made the top's netlist
+# depend on the order in which make ran the levels. The layout times the
+# partitions from their final views.
+SYNTH_LIBS_eue_top :=
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
