@@ -16,11 +16,11 @@ SYNTH_VT_LEF := R L SL
 SYNTH_EFFORT := medium
 SYNTH_BOXES_eue_top := eue_tile eue_agg
 
-# The top is synthesized with its partitions as black boxes without timing.
-# Taking their views where they happened to exist made the top's netlist
-# depend on the order in which make ran the levels. The layout times the
-# partitions from their final views.
-SYNTH_LIBS_eue_top :=
+# The top is synthesized after its partitions' final layouts, and times
+# them by their slow views. Taking whichever views happened to exist made the
+# top's netlist depend on the order in which make ran the levels.
+SYNTH_LIBS_eue_top = build/eue_tile/views/eue_tile_slow.lib build/eue_agg/views/eue_agg_slow.lib
+build/eue_top/1_synth.v: $(SYNTH_LIBS_eue_top)
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
