@@ -89,8 +89,7 @@ signoff-runs:
 # Every level of both revisions to GDS, the sign-off runs, then the own checks
 signoff:
 	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) -j 2 own-checks own-checks-eco || status=1; \
 	exit $${status:-0}
 
 # The release runs every check with its release bars, and nothing may be open
