@@ -262,6 +262,15 @@ that stage.
      - 0
      - 0
      - 79,616 (die)
+   * - R15
+     - all five
+     - make release, own check failed (clock spread)
+     - +29.8 / +41.6 / +111.9
+     - 0
+     - +7.6 / +9.7 / +7.7
+     - 0
+     - 0
+     - as R11
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
