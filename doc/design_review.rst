@@ -234,23 +234,23 @@ Status of the covering runs
 ---------------------------
 
 Every testbench run named above passes on the RTL and on the synthesized and
-final netlists of each partition, from random start states. The protocol
-models pass, and the aggregator's unit testbench covers the two clear
-counterexamples that the top cannot provoke. The sign-off command passes on
-the tile and the aggregator (R08). The top's whole run and the boundary clock
-spread are still open, as the table of runs and the pending list say.
+final netlists of each level, from random start states, in both revisions.
+The protocol models pass, and the aggregator's unit testbench covers the two
+clear counterexamples that the top cannot provoke. The sign-off command
+passes with its release bars on all five configurations of both revisions,
+and the own checks pass on both revisions, in the run that the README names.
 
-For the ECO revision, every run of the testbench with its ECO steps passes on
-the ECO RTL, also in the four-state simulator, and so does the self-test of
-the ECO model against the base revision's cases. The sign-off command's lock,
-design, bench and coverage checks pass on the ECO RTL of the tile and the top,
-with coverage as in the base revision. Its mutants are those of the base
-revision, with the same survivors, all in logic that the ECO does not change.
-The tile catches 26 of 30 and 18 of 20, and the top 25 of 30 and 15 of 20,
-where the base revision's whole run set one more of the top's survivors
-aside.
-Four faults put into the ECO logic by hand (a compare without equality, the
-reservation released only on a push, the threshold kept through the core
-reset, and a write of any slot taken as a threshold write) each fail at least
-one ECO step. The ECO equivalence run (E1) and the ECO top's sign-off with
-``[frozen]`` (E2) belong to the layout ECO and are not covered by these runs.
+For the ECO revision (E1 to E4), the ECO steps of the testbench pass on the
+ECO RTL, also in the four-state simulator, and so does the self-test of the
+ECO model against the base revision's cases. The patched, routed tile netlist
+is proved equal to the changed RTL in two steps (E1). The ECO top is judged
+with the ECO tile's views and GDS in all four places and ``[frozen]`` against
+the base top, and the boundary clock spread is measured again with the ECO
+tiles (E2). The ECO tile's ``[frozen]`` figures hold 67 cells added and none
+moved against the goal of 200, and ``prune_tiles`` in the ``pruning`` step
+prunes every edge of ``u_tile1`` and ends with its marker (E3). The ``window``
+and ``pruning`` steps read slot 1 and ``CAPS`` and check the sums with the
+threshold (E4). Four faults planted in copies of the ECO RTL (a compare without
+equality, the reservation released only on a push, the threshold kept
+through the core reset, and a write of any slot taken as a threshold write)
+each fail at least one ECO step.

@@ -272,7 +272,7 @@ The mutants drawn are those of the base revision, and so are the survivors.
 None lies in the logic that the ECO changes. The tile misses the bar of 28 of
 30, and the top both 28 of 30 and 17 of 20 in control, as the base revision
 does.
-Four faults put into the ECO logic by hand (a compare without equality, the
+Four faults planted in copies of the ECO RTL (a compare without equality, the
 reservation released only on a push, the threshold kept through the core
 reset, and a write of any slot taken as a threshold write) each fail at least
 one ECO step.
