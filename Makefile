@@ -125,9 +125,9 @@ define handoff_level
 	cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
 	cp $(4)/views/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
-	for corner in $(CORNERS); do cp $(4)/views/$(2)_$$$$corner.lib $(HANDOFF)/$(1)/$(2)/ || exit 1; done
-	for corner in $(HANDOFF_CORNERS); do cp build/signoff/$(5)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$$$corner.spef || exit 1; done
-	for mode in func shift; do cp constraints/$(2)_$$$$mode.sdc $(HANDOFF)/$(1)/$(2)/ || exit 1; done
+	for corner in $(CORNERS); do cp $(4)/views/$(2)_$$corner.lib $(HANDOFF)/$(1)/$(2)/ || exit 1; done
+	for corner in $(HANDOFF_CORNERS); do cp build/signoff/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; done
+	for mode in func shift; do cp constraints/$(2)_$$mode.sdc $(HANDOFF)/$(1)/$(2)/ || exit 1; done
 
 endef
 

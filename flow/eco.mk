@@ -60,6 +60,7 @@ $(ECO_TOP)/views/eue_top_%.lib: $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_fi
 	mkdir -p $(ECO_TOP)
 	ln -sfn $(abspath $(ECO_TOP_BASE))/6_final.odb $(ECO_TOP)/6_final.odb
 	ln -sfn $(abspath $(ECO_TOP_BASE))/6_final.spef $(ECO_TOP)/6_final.spef
+	ln -sfn $(abspath $(ECO_TOP_BASE))/6_final.v $(ECO_TOP)/6_final.v
 	$(call hashed_stage,eue_top_eco,views,views_$*,$@,$(filter-out FORCE eco-view,$^),FLOW_VIEW=lib FLOW_CORNER=$* FLOW_BUILD_ROOT=$(ECO_VIEW))
 
 .PRECIOUS: $(ECO_TILE)/8_route.odb $(ECO_VIEWS)
