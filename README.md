@@ -8,134 +8,123 @@ writes the state back in place, and scatter-adds it into the receiver's
 saturating INT16 sum. It is built in ASAP7 at 800 MHz as three levels: the edge
 tile `eue_tile` (a hardened partition placed four times), the aggregator
 `eue_agg` (a hardened partition), and the top `eue_top`, with 32 SRAM macros in
-all.
+all. It comes in two revisions: the base revision, and the ECO revision, which
+can prune the messages of low-scoring edges (a threshold in slot 1 of the tile
+configuration window) and was made as a functional ECO on the routed tile.
 
 ![Final layout of eue_top](doc/images/eue_top_final.png)
 
-The picture, drawn by `flow/picture.tcl` from the final layout of run R09
-(commit e487e07) and scaled to 800 pixels, shows the four tiles in two rows (their abstracts), the
-aggregator east of the top's own region in the band between them, and the
-node banks and the top's own cells in that region.
+The picture, drawn by `flow/picture.tcl` from the final layout of the top
+(run R09, the same layout as in R16) and scaled to 800 pixels, shows the four
+tiles in two rows (their abstracts), the aggregator east of the top's own
+region in the band between them, and the node banks and the top's own cells in
+that region. Pictures of the routed tile and aggregator are in
+`doc/floorplan.rst`.
 
 ## Status
 
-The RTL is frozen at commit fb9f91b (run record R07). Every level has a routed
-database and a GDS at full size: 4 x 19,431 placed cells in the tiles, 14,469
-in the aggregator and 19,049 in the top, 111,242 in all, with 32 SRAM
-macros.
+Both revisions are signed off. Run R16, one `make release` from a clean
+checkout of commit 435aba0 with an empty build folder, rebuilt every level of
+both revisions to GDS, gave SIGNOFF PASS with the release bars at all five
+sign-off configurations, and every own check passed on both revisions. This
+is release 1.0. The commits after 435aba0 change only documents and run
+records.
 
-| level | sign-off verdict | run |
+| configuration | what it judges | verdict (R16) |
 |---|---|---|
-| `eue_tile` | SIGNOFF PASS | R08 |
-| `eue_agg` | SIGNOFF PASS | R08 |
-| `eue_top` | SIGNOFF PASS | R09 |
+| `eue_tile` | the base tile | SIGNOFF PASS, release |
+| `eue_agg` | the aggregator, the same in both revisions | SIGNOFF PASS, release |
+| `eue_top` | the base top with four base tiles | SIGNOFF PASS, release |
+| `eue_tile_eco` | the ECO tile, `[frozen]` against the base routed tile | SIGNOFF PASS, release |
+| `eue_top_eco` | the unchanged top with four ECO tiles, `[frozen]` against the base top | SIGNOFF PASS, release |
 
-The project's own checks of the targets that the sign-off command does not
-measure pass on the same layouts: boundary clock spread, flat timing in both
-modes, IR drop split, SLVT share, outline and channels, routing reports, scan
-shift through every chain, and the four-state run (see `doc/checks.rst`).
-`signoff/pending` holds one row of the project's own, below.
-
-Still open:
-
-- The equivalence tool's proof of the placed tile netlist against the RTL is
-  undecided: it ended inconclusive after 10 minutes, and with the resets held
-  again after 635 s. It passed in 5 s on the netlists from
-  before the pin registers. It is therefore not in `make ci` but in
-  `make equivalence-placed`. The sign-off command's own `equiv` and `rtl` checks
-  pass on the final netlist of every level.
-- The functional ECO (the pruning threshold) of the statement of work is not
-  started; both revisions are due at hand-off.
-- `make signoff` was not run end to end from one clean checkout. Each of its
-  parts was run on the build that gave the figures below: the flow stages of
-  every level, the three whole sign-off runs, and the own checks.
-- The boundary clock spread and the top's fast-corner hold have little margin
-  (31.8 ps against 40 ps, and 8.3 ps).
-- Mutants are caught at the bar over all modules (26 of 30 at every level).
-  The survivors left change no port-level behaviour that the specification
-  states (round-robin order, idle SRAM reads, power-only clock-gate enables).
-  One of them is set aside only when the command's analysis finishes within
-  its time, which it did not on a heavily loaded machine, where the top then
-  read 25 of 30.
+The RTL of the base revision is frozen at commit fb9f91b (run record R07).
+Every level has a routed database and a GDS at full size: 4 x 19,431 placed
+cells in the tiles, 14,469 in the aggregator and 19,049 in the top, 111,242
+in all, with 32 SRAM macros. The ECO adds 67 cells to each tile and moves
+none (at most 200 added or moved). Its routed, patched tile netlist is proved
+equal to the changed RTL in two steps (`make equivalence-eue_tile` with the
+ECO files; R12), and so is the placed base tile in every CI run.
+`signoff/pending` is empty. The open items below are margins and test
+weaknesses that no check fails on.
 
 ## Targets against results
 
-Figures are the sign-off command's from runs R08 and R09 (commit e487e07 and
-the configurations of the commits after it) unless the run column says
-otherwise. Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps uncertainty;
-hold at FF with 10 ps.
+Figures are the sign-off command's from run R16 (commit 435aba0), a
+`make release` from a clean checkout, unless the run column says otherwise.
+Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps uncertainty; hold at FF
+with 10 ps. Where the ECO revision differs, its figure follows the base
+revision's after a slash.
 
-| target | specification | tile | aggregator | top | run |
+| target | specification | tile (base / ECO) | aggregator | top (base / ECO) | run |
 |---|---|---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | +29.8 ps | +41.6 ps | +136.6 ps | R08, R09 |
-| hold at FF | slack >= 0 | +7.6 ps | +9.7 ps | +8.3 ps | R08, R09 |
-| modes | func and shift timed | both | both | both | R08 |
-| throughput | at most 8.0 cycles an edge | | | 7.999 | R08 (bench) |
-| utilization | 56% | 56.3% | 56.1% | no target | R08 |
-| outline | about 1.2:1 | 151.794 x 73 um | 160.326 x 88 um | 313.362 x 254.07 um, 1.233:1 | R07 |
-| channels between partitions | at most 10 um | | | 9.77 to 9.94 um | R07 |
-| IR drop | 0.6% each partition, 2.4% top, 3% together | 0.39% | 0.28% | 1.93%, 2.32% with the tile | R08 |
-| SLVT share | at most 32% of cells | 4.1% | 0.1% | 4.9% | own check, R09 |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 power | met | met | met | R08 |
-| global-route overflow in macro channels | none | 0 | 0 | 0 | R07 |
-| pin-access errors on SRAM pins | none | 0 | 0 | 0 | own check, R07 |
-| boundary clock spread | registers within 40 ps | | | 15.3 to 31.8 ps at SS, at most 29.1 ps at FF | own check, R09 |
-| scan | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 | 4 x 627 | 24 chains, 0 mismatches | own check, R07 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26, 18 | 26, 17 | 26, 15 | R08 |
-| coverage | 90% of lines and branches | 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% | R08 |
-| cells | about 119,000 placed, 32 macros | 19,431 (x4) | 14,469 | 19,049; 111,242 in all | R08 |
+| core clock | 1.25 ns, setup slack >= 0 at SS | +29.8 / +29.8 ps | +41.6 ps | +136.6 / +136.6 ps | R16 |
+| hold | slack >= 0 at FF | +7.6 / +7.3 ps | +9.7 ps | +8.3 / +8.3 ps | R16 |
+| flat timing across the hierarchy | setup and hold >= 0 | | | setup +29.8 ps at SS (`u_control.broadcast_valid[2]` to `g_fill[2].u_fill.u_stage.out_valid`), hold +5.6 / +5.0 ps at FF (input `el_data[54]` to `u_load.g_entry[0].data[54]`) | R16, own check |
+| modes | func and shift timed | both | both | both | R16 |
+| throughput | at most 8.0 cycles an edge | | | 7.999 / 7.999 (8.000 with pruning) | R16 (bench) |
+| utilization | 56% | 56.3% / 56.4% | 56.1% | no target | R16 |
+| outline | about 1.2:1, fixed at RTL freeze | 151.794 x 73 um | 160.326 x 88 um | 313.362 x 254.07 um, 1.233:1 | R16 (goal on die area) |
+| channels between partitions | at most 10 um | | | 9.77 to 9.94 um | R16, own check |
+| IR drop | 0.6% each partition, 2.4% top, 3% together | 0.39% / 0.39% | 0.28% | 1.93% / 1.96%; 2.32% / 2.35% together | R16 |
+| SLVT share | at most 32% of cells | 4.1% | 0.1% | 4.9% | R16, own check |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 power | met | met | met | R16 |
+| global-route overflow in macro channels | none | 0 / 0 | 0 | 0 | R16, own check |
+| pin-access errors on SRAM pins | none | 0 / 0 | 0 | 0 | R16, own check |
+| boundary clock spread | registers within 40 ps | | | at most 31.8 ps / 31.8 ps | R16, own check |
+| scan | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 / 3 x 1,178 + 1,186 | 4 x 627 | 24 chains, 0 mismatches in both | R16, own check |
+| ECO cells added or moved | at most 200 | 67 added, 0 moved | | | R16 (goal) |
+| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 | 27, 17 | 27, 15 / 26, 15 | R16 |
+| coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% / 98.1%, 97.1% | R16 |
+| cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 19,049; 111,242 in all / 111,458 | R16 |
 
+## Open items
 
-## Using the repository
+Nothing in `signoff/pending` fails. These items are open, worst first:
 
-The test command, which CI runs on every landing, is:
+- **Mutant aim not reached.** The sign-off bars are met, but the aim of 28 of
+  30 and 17 of 20 is not. The survivors and the reason why no port or register
+  that the specification states shows each one:
 
-    make ci
+  | level | mutant | change | why no run catches it |
+  |---|---|---|---|
+  | tile | 2, 94 | requantization stage clock-gate enable stuck at 1 | power only: the extra loads take values that no valid bit lets through. The gate watch of `make bench-watch` catches it, but the sign-off command simulates the kit's clock-gate cell from its own model |
+  | tile | 26 | MAC group clock-gate enable stuck at 1 | power only, as above |
+  | tile, top | 11, 24 | `fill_idle` ignores a waiting fill command | a command waits in the tile only while START, DRAIN and EDGE_COUNT are refused, and APB accesses are serial |
+  | tile | 15 | bit 9 of `edge_done` stuck at 0 | set only by a tile's 512th write-back, the last possible one, after which only the finish compare reads it |
+  | aggregator, top | 18, 109 | a bank's `write_valid` inverted | the bank reports itself busy in read-slot cycles, so a waiting clear or readout, or `pass_done`, may come a cycle later; commands cross the asynchronous APB bridge and no such latency is stated |
+  | aggregator | 25 | `fire` ignores bank 2 | `pass_done` may come up to 3 cycles early; CLEAR and READOUT wait for every bank to empty |
+  | aggregator, top ECO | 27 | an input's `msg_ready` not reset, or its clock-gate enable held | the tile is in reset too and offers nothing, and the FIFO empties during the reset; the top's base run set 27 aside, its ECO run did not |
+  | aggregator, top | 90, 17, 23 | arbiter pointers | round-robin order only: sums do not depend on the order of adds, and gather responses carry tags |
+  | aggregator | 99 | command ready | the top offers a command only to an idle aggregator |
+  | aggregator, top | 108, 94 | `ready_seen` held at 1 | `msg_ready` never falls during a pass, since an input FIFO holds at most two entries then |
+  | top | 103 | `operand_ready` forced in `layer1_go` | gathers return within 7 cycles and layer 1 reads the sender's bytes from its 8th cycle, so the early start reads the same bytes; only `PASS_CYCLES` moves by one, which the interface allows |
+  | top | 106, 107 | an input clock gate ignores or inverts its reset | power only; the gate watch catches both in `make bench-watch` |
 
-It runs the reference model's self-test, the aggregator's unit testbench, the
-testbench with the design rules, coverage and mutants of the sign-off command
-on the RTL of every level, the tile's flow through placement, the early
-sign-off checks of every placed level, and the floorplan check. It takes about
-12 minutes. The equivalence check of the placed tile netlist, which CI should
-also run, stays out of it while its proof is undecided (see Status).
-
-Other targets:
-
-| command | what it does |
-|---|---|
-| `make synth-LEVEL` | synthesizes a level into `build/LEVEL/1_synth.v` |
-| `make place-LEVEL` | runs a level through placement |
-| `make gds-LEVEL views-LEVEL` | runs a level to its GDS, and writes a partition's views |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command on each, then the own checks |
-| `make handoff` | collects GDS, netlist, SPEF and SDC of every level, and LEF and Liberty of the partitions, in `build/handoff` |
-| `make own-checks` | the project's own checks of targets that the sign-off command does not measure |
-| `make model` | the aggregator's protocol models (needs the Debian package `rumur`; outside CI) |
-| `make cases` | regenerates `tests/cases` from the reference model |
-
-A stage is redone only when the hash of its inputs changes. `build/` may be a
-link to a folder elsewhere.
-
-## What you need
-
-- The sign-off command `signoff` (1.6d), which is the project's sign-off. Only
-  its SIGNOFF PASS counts as signed off.
-- The synthesis, layout, simulation and equivalence tools listed with their
-  versions and steps in `tools/README.rst`. Everything that names them stands
-  in `tools/`.
-- OpenROAD and OpenSTA (pictures, flat timing), KLayout with its Python module
-  (GDS merge), Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in
-  `$FLOW_HOME/platforms/asap7`.
-- Python 3 (standard library only) for the model and the own checks.
-
-## Documents
-
-| document | content |
-|---|---|
-| `doc/specification.rst` | the specification, with its floorplan and clocking |
-| `doc/interface.rst` | every port and register, fully enough to verify from |
-| `doc/design_review.rst` | the plan's review findings and the test or run covering each |
-| `doc/integration.rst` | notes for chip integration |
-| `doc/floorplan.rst`, `doc/layout_flow.rst` | the floorplan and the layout stages |
-| `doc/checks.rst` | the project's own checks |
-| `runs/README.rst` | the table of runs, with a record of each run that decided something |
-| `tb/README.rst` | the testbench runs |
+- **Hold margin at the top's inputs.** The worst hold at FF is +8.3 ps in the
+  top's own run and +5.6 ps in flat timing, and +5.0 ps in flat timing with
+  the ECO tiles, which is at the 5 ps line below which a path was to be fixed
+  at its cause. The path runs from the south-edge input `el_data[54]` into
+  the load entry registers, which sit behind a clock gate about 30 ps after
+  the mean clock arrival that the input delay refers to. The one fix tried,
+  more hold margin at the inputs, made it worse (R13) and was not kept. The tile's own hold at FF is +7.6 ps (+7.3 ps in the ECO tile), and
+  the boundary clock spread is at most 31.8 ps of 40 ps.
+- **Equivalence.** The proof of a layout netlist runs in two steps (R12). Its
+  first step lets the RTL's unknown at an entry of the tile's three-entry
+  fill FIFO that the read pointer never reaches take any value, and its
+  second step does not check clock and reset paths for glitches, because the
+  scan chains add readers that the synthesized netlist lacks.
+- **Clock-gate watches** run in the project's own builds of the testbench
+  (`make bench-watch`, in CI), not in the sign-off command's benches, which
+  simulate the kit's clock-gate cell from the command's own model. The SRAM
+  enable watches run in every bench.
+- **ECO configuration.** The `[frozen]` table of `eue_tile_eco` lists the 13
+  base gates that the ECO removes by instance name. A change of the ECO
+  patch must renew the list from `build/eue_tile_eco/reports/eco_cells.rpt`.
+- **SRAM views.** The SRAMs have only a typical Liberty view, derated by 10%
+  each way, so figures of paths at SRAM pins are estimates.
+- **Reproducibility.** R16 reproduced the layouts of R11 byte for byte at
+  every level. An earlier release run (R15) synthesized the top before the
+  partitions' views existed, which gave a different top that failed the
+  boundary clock spread (42.6 ps); the top is now synthesized only after the
+  partitions' final layouts.
