@@ -27,8 +27,10 @@ Both revisions are signed off. Run R16, one `make release` from a clean
 checkout of commit 435aba0 with an empty build folder, rebuilt every level of
 both revisions to GDS, gave SIGNOFF PASS with the release bars at all five
 sign-off configurations, and every own check passed on both revisions. This
-is release 1.0. The commits after 435aba0 change only documents and run
-records.
+is release 1.0. The commits after 435aba0 change documents and run records,
+and fix `make handoff`, which then wrote the views of both revisions from
+R16's build (66 files). Excerpts of the five sign-off reports are in
+`runs/excerpts/*_R16.txt`.
 
 | configuration | what it judges | verdict (R16) |
 |---|---|---|
