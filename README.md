@@ -130,3 +130,66 @@ Nothing in `signoff/pending` fails. These items are open, worst first:
   partitions' views existed, which gave a different top that failed the
   boundary clock spread (42.6 ps); the top is now synthesized only after the
   partitions' final layouts.
+## Using the repository
+
+The test command, which CI runs on every landing, is:
+
+    make ci
+
+It runs the reference model's self-test, the aggregator's unit testbench, the
+testbench with its clock-gate and SRAM watches in Verilator, the ECO
+revision's model self-test and testbench, the design rules, testbench,
+coverage and mutants of the sign-off command on the RTL of every level, the
+tile's flow through placement and the equivalence proof of its placed netlist
+against the RTL, the early sign-off checks of every placed level, and the
+floorplan check. It took 11 min 16 s in the last rehearsal on a clean
+checkout with an empty home folder (commit 45b429b).
+
+Other targets:
+
+| command | what it does |
+|---|---|
+| `make synth-LEVEL` | synthesizes a level into `build/LEVEL/1_synth.v`; the top waits for its partitions' final views |
+| `make place-LEVEL` | runs a level through placement |
+| `make gds-LEVEL views-LEVEL` | runs a level to its GDS, and writes its views |
+| `make eco-eue_tile eco-eue_top` | the ECO on the routed tile, and the top merged with the ECO tile |
+| `make equivalence-eue_tile EQ_NETLIST=NAME` | proves a netlist of the tile equal to its RTL, in two steps |
+| `make signoff` | rebuilds both revisions to GDS, runs the sign-off command on all five configurations, then the own checks on both revisions |
+| `make release` | `make signoff` with the release bars |
+| `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level of both revisions into `build/handoff/base` and `build/handoff/eco` |
+| `make own-checks`, `make own-checks-eco` | the project's own checks of targets that the sign-off command does not measure |
+| `make own-checks-bad` | shows each own check failing on its bad input |
+| `make eco-src eco-test` | the ECO revision's patched sources in `build/eco/src`, and their model and testbench runs |
+| `make model` | the aggregator's protocol models (needs the Debian package `rumur`; outside CI) |
+| `make cases` | regenerates `tests/cases` from the reference model |
+
+A stage is redone only when the hash of its inputs changes. `build/` may be a
+link to a folder elsewhere. The ECO revision's RTL, testbench and model
+changes are patches in `eco/`, applied to a copy, so that the base revision's
+files stay as they were frozen.
+
+## What you need
+
+- The sign-off command `signoff` (1.6d), which is the project's sign-off. Only
+  its SIGNOFF PASS counts as signed off.
+- The synthesis, layout, simulation and equivalence tools listed with their
+  versions and steps in `tools/README.rst`. Everything that names them stands
+  in `tools/`.
+- OpenROAD and OpenSTA (pictures, flat timing), KLayout with its Python module
+  (GDS merge), Verilator, Icarus Verilog (scan shift), and the ASAP7 platform
+  of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+- Python 3 (standard library only) for the model and the own checks.
+
+## Documents
+
+| document | content |
+|---|---|
+| `doc/specification.rst` | the specification, with its floorplan, clocking and the functional ECO |
+| `doc/interface.rst` | every port and register of both revisions, fully enough to verify from |
+| `doc/design_review.rst` | the review findings of the plan and of the ECO plan, and the test or run covering each |
+| `doc/integration.rst` | notes for chip integration of both revisions |
+| `doc/floorplan.rst`, `doc/layout_flow.rst` | the floorplan, the layout stages and the ECO stage |
+| `doc/checks.rst` | the project's own checks |
+| `eco/README.rst` | the ECO revision's patches |
+| `runs/README.rst` | the table of runs, with a record of each run that decided something |
+| `tb/README.rst` | the testbench runs |
