@@ -49,8 +49,11 @@ in ``tools/``.
      - picture of the placed top
      - ``eue_top/reports/placed.png``
 
-A stage runs again only when its script, its input checkpoint or, for the
-floorplan, the level's settings or netlist have changed. The top's floorplan
+A stage runs again only when the content of its inputs changes: its input
+checkpoint or netlist, its scripts, the level's settings, the shared
+``flow/load.tcl`` and, from placement on, the constraints. Each stage keeps a
+hash of them in ``build/LEVEL/STAGE.stamp``, as the stages after placement do
+(*Layout after placement*), because a checkout sets every file's date. The top's floorplan
 waits for the partitions' final views in ``build/LEVEL/views/``, so
 ``make place-eue_top`` builds both partitions to their final layout first. The stages read the netlist ``build/LEVEL/1_synth.v`` and the
 functional constraints ``constraints/LEVEL_func.sdc``. You can point a level at

@@ -13,8 +13,23 @@ netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/1_synth.v)
 func_sdc = $(or $(SDC_$(1)),constraints/$(1)_func.sdc)
 stage_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) \
   FLOW_NETLIST=$(call netlist,$(1)) FLOW_SDC=$(call func_sdc,$(1)) PNR_THREADS=$(PNR_THREADS)
-run_stage = mkdir -p $(BUILD)/$(1)/logs && $(call stage_env,$(1)) $(3) \
-  $(PNR) $(PNR_FLAGS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(4).log; exit $${PIPESTATUS[0]}
+
+# Run a stage only when the hash of its inputs differs from its stamp
+# The thread count is left out of the hash, because the results do not depend on it.
+STAGE_FLAGS = $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS))
+# $(1) level, $(2) script, $(3) stage name, $(4) output, $(5) inputs, $(6) settings
+define hashed_stage
+	@set -o pipefail; mkdir -p $(BUILD)/$(1)/logs; \
+	hash=$$( { echo "$(STAGE_FLAGS) $(6)"; sha256sum $(5); } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(BUILD)/$(1)/$(3).stamp 2>/dev/null)" ]; then \
+	  echo "layout: $(1) $(3) is up to date"; \
+	else \
+	  echo "layout: $(1) $(3) from flow/$(2).tcl"; \
+	  rm -f $(BUILD)/$(1)/$(3).stamp; \
+	  $(call stage_env,$(1)) $(6) $(PNR) $(PNR_FLAGS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log \
+	    && echo $$hash > $(BUILD)/$(1)/$(3).stamp; \
+	fi
+endef
 
 SHELL := /bin/bash
 FLOW_COMMON := flow/load.tcl tools/pnr.mk
@@ -25,31 +40,33 @@ PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level
 
 .SECONDEXPANSION:
 
-$(BUILD)/%/2_floorplan.odb: $$(call netlist,%) flow/floorplan.tcl flow/%.tcl $(FLOW_COMMON) \
-    $$(if $$(filter eue_top,%),$(PARTITION_VIEWS))
-	$(call run_stage,$*,floorplan)
+$(BUILD)/%/2_floorplan.odb: $$(call netlist,%) flow/floorplan.tcl flow/outline_top.tcl flow/outline_partition.tcl \
+    flow/%.tcl $(FLOW_COMMON) \
+    $$(if $$(filter eue_top,%),$(PARTITION_VIEWS)) FORCE
+	$(call hashed_stage,$*,floorplan,2_floorplan,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/3_power.odb: $(BUILD)/%/2_floorplan.odb flow/power.tcl
-	$(call run_stage,$*,power)
+$(BUILD)/%/3_power.odb: $(BUILD)/%/2_floorplan.odb flow/power.tcl flow/power_top.tcl flow/%.tcl $(FLOW_COMMON) FORCE
+	$(call hashed_stage,$*,power,3_power,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_power.odb flow/taps.tcl
-	$(call run_stage,$*,taps)
+$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_power.odb flow/taps.tcl flow/%.tcl $(FLOW_COMMON) FORCE
+	$(call hashed_stage,$*,taps,4_taps,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/5_scan.odb: $(BUILD)/%/4_taps.odb flow/scan.tcl
-	$(call run_stage,$*,scan)
+$(BUILD)/%/5_scan.odb: $(BUILD)/%/4_taps.odb flow/scan.tcl flow/%.tcl $(FLOW_COMMON) FORCE
+	$(call hashed_stage,$*,scan,5_scan,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/6_place.odb: $(BUILD)/%/5_scan.odb flow/place.tcl $$(call func_sdc,%)
-	$(call run_stage,$*,place)
+$(BUILD)/%/6_place.odb: $(BUILD)/%/5_scan.odb flow/place.tcl flow/stitch.tcl flow/%.tcl $(FLOW_COMMON) $$(call func_sdc,%) FORCE
+	$(call hashed_stage,$*,place,6_place,$@,$(filter-out FORCE,$^))
 
 $(BUILD)/%/6_place.def: $(BUILD)/%/6_place.odb ;
 
 # Write the abstract and each corner's view in a session of its own
 define partition_views
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl
-	$$(call run_stage,$(1),abstract,FLOW_CORNER=slow FLOW_VIEW=lef,_lef)
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) FORCE
+	$$(call hashed_stage,$(1),abstract,abstract_lef,$$@,$$(filter-out FORCE,$$^),FLOW_CORNER=slow FLOW_VIEW=lef)
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl
-	$$(call run_stage,$(1),abstract,FLOW_CORNER=$$* FLOW_VIEW=lib,_$$*)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) \
+    $$(call func_sdc,$(1)) FORCE
+	$$(call hashed_stage,$(1),abstract,abstract_$$*,$$@,$$(filter-out FORCE,$$^),FLOW_CORNER=$$* FLOW_VIEW=lib)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 

@@ -14,23 +14,6 @@ route_common = flow/load.tcl flow/$(1).tcl tools/pnr.mk flow/route.mk $(call fun
 FINAL_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
 
-# Run a stage only when the hash of its inputs differs from its stamp
-# The thread count is left out of the hash, because the results do not depend on it.
-STAGE_FLAGS = $(filter-out -threads $(PNR_THREADS),$(PNR_FLAGS))
-# $(1) level, $(2) script, $(3) stage name, $(4) output, $(5) inputs, $(6) settings
-define hashed_stage
-	@set -o pipefail; mkdir -p $(BUILD)/$(1)/logs; \
-	hash=$$( { echo "$(STAGE_FLAGS) $(6)"; sha256sum $(5); } | sha256sum | cut -d' ' -f1); \
-	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(BUILD)/$(1)/$(3).stamp 2>/dev/null)" ]; then \
-	  echo "layout: $(1) $(3) is up to date"; \
-	else \
-	  echo "layout: $(1) $(3) from flow/$(2).tcl"; \
-	  rm -f $(BUILD)/$(1)/$(3).stamp; \
-	  $(call stage_env,$(1)) $(6) $(PNR) $(PNR_FLAGS) flow/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(3).log \
-	    && echo $$hash > $(BUILD)/$(1)/$(3).stamp; \
-	fi
-endef
-
 # Clock tree, routing and the final layout
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/6_place.odb flow/cts.tcl $$(call route_common,$$*) FORCE
 	$(call hashed_stage,$*,cts,7_cts,$@,$(filter-out FORCE,$^))
