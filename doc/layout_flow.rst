@@ -29,6 +29,9 @@ one into ``placed.png``. The stage targets are:
    * - ``route-LEVEL``
      - ``flow/route.tcl``
      - ``8_route.odb``
+   * - ``hold-eue_top`` (top only)
+     - ``flow/hold.tcl``
+     - ``8_hold.odb``, ``reports/input_hold.rpt``
    * - ``final-LEVEL``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``
@@ -230,10 +233,35 @@ Detailed routing must end with no violation. Nets that still break a rule are
 routed again ahead of all others, once. Violations that remain stop the stage
 and leave ``8_route_failed.odb`` and ``route_drc.rpt``.
 
+Input hold at the top
+---------------------
+
+The tree and routing stages pad the input pins for hold on estimated wires,
+and extraction then moves each input's hold slack by a few picoseconds. At the
+top this left the south-edge data inputs with the least hold of the whole
+design: ``el_data[54]`` into the first entry of the edge-load buffer read
++5.9 ps at the fast corner on the extracted wires, and +5.6 ps in flat timing.
+Those registers sit behind their clock gate, about 30 ps after the mean clock
+arrival that the input delays refer to.
+
+The top therefore has one more stage between routing and the final layout.
+``flow/hold.tcl`` extracts the routed layout, reads the constraints again so
+that the input delays count from the extracted tree, and pads every input
+whose hold slack at either corner lies under ``input_hold_target`` (15 ps)
+with an ``HB1xp67`` buffer at its pin, or beside its only load. An input
+whose setup slack is under ``input_hold_setup_floor`` (100 ps) is left as it
+is and reported. Only the new buffers are placed, every other cell is locked,
+and the changed nets are routed globally and in detail. The stage repeats this
+up to ``input_hold_rounds`` (2) times, each time on a new extraction, and
+fails on global-route overflow or on any routing violation left. The partitions
+have no such stage, since their inputs have 55 ps of room before the clock in
+their port budgets. ``reports/input_hold.rpt`` gives each padded input's hold
+slack before and after.
+
 Final layout
 ------------
 
-The final stage fills the rows with ``FILLER`` and ``FILLERxp5`` cells of each
+The final stage starts from ``8_route.odb``, or at the top from ``8_hold.odb``. It fills the rows with ``FILLER`` and ``FILLERxp5`` cells of each
 Vt. Decap cells are left out, because placed after routing they can break the
 spacing to wires. It then checks the placement, runs the router's rule check
 (``final_drc.rpt``) and the antenna check, and fails on any fault. The layout

@@ -12,7 +12,8 @@ proc read_liberty {path} {
 source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
 rename read_liberty_once read_liberty
-read_db $build_dir/8_route.odb
+# Start from the routed layout, or from the stage that repaired it, where the level has one
+read_db $build_dir/[expr {[info exists ::env(FLOW_ROUTED)] ? $::env(FLOW_ROUTED) : "8_route"}].odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
 set faults {}

@@ -21,14 +21,21 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/6_place.odb flow/cts.tcl $$(call route_common,$
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/route.tcl flow/overflow.tcl $$(call route_common,$$*) FORCE
 	$(call hashed_stage,$*,route,8_route,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/6_final.odb: $(BUILD)/%/8_route.odb flow/finish.tcl $$(call route_common,$$*) FORCE
-	$(call hashed_stage,$*,finish,9_final,$@,$(filter-out FORCE,$^))
+# The top's inputs are padded for hold on the extracted routes before the final stage
+ROUTED_eue_top := 8_hold
+routed = $(or $(ROUTED_$(1)),8_route)
+
+$(BUILD)/%/8_hold.odb: $(BUILD)/%/8_route.odb flow/hold.tcl flow/overflow.tcl $$(call route_common,$$*) FORCE
+	$(call hashed_stage,$*,hold,8_hold,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/$$(call routed,$$*).odb flow/finish.tcl $$(call route_common,$$*) FORCE
+	$(call hashed_stage,$*,finish,9_final,$@,$(filter-out FORCE,$^),$(if $(ROUTED_$*),FLOW_ROUTED=$(ROUTED_$*)))
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
 
 # Keep every checkpoint, which make would otherwise delete as an intermediate
 # file. The stamps, not the files, tell whether a stage finished.
-.PRECIOUS: $(BUILD)/%/7_cts.odb $(BUILD)/%/8_route.odb $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def \
+.PRECIOUS: $(BUILD)/%/7_cts.odb $(BUILD)/%/8_route.odb $(BUILD)/%/8_hold.odb $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def \
   $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef $(BUILD)/%/6_final.gds
 
 # Stream the GDS, the top with its partitions' own
@@ -60,11 +67,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call final_views,$(level))))
 # Stage targets, such as make route-eue_tile
 $(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/7_cts.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/8_route.odb))
+hold-eue_top: $(BUILD)/eue_top/8_hold.odb
 $(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
 $(foreach level,$(LAYOUT_LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views/$(level).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib)))
 
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level)) \
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),cts-$(level) route-$(level) final-$(level) gds-$(level)) hold-eue_top \
   $(foreach level,$(LAYOUT_LEVELS),views-$(level)) FORCE
 FORCE:
