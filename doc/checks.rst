@@ -185,6 +185,14 @@ The ECO tile routes incrementally. Its ECO stage writes the same files in
 is the ``groute`` pass, and the one after hold repair, which runs even when
 the repair added nothing, is the ``repair`` pass.
 
+The top also has a hold stage after routing, which routes its new buffers
+incrementally (*Layout after placement*, section Input hold at the top).
+Where ``logs/8_hold.log`` exists, the check reads it as well, with each
+round's ``reports/hold_N_overflow.rpt`` and ``reports/hold_drc.rpt``. It
+fails unless every round ends with no routing violation and the log shows the
+stage's checkpoint, and it judges the rounds' overflow and pin-access
+messages as those of the routing stage.
+
 The check holds each summary to the overflow lines of the log and counts
 the final congestion tables, so a summary left from an earlier run fails.
 A congestion report older than ``7_cts.odb`` is of an earlier run and is

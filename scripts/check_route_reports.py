@@ -206,10 +206,41 @@ def main():
         report(False, f"route/{level}", f"cannot run: {error}")
         return 1
 
+    # Read the top's hold stage, which routes its buffers after the routing stage
+    hold_log = os.path.join(folder, "logs", "8_hold.log")
+    hold_rounds, hold_saved = [], False
+    if os.path.exists(hold_log):
+        print(f"route: reading {hold_log}")
+        try:
+            for line in open(hold_log, errors="replace"):
+                match = re.match(r"^hold: round (\d+), (\d+) (routing violations|inputs below)", line)
+                if match:
+                    hold_rounds.append((int(match.group(1)), match.group(3), int(match.group(2))))
+                match = re.match(r"^route: (hold_\d+) overflow (macro channels|beside macros|elsewhere) (\d+) tracks$", line)
+                if match:
+                    logged.setdefault(match.group(1), {})[REGIONS[match.group(2)]] = int(match.group(3))
+                if re.match(r"^checkpoint \S*8_hold\.odb", line):
+                    hold_saved = True
+                if PIN_ACCESS.search(line):
+                    log_access.append(line.strip())
+            for name in sorted(pass_name for pass_name in logged if pass_name.startswith("hold_")):
+                tracks[name] = read_overflow_summary(os.path.join(reports, f"{name}_overflow.rpt"))
+            hold_drc = os.path.join(reports, "hold_drc.rpt")
+            if os.path.exists(hold_drc):
+                violations += read_violations(hold_drc)
+        except (OSError, ValueError) as error:
+            report(False, f"route/{level}/hold", f"cannot run: {error}")
+            return 1
+        routed = [count for _, kind, count in hold_rounds if kind == "routing violations"]
+        if not hold_saved or not hold_rounds or any(routed):
+            report(False, f"route/{level}/hold", f"the hold stage's log shows no clean end: {hold_rounds}")
+        else:
+            print(f"route: hold stage, {len(routed)} rounds routed, {sum(routed)} routing violations")
+
     # Hold the summaries to the log, so neither is stale
     if len(tables) != len(PASSES):
         report(False, f"route/{level}", f"the log has {len(tables)} final congestion reports, not {len(PASSES)}")
-    for name in PASSES:
+    for name in tracks:
         if logged.get(name) != tracks[name]:
             report(False, f"route/{level}/{name}", f"the summary {tracks[name]} differs from the log {logged.get(name)}")
     if finished is None:
@@ -222,7 +253,7 @@ def main():
     in_channels = [(entry, name) for entry in boxes for name, space in regions if touches(entry["box"], space)]
     for entry, name in in_channels[:10]:
         print(f"route: overflow in channel {name}: {entry['type']} {entry['box']} {entry['layer']} {entry.get('info', '')}")
-    channel_tracks = max(tracks[name]["channel"] for name in PASSES)
+    channel_tracks = max(tracks[name]["channel"] for name in tracks)
     report(not in_channels and channel_tracks == 0, f"overflow/{level}",
            f"{channel_tracks} tracks over capacity in macro channels, "
            f"{len({id(entry) for entry, _ in in_channels})} of {len(boxes)} congestion boxes in macro channels")

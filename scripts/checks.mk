@@ -117,6 +117,7 @@ check-outline-bad:
 
 check-route-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_route_reports.py eue_tile --level-dir tests/cases/bad_route,FAIL overflow/eue_tile)
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_route_reports.py eue_tile --level-dir tests/cases/bad_route,FAIL route/eue_tile/hold)
 
 check-clock-skew-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_clock_skew.py --flat tests/cases/bad_clock_skew --modes func,FAIL skew/func/slow)
