@@ -280,7 +280,16 @@ that stage.
      - 0
      - 0
      - as R11
+   * - R17
+     - eue_top, eue_top_eco
+     - input hold stage on R16's build, sign-off PASS
+     - +136.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 79,616 (die)
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
-its own extraction, as are R09's; the others are the flow's.
+its own extraction, as are R09's and those of later whole runs; the others are the flow's.
