@@ -627,6 +627,11 @@ Aggregator partition ports (``eue_agg``)
      - 10, 128
      - node and its sum
 
+The partition registers ``rst_n`` once before its logic. Every ``msg_ready``,
+``cmd_ready``, ``busy``, ``pass_done`` and ``ro_valid`` is low from the second
+rising edge of ``clk`` after ``rst_n`` is sampled low, and stays low until the
+second edge after ``rst_n`` is sampled high.
+
 Messages and end markers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -289,6 +289,15 @@ that stage.
      - 0
      - 0
      - 79,616 (die)
+   * - R18
+     - eue_agg
+     - mutant survivors; unit testbench as extra bench, release PASS
+     -
+     -
+     -
+     -
+     -
+     -
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

@@ -49,6 +49,14 @@ model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/eue_macro_watch_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 
+# The unit testbench sees the aggregator's own ports, which the top-level
+# testbench cannot, and checks their rules in every cycle
+[[extra_bench]]
+top = "eue_agg_tb"
+files = ["tests/agg/eue_agg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

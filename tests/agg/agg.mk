@@ -16,15 +16,15 @@ $(AGG_TB_BUILD)/Veue_agg_tb: $(AGG_TB_DIR)/files.f $(AGG_TB_FILES)
 	  -f $(AGG_TB_DIR)/files.f -Mdir $(AGG_TB_BUILD) -j $(AGG_TB_THREADS) > $(AGG_TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(AGG_TB_BUILD)/build.log; exit 1; }
 
-# Run every seed, and fail unless each one ends with TEST PASS
+# Run every seed, and fail unless each one ends with BENCH PASS
 test-agg: $(AGG_TB_BUILD)/Veue_agg_tb
 	@status=0; \
 	for seed in $(AGG_TB_SEEDS); do \
 	  log=$(AGG_TB_BUILD)/seed$$seed.log; \
 	  $(AGG_TB_BUILD)/Veue_agg_tb +seed=$$seed > $$log 2>&1; code=$$?; \
-	  result=$$(grep -E '^TEST (PASS|FAIL)' $$log | tail -n 1); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  echo "test-agg: seed $$seed: $${result:-no result, see $$log}"; \
-	  if [ $$code -ne 0 ] || [ "$$result" != "TEST PASS" ]; then status=1; fi; \
+	  if [ $$code -ne 0 ] || [ "$$result" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "test-agg: FAILED, logs in $(AGG_TB_BUILD)"; exit 1; fi
 	@echo "test-agg: all seeds passed"

@@ -23,7 +23,16 @@ module eue_agg_tb;
   logic [9:0]   ro_index;
   logic [127:0] ro_data;
 
-  always #0.625 clk = ~clk;
+  real half_period_ns = 0.625;
+
+  // Run the clock at the period that the run asks for
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period_ns = period_ns / 2.0;
+    end
+    forever #(half_period_ns) clk = ~clk;
+  end
 
   eue_agg dut (.*);
 
@@ -35,7 +44,7 @@ module eue_agg_tb;
 
   // Stop at the first failure
   task automatic fail(string reason);
-    $display("TEST FAIL %s (at %0t ps)", reason, $time);
+    $display("BENCH FAIL %s (at %0t)", reason, $time);
     $fatal(1, "stopped at the first failure");
   endtask
 
@@ -62,6 +71,7 @@ module eue_agg_tb;
   int  markers_taken = 0;
   int  markers_pending = 0;
   int  done_pulses = 0;
+  bit  rst_low_q = 1'b1;
   bit  reset_low_q = 1'b1;
   bit  cmd_ready_q = 1'b0;
   bit  pass_done_q = 1'b0;
@@ -97,7 +107,10 @@ module eue_agg_tb;
     cycle++;
 
     // Hold every output low once the partition reset has acted
-    if (reset_low_q) begin
+    // rst_n passes one register in the partition, so the outputs are low
+    // from the second edge after the pin is sampled low. The first two edges
+    // are not judged, since the logic may start in any state.
+    if (reset_low_q && cycle > 2) begin
       if (msg_ready != '0 || cmd_ready || busy || pass_done || ro_valid) begin
         fail("an output is active while the partition is in reset");
       end
@@ -239,7 +252,8 @@ module eue_agg_tb;
       end
     end
 
-    reset_low_q = !dut.reset_n;
+    reset_low_q = rst_low_q;
+    rst_low_q = !rst_n;
     cmd_ready_q = cmd_ready;
     pass_done_q = pass_done;
     busy_q = busy;
@@ -389,6 +403,61 @@ module eue_agg_tb;
     rst_n = 1'b1;
   endtask
 
+  // Start the side branch of each case below with join_none. Verilator
+  // loses the handle of a fork that waits for its branches when it splits
+  // the long initial block into several functions.
+
+  // Clear, and hand over two messages some cycles after its handshake
+  task automatic clear_then_send(int offset);
+    fork
+      begin
+        do step(); while (!command_taken);
+        step(offset);
+        add_message(offset, 100 + offset, random_features());
+        add_message((offset + 1) % 4, 100 + offset, random_features());
+      end
+    join_none
+    clear();
+  endtask
+
+  // Clear while two messages and the end markers wait
+  task automatic clear_with_waiting();
+    fork
+      begin
+        step(5);
+        add_message(2, 1023, 64'h0102_0304_0506_0708);
+        add_message(1, 6, 64'h0101_0101_0101_0101);
+        add_markers();
+      end
+    join_none
+    clear();
+  endtask
+
+  // Read out while a short pass waits
+  task automatic readout_with_waiting();
+    fork
+      begin
+        step(4);
+        random_pass(5, 200, 0);
+      end
+    join_none
+    readout(200);
+  endtask
+
+  // Start a readout or a clear, and assert rst_n some cycles later
+  task automatic reset_during(bit op, int cycles);
+    fork
+      if (op) begin
+        readout(1024);
+      end else begin
+        clear();
+      end
+    join_none
+    step(cycles);
+    rst_n = 1'b0;
+    disable fork;
+  endtask
+
   int seed;
   int watchdog_us;
 
@@ -484,15 +553,7 @@ module eue_agg_tb;
 
     $display("agg: message handed over 0 to 3 cycles after a clear handshake");
     for (int offset = 0; offset < 4; offset++) begin
-      fork
-        clear();
-        begin
-          do step(); while (!command_taken);
-          step(offset);
-          add_message(offset, 100 + offset, random_features());
-          add_message((offset + 1) % 4, 100 + offset, random_features());
-        end
-      join
+      clear_then_send(offset);
       step(10);
       readout(1024);
     end
@@ -501,26 +562,12 @@ module eue_agg_tb;
     readout(1024);
 
     $display("agg: message waiting through a clear, taken in the first cycle after it");
-    fork
-      clear();
-      begin
-        step(5);
-        add_message(2, 1023, 64'h0102_0304_0506_0708);
-        add_message(1, 6, 64'h0101_0101_0101_0101);
-        add_markers();
-      end
-    join
+    clear_with_waiting();
     wait_pass();
     readout(1024);
 
     $display("agg: messages waiting through a readout");
-    fork
-      readout(200);
-      begin
-        step(4);
-        random_pass(5, 200, 0);
-      end
-    join
+    readout_with_waiting();
     wait_pass();
     ready_percent = 50;
     readout(1024);
@@ -539,23 +586,9 @@ module eue_agg_tb;
     readout(64);
 
     $display("agg: reset in the middle of a readout and of a clear");
-    fork
-      readout(1024);
-      begin
-        step(300);
-        rst_n = 1'b0;
-      end
-    join_any
-    disable fork;
+    reset_during(1'b1, 300);
     reset_in_traffic(32);
-    fork
-      clear();
-      begin
-        step(100);
-        rst_n = 1'b0;
-      end
-    join_any
-    disable fork;
+    reset_during(1'b0, 100);
     reset_in_traffic(32);
     clear();
     random_pass(50, 16, 0);
@@ -596,14 +629,14 @@ module eue_agg_tb;
     if (back_to_back_same_node == 0 || saturated_sums == 0 || erased_at_handshake == 0 || kept_after_command == 0 || refused_outside_command == 0) begin
       fail("a case was not reached");
     end
-    $display("TEST PASS");
+    $display("BENCH PASS");
     $finish;
   end
 
   // End a hung run
   initial begin
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
-      watchdog_us = 1000;
+      watchdog_us = 300;
     end
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog after %0d us", watchdog_us));
