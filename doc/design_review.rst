@@ -124,8 +124,8 @@ Findings
      - Every partition input has a minimum input delay of -55 ps, so the
        receiving partition pads its port paths. Flat hold at the fast corner
        runs from the first clock-tree views.
-     - flat timing script at the fast corner (fast hold +1.6 ps over the
-       whole design), and the boundary clock spread check
+     - flat timing script at the fast corner (fast hold +7.6 ps over the
+       whole design in R19), and the boundary clock spread check (31.8 ps)
    * - 13
      - Routing at -62 ps of WNS leaves -17 to -42 ps at sign-off, because
        routing gives back only 20 to 45 ps on similar blocks.

@@ -298,6 +298,15 @@ that stage.
      -
      -
      -
+   * - R19
+     - all five
+     - make release, PASS, own checks passed
+     - +29.8 / +41.6 / +136.6
+     - 0
+     - +7.6 / +9.7 / +10.1 (ECO tile +7.3)
+     - 0
+     - 0
+     - as R11
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

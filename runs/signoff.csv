@@ -41,31 +41,31 @@ eue_tile_eco,synth_cells,15710
 eue_tile_eco,timed_endpoints,19892
 eue_tile_eco,wire_length_um,110766
 eue_top,bench_edge_cycles,7.999
-eue_top,cell_area_um2,2583.18
+eue_top,cell_area_um2,2585.81
 eue_top,core_area_um2,79615.9
 eue_top,die_area_um2,79615.9
 eue_top,excepted_endpoints,372
 eue_top,exceptions,20
-eue_top,hold_slack_ns,0.008334
+eue_top,hold_slack_ns,0.0101
 eue_top,max_delays_ns,11.25
 eue_top,period_ns,1.25
-eue_top,power_mw,161.165
+eue_top,power_mw,161.153
 eue_top,setup_slack_ns,0.136623
 eue_top,synth_cells,11253
 eue_top,timed_endpoints,15738
-eue_top,wire_length_um,241749
+eue_top,wire_length_um,241787
 eue_top_eco,bench_edge_cycles,7.999
 eue_top_eco,bench_edge_cycles_pruned,8
-eue_top_eco,cell_area_um2,2583.18
+eue_top_eco,cell_area_um2,2585.81
 eue_top_eco,core_area_um2,79615.9
 eue_top_eco,die_area_um2,79615.9
 eue_top_eco,excepted_endpoints,372
 eue_top_eco,exceptions,20
-eue_top_eco,hold_slack_ns,0.008334
+eue_top_eco,hold_slack_ns,0.0101
 eue_top_eco,max_delays_ns,11.25
 eue_top_eco,period_ns,1.25
-eue_top_eco,power_mw,162.947
+eue_top_eco,power_mw,162.943
 eue_top_eco,setup_slack_ns,0.136623
 eue_top_eco,synth_cells,11253
 eue_top_eco,timed_endpoints,15738
-eue_top_eco,wire_length_um,241749
+eue_top_eco,wire_length_um,241787

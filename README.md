@@ -15,7 +15,7 @@ configuration window) and was made as a functional ECO on the routed tile.
 ![Final layout of eue_top](doc/images/eue_top_final.png)
 
 The picture, drawn by `flow/picture.tcl` from the final layout of the top
-(run R09, the same layout as in R16) and scaled to 800 pixels, shows the four
+(run R09; R19's top differs only by 45 input hold buffers) and scaled to 800 pixels, shows the four
 tiles in two rows (their abstracts), the aggregator east of the top's own
 region in the band between them, and the node banks and the top's own cells in
 that region. Pictures of the routed tile and aggregator are in
@@ -23,16 +23,20 @@ that region. Pictures of the routed tile and aggregator are in
 
 ## Status
 
-Both revisions are signed off. Run R16, one `make release` from a clean
-checkout of commit 435aba0 with an empty build folder, rebuilt every level of
+Both revisions are signed off. Run R19, one `make release` from a clean
+checkout of commit 9f70e88 with an empty build folder, rebuilt every level of
 both revisions to GDS, gave SIGNOFF PASS with the release bars at all five
 sign-off configurations, and every own check passed on both revisions. This
-is release 1.0. The commits after 435aba0 change documents and run records,
-and fix `make handoff`, which then wrote the views of both revisions from
-R16's build (66 files). Excerpts of the five sign-off reports are in
-`runs/excerpts/*_R16.txt`.
+is release 1.1. It differs from release 1.0 (R16, commit 435aba0) by a hold
+stage of the top that pads its inputs on the extracted routed layout (R17),
+by the aggregator's unit testbench as an extra bench of its sign-off
+configuration (R18), and by layout stages up to placement that are redone by
+the hash of their inputs. The tile and the aggregator are byte for byte as in
+release 1.0. The commits after 9f70e88 change documents and run records only.
+`make handoff` wrote the views of both revisions from R19's build (66 files).
+Excerpts of the five sign-off reports are in `runs/excerpts/*_R19.txt`.
 
-| configuration | what it judges | verdict (R16) |
+| configuration | what it judges | verdict (R19) |
 |---|---|---|
 | `eue_tile` | the base tile | SIGNOFF PASS, release |
 | `eue_agg` | the aggregator, the same in both revisions | SIGNOFF PASS, release |
@@ -42,7 +46,7 @@ R16's build (66 files). Excerpts of the five sign-off reports are in
 
 The RTL of the base revision is frozen at commit fb9f91b (run record R07).
 Every level has a routed database and a GDS at full size: 4 x 19,431 placed
-cells in the tiles, 14,469 in the aggregator and 19,049 in the top, 111,242
+cells in the tiles, 14,469 in the aggregator and 19,094 in the top, 111,287
 in all, with 32 SRAM macros. The ECO adds 67 cells to each tile and moves
 none (at most 200 added or moved). Its routed, patched tile netlist is proved
 equal to the changed RTL in two steps (`make equivalence-eue_tile` with the
@@ -52,7 +56,7 @@ weaknesses that no check fails on.
 
 ## Targets against results
 
-Figures are the sign-off command's from run R16 (commit 435aba0), a
+Figures are the sign-off command's from run R19 (commit 9f70e88), a
 `make release` from a clean checkout, unless the run column says otherwise.
 Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps uncertainty; hold at FF
 with 10 ps. Where the ECO revision differs, its figure follows the base
@@ -60,57 +64,63 @@ revision's after a slash.
 
 | target | specification | tile (base / ECO) | aggregator | top (base / ECO) | run |
 |---|---|---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 at SS | +29.8 / +29.8 ps | +41.6 ps | +136.6 / +136.6 ps | R16 |
-| hold | slack >= 0 at FF | +7.6 / +7.3 ps | +9.7 ps | +8.3 / +8.3 ps | R16 |
-| flat timing across the hierarchy | setup and hold >= 0 | | | setup +29.8 ps at SS (`u_control.broadcast_valid[2]` to `g_fill[2].u_fill.u_stage.out_valid`), hold +5.6 / +5.0 ps at FF (input `el_data[54]` to `u_load.g_entry[0].data[54]`) | R16, own check |
-| modes | func and shift timed | both | both | both | R16 |
-| throughput | at most 8.0 cycles an edge | | | 7.999 / 7.999 (8.000 with pruning) | R16 (bench) |
-| utilization | 56% | 56.3% / 56.4% | 56.1% | no target | R16 |
-| outline | about 1.2:1, fixed at RTL freeze | 151.794 x 73 um | 160.326 x 88 um | 313.362 x 254.07 um, 1.233:1 | R16 (goal on die area) |
-| channels between partitions | at most 10 um | | | 9.77 to 9.94 um | R16, own check |
-| IR drop | 0.6% each partition, 2.4% top, 3% together | 0.39% / 0.39% | 0.28% | 1.93% / 1.96%; 2.32% / 2.35% together | R16 |
-| SLVT share | at most 32% of cells | 4.1% | 0.1% | 4.9% | R16, own check |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 power | met | met | met | R16 |
-| global-route overflow in macro channels | none | 0 / 0 | 0 | 0 | R16, own check |
-| pin-access errors on SRAM pins | none | 0 / 0 | 0 | 0 | R16, own check |
-| boundary clock spread | registers within 40 ps | | | at most 31.8 ps / 31.8 ps | R16, own check |
-| scan | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 / 3 x 1,178 + 1,186 | 4 x 627 | 24 chains, 0 mismatches in both | R16, own check |
-| ECO cells added or moved | at most 200 | 67 added, 0 moved | | | R16 (goal) |
-| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 | 27, 17 | 27, 15 / 26, 15 | R16 |
-| coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% / 98.1%, 97.1% | R16 |
-| cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 19,049; 111,242 in all / 111,458 | R16 |
+| core clock | 1.25 ns, setup slack >= 0 at SS | +29.8 / +29.8 ps | +41.6 ps | +136.6 / +136.6 ps | R19 |
+| hold | slack >= 0 at FF | +7.6 / +7.3 ps | +9.7 ps | +10.1 / +10.1 ps | R19 |
+| flat timing across the hierarchy | setup and hold >= 0 | | | setup +29.8 ps at SS (`u_control.broadcast_valid[2]` to `g_fill[2].u_fill.u_stage.out_valid`), hold +7.6 / +7.3 ps at FF (inside each tile, `u_requant.g_result[2].layer2_words[25]` to `layer1_words[25]`; in the ECO tile `u_requant.g_result[0].layer1_words[67]` to `u_params.shift2[4]`) | R19, own check |
+| modes | func and shift timed | both | both | both | R19 |
+| throughput | at most 8.0 cycles an edge | | | 7.999 / 7.999 (8.000 with pruning) | R19 (bench) |
+| utilization | 56% | 56.3% / 56.4% | 56.1% | no target | R19 |
+| outline | about 1.2:1, fixed at RTL freeze | 151.794 x 73 um | 160.326 x 88 um | 313.362 x 254.07 um, 1.233:1 | R19 (goal on die area) |
+| channels between partitions | at most 10 um | | | 9.77 to 9.94 um | R19, own check |
+| IR drop | 0.6% each partition, 2.4% top, 3% together | 0.39% / 0.39% | 0.28% | 1.93% / 1.96%; 2.32% / 2.35% together | R19 |
+| SLVT share | at most 32% of cells | 4.1% | 0.1% | 4.9% | R19, own check |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 power | met | met | met | R19 |
+| global-route overflow in macro channels | none | 0 / 0 | 0 | 0 | R19, own check |
+| pin-access errors on SRAM pins | none | 0 / 0 | 0 | 0 | R19, own check |
+| boundary clock spread | registers within 40 ps | | | at most 31.8 ps / 31.8 ps | R19, own check |
+| scan | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 / 3 x 1,178 + 1,186 | 4 x 627 | 24 chains, 0 mismatches in both | R19, own check |
+| ECO cells added or moved | at most 200 | 67 added, 0 moved | | | R19 (goal) |
+| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 | 27, 17 (28, 18 with its unit testbench, not counted at a release; R18) | 27, 15 / 26, 15 | R19 |
+| coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% / 98.1%, 97.1% | R19 |
+| cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 19,094; 111,287 in all / 111,503 | R19 |
 
 ## Open items
 
 Nothing in `signoff/pending` fails. These items are open, worst first:
 
-- **Mutant aim not reached.** The sign-off bars are met, but the aim of 28 of
-  30 and 17 of 20 is not. The survivors and the reason why no port or register
-  that the specification states shows each one:
+- **Mutant aim not reached.** The sign-off bars are met at every level, but
+  the aim of 28 of 30 and 17 of 20 is reached only at the aggregator, with its
+  unit testbench as an extra bench, in runs without the release bars (28 and
+  18, R18). The release bars count the top-level testbench alone (27 and 17).
+  A side-by-side simulation of the original and each mutated design, compared
+  at every output of the mutated partition and every pin of the top in every
+  cycle of the twelve runs (R18), found no survivor that changes a value that
+  the interface states. `patience = 4` changed no verdict (R18). The survivors
+  and what each changes:
 
-  | level | mutant | change | why no run catches it |
+  | level | mutant | change | what changes, and why no stated rule shows it |
   |---|---|---|---|
-  | tile | 2, 94 | requantization stage clock-gate enable stuck at 1 | power only: the extra loads take values that no valid bit lets through. The gate watch of `make bench-watch` catches it, but the sign-off command simulates the kit's clock-gate cell from its own model |
+  | tile | 2, 94 | requantization stage clock-gate enable stuck at 1 | power only: no tile output changes, since the stage registers take extra values only while their valid bits are low and every reader waits for `result_valid`. The gate watch of `make bench-watch` catches it, but the sign-off command simulates the kit's clock-gate cell from its own model |
   | tile | 26 | MAC group clock-gate enable stuck at 1 | power only, as above |
-  | tile, top | 11, 24 | `fill_idle` ignores a waiting fill command | a command waits in the tile only while START, DRAIN and EDGE_COUNT are refused, and APB accesses are serial |
-  | tile | 15 | bit 9 of `edge_done` stuck at 0 | set only by a tile's 512th write-back, the last possible one, after which only the finish compare reads it |
-  | aggregator, top | 18, 109 | a bank's `write_valid` inverted | the bank reports itself busy in read-slot cycles, so a waiting clear or readout, or `pass_done`, may come a cycle later; commands cross the asynchronous APB bridge and no such latency is stated |
-  | aggregator | 25 | `fire` ignores bank 2 | `pass_done` may come up to 3 cycles early; CLEAR and READOUT wait for every bank to empty |
-  | aggregator, top ECO | 27 | an input's `msg_ready` not reset, or its clock-gate enable held | the tile is in reset too and offers nothing, and the FIFO empties during the reset; the top's base run set 27 aside, its ECO run did not |
-  | aggregator, top | 90, 17, 23 | arbiter pointers | round-robin order only: sums do not depend on the order of adds, and gather responses carry tags |
-  | aggregator | 99 | command ready | the top offers a command only to an idle aggregator |
-  | aggregator, top | 108, 94 | `ready_seen` held at 1 | `msg_ready` never falls during a pass, since an input FIFO holds at most two entries then |
-  | top | 103 | `operand_ready` forced in `layer1_go` | gathers return within 7 cycles and layer 1 reads the sender's bytes from its 8th cycle, so the early start reads the same bytes; only `PASS_CYCLES` moves by one, which the interface allows |
-  | top | 106, 107 | an input clock gate ignores or inverts its reset | power only; the gate watch catches both in `make bench-watch` |
+  | tile, top | 11, 24 | `fill_idle` ignores a waiting fill command | a fill command waits in the tile only behind a tile-window read that cannot yet return. START waits until the top's fill stages are empty, a drain refuses START, and APB accesses are serial, so no command waits when the ignored condition matters |
+  | tile | 15 | bit 9 of `edge_done` stuck at 0 | `edge_done` passes 511 only at a tile's 512th write-back, the last possible one, and only START clears it afterwards. A tile would need more than 512 edges, which the 2,048 limit of `EDGE_COUNT` refuses |
+  | aggregator, top | 18, 109 | a bank's `write_valid` inverted | timing only: `pass_done` comes one cycle late (cycle 35,711 in place of 35,710 in `workload`), so `nl_ready` rises and each readout starts one cycle late. Sums, order and readout rate are unchanged, and the interface fixes no such latency |
+  | aggregator | 25 | `fire` ignores bank 2 | timing only: `pass_done`, `nl_ready` and the done bit of `STATUS` come two cycles early, when the sum banks have already taken every write (3,072 bank writes in `workload`, as without the mutant) |
+  | aggregator | 27 | an input FIFO not reset | `msg_ready[1]` stays high during a core reset, while the tiles are in reset too and offer nothing. The unit testbench catches it |
+  | top ECO | 27 | an input's clock-gate enable held | power only. The top's base run set it aside as such, its ECO run did not |
+  | aggregator, top | 90, 17, 23 | arbiter pointers | round-robin order only: sums do not depend on the order of adds, and gather responses carry tags. In `ordering`, 17 makes `PASS_CYCLES` 0x2D in place of 0x2B, within the two cycles that the interface allows |
+  | aggregator | 99 | `ready_seen` held at 1 in the command accept | after about half of the command handshakes, `busy` rises and every `msg_ready` falls one edge early. The interface bounds the fall of `msg_ready` only from below |
+  | aggregator | 108 | an input FIFO's `in_ready` ignores `hold` | `msg_ready[1]` stays high during CLEAR and READOUT, when no tile offers a message. The unit testbench catches it |
+  | top | 94 | an input's `ready_seen` held at 1 | `msg_ready` never falls during a pass, since an input FIFO then holds at most two entries (a message and the end marker) |
+  | top | 103 | `operand_ready` forced in `layer1_go` | `PASS_CYCLES` is one cycle shorter (0x57 in place of 0x58 in `counts`). The operands are in place by the cycle in which layer 1 reads them, even with all four tiles on one node bank |
+  | top | 106 | a layer-1 result clock gate ignores its reset | power only: the registers behind that gate have no reset |
+  | top | 107 | an input clock gate inverts its reset | power only in operation. During a reset, `msg_ready` may stay high while the tile is in reset too |
 
-- **Hold margin at the top's inputs.** The worst hold at FF is +8.3 ps in the
-  top's own run and +5.6 ps in flat timing, and +5.0 ps in flat timing with
-  the ECO tiles, which is at the 5 ps line below which a path was to be fixed
-  at its cause. The path runs from the south-edge input `el_data[54]` into
-  the load entry registers, which sit behind a clock gate about 30 ps after
-  the mean clock arrival that the input delay refers to. The one fix tried,
-  more hold margin at the inputs, made it worse (R13) and was not kept. The tile's own hold at FF is +7.6 ps (+7.3 ps in the ECO tile), and
-  the boundary clock spread is at most 31.8 ps of 40 ps.
+- **Hold margin.** The smallest hold slack at FF is now the tiles' own,
+  +7.6 ps (+7.3 ps in the ECO tile), and flat timing across the
+  hierarchy reads the same path at the same figure (R19). The top's inputs are
+  padded to 15 ps on the extracted wires by a stage of their own (R17). The
+  boundary clock spread is at most 31.8 ps of 40 ps.
 - **Equivalence.** The proof of a layout netlist runs in two steps (R12). Its
   first step lets the RTL's unknown at an entry of the tile's three-entry
   fill FIFO that the read pointer never reaches take any value, and its
@@ -126,7 +136,7 @@ Nothing in `signoff/pending` fails. These items are open, worst first:
 - **SRAM views.** The SRAMs have only a typical Liberty view, derated by 10%
   each way, so figures of paths at SRAM pins are estimates.
 - **Reproducibility.** R16 reproduced the layouts of R11 byte for byte at
-  every level. An earlier release run (R15) synthesized the top before the
+  every level, and R19 those of the tile and the aggregator again. An earlier release run (R15) synthesized the top before the
   partitions' views existed, which gave a different top that failed the
   boundary clock spread (42.6 ps); the top is now synthesized only after the
   partitions' final layouts.
