@@ -104,3 +104,7 @@ Every own check passed on both revisions:
 The worst flat hold is now each revision's tile's own worst path, at the same
 figure as in the tile's run. ``make handoff`` then wrote the 66 view files of
 both revisions from this build.
+
+A CI rehearsal of ``make ci`` on a clean checkout of commit 527af00, with an
+empty home folder, passed in 12 min 47 s after this run. It now also runs the
+aggregator's unit testbench inside the sign-off command's function checks.

@@ -136,10 +136,12 @@ Nothing in `signoff/pending` fails. These items are open, worst first:
 - **SRAM views.** The SRAMs have only a typical Liberty view, derated by 10%
   each way, so figures of paths at SRAM pins are estimates.
 - **Reproducibility.** R16 reproduced the layouts of R11 byte for byte at
-  every level, and R19 those of the tile and the aggregator again. An earlier release run (R15) synthesized the top before the
-  partitions' views existed, which gave a different top that failed the
+  every level, and R19 those of the tile and the aggregator again. An
+  earlier release run (R15) synthesized the top before the partitions' views
+  existed, which gave a different top that failed the
   boundary clock spread (42.6 ps); the top is now synthesized only after the
   partitions' final layouts.
+
 ## Using the repository
 
 The test command, which CI runs on every landing, is:
@@ -152,8 +154,8 @@ revision's model self-test and testbench, the design rules, testbench,
 coverage and mutants of the sign-off command on the RTL of every level, the
 tile's flow through placement and the equivalence proof of its placed netlist
 against the RTL, the early sign-off checks of every placed level, and the
-floorplan check. It took 11 min 16 s in the last rehearsal on a clean
-checkout with an empty home folder (commit 45b429b).
+floorplan check. It took 12 min 47 s in the last rehearsal on a clean
+checkout with an empty home folder (commit 527af00).
 
 Other targets:
 
