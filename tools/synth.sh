@@ -3,9 +3,9 @@
 
 set -o pipefail
 level=$1
-out_dir=build/$level
-sdc=constraints/${level}_func.sdc
-file_list=rtl/$level.f
+out_dir=${SYNTH_OUT:-build/$level}
+sdc=${SYNTH_SDC:?must name the grade file and the level constraints}
+file_list=${SYNTH_FILE_LIST:-rtl/$level.f}
 mkdir -p "$out_dir"
 
 # Hash every input, settings and program version included
@@ -13,7 +13,7 @@ rtl_files=$(cat "$file_list")
 stamp=$( {
   "$GATESYN" --version
   echo "$SYNTH_VT $SYNTH_EFFORT $SYNTH_BOXES"
-  sha256sum tools/synth.tcl "$file_list" $rtl_files "$sdc" $SYNTH_EXTRA_LIBS
+  sha256sum tools/synth.tcl "$file_list" $rtl_files $sdc $SYNTH_EXTRA_LIBS
 } | sha256sum | cut -d' ' -f1 )
 if [ -f "$out_dir/1_synth.v" ] && [ "$stamp" = "$(cat "$out_dir/1_synth.stamp" 2>/dev/null)" ]; then
   echo "synth: $level is up to date"
@@ -26,16 +26,26 @@ if [ -f "$out_dir/1_synth.v" ]; then
   cp -p "$out_dir/1_synth.v" "$out_dir/1_synth.last.v"
 fi
 
+# Join the grade file and the level's constraints, since each SDC that
+# synthesis reads starts with no variables of the one before
+cat $sdc > "$out_dir/1_synth.sdc"
+
 # Synthesize
 echo "synth: $level from $file_list"
 export SYNTH_THREADS SYNTH_VT SYNTH_VT_LEF SYNTH_EFFORT SYNTH_EXTRA_LIBS FLOW_HOME
-"$GATESYN" tools/synth.tcl "$level" "$file_list" "$sdc" "$out_dir" $SYNTH_BOXES 2>&1 | tee "$out_dir/1_synth.log" || {
+"$GATESYN" tools/synth.tcl "$level" "$file_list" "$out_dir/1_synth.sdc" "$out_dir" $SYNTH_BOXES 2>&1 \
+  | tee "$out_dir/1_synth.log" || {
   echo "synth: $level failed, see $out_dir/1_synth.log"
   exit 1
 }
 
-# Keep the constraints beside the netlist and count the Vt mix
-cp "$sdc" "$out_dir/1_synth.sdc"
+# Refuse a netlist made with a constraint that could not be read
+if grep -q 'SDC-002' "$out_dir/1_synth.log"; then
+  echo "synth: $level read its constraints with errors, see $out_dir/1_synth.log"
+  exit 1
+fi
+
+# Count the Vt mix
 if cmp -s "$out_dir/1_synth.v" "$out_dir/1_synth.last.v"; then
   touch -r "$out_dir/1_synth.last.v" "$out_dir/1_synth.v"
   echo "synth: $level netlist unchanged"

@@ -7,6 +7,8 @@ EQCHECK ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 
 THREADS := 4
+BUILD ?= build
+GRADE_SDC ?= constraints/grade_800.sdc
 
 LEVELS := eue_tile eue_agg eue_top
 
@@ -16,11 +18,16 @@ SYNTH_VT_LEF := R L SL
 SYNTH_EFFORT := medium
 SYNTH_BOXES_eue_top := eue_tile eue_agg
 
+# A speed grade's own settings
+ifneq ($(GRADE),)
+include tools/grade_$(GRADE).mk
+endif
+
 # The top is synthesized after its partitions' final layouts, and times
 # them by their slow views. Taking whichever views happened to exist made the
 # top's netlist depend on the order in which make ran the levels.
-SYNTH_LIBS_eue_top = build/eue_tile/views/eue_tile_slow.lib build/eue_agg/views/eue_agg_slow.lib
-build/eue_top/1_synth.v: $(SYNTH_LIBS_eue_top)
+SYNTH_LIBS_eue_top = $(BUILD)/eue_tile/views/eue_tile_slow.lib $(BUILD)/eue_agg/views/eue_agg_slow.lib
+$(BUILD)/eue_top/1_synth.v: $(SYNTH_LIBS_eue_top)
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
@@ -35,18 +42,23 @@ MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fak
 
 synth: $(addprefix synth-,$(LEVELS))
 
-$(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
 
 # Synthesize a level when the hash of its inputs differs from the one stored
 # beside its netlist. Dates are no guide here, since a checkout sets them all.
-build/%/1_synth.v: FORCE
+# SYNTH_RTL_DIR points the file list into a patched copy of the sources.
+SYNTH_RTL_DIR ?=
+synth_file_list = $(if $(SYNTH_RTL_DIR),$(BUILD)/$(1)/$(1).f,rtl/$(1).f)
+$(BUILD)/%/1_synth.v: FORCE
+	@mkdir -p $(BUILD)/$*
+	@$(if $(SYNTH_RTL_DIR),sed 's|^rtl/|$(SYNTH_RTL_DIR)/|' rtl/$*.f > $(BUILD)/$*/$*.f)
 	@GATESYN=$(GATESYN) FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
 	  SYNTH_VT_LEF="$(SYNTH_VT_LEF)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BOXES="$(SYNTH_BOXES_$*)" \
-	  SYNTH_EXTRA_LIBS="$(SYNTH_LIBS_$*)" tools/synth.sh $*
+	  SYNTH_EXTRA_LIBS="$(SYNTH_LIBS_$*)" SYNTH_OUT=$(BUILD)/$* SYNTH_SDC="$(GRADE_SDC) constraints/$*_func.sdc" \
+	  SYNTH_FILE_LIST=$(call synth_file_list,$*) tools/synth.sh $*
 
 # Equivalence of a level's netlist with its RTL, through the synthesized
 # netlist. EQ_NETLIST is a name in the level's build folder or a path.
-BUILD ?= build
 EQ_NETLIST ?= 1_synth
 EQ_RTL_LIST ?=
 EQ_SYNTH ?=

@@ -1,0 +1,1 @@
+# Synthesis settings of the 900 MHz grade
