@@ -14,6 +14,7 @@ include model/murphi/model.mk
 include tests/agg/agg.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/grade.mk
 
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:

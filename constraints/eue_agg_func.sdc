@@ -1,7 +1,7 @@
 # Aggregator constraints, functional mode
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -33,8 +33,9 @@ set_load 15 [all_outputs]
 # paths.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set outside_budget [expr {0.6 * $::core_period}]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 750 $inputs
+set_input_delay {*}$outside -max $outside_budget $inputs
 set_input_delay {*}$outside -min -55 $inputs
-set_output_delay {*}$outside -max 750 [all_outputs]
+set_output_delay {*}$outside -max $outside_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

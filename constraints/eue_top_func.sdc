@@ -1,7 +1,7 @@
 # Top constraints, functional mode
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -16,9 +16,9 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 # the receiving clock before they are read. Each path between the clocks is
 # bounded by one core period and needs no hold check.
 # Bound core to APB paths by one core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound APB to core paths by one core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold between the asynchronous clocks, as the synchronizers resolve it
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold between the asynchronous clocks, as the synchronizers resolve it
@@ -102,7 +102,7 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # Reset pins
 # rst_n is asynchronous and reaches only its synchronizer, so one core
 # period bounds it
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves a late rst_n, so its first stage needs no hold
 # check
 set_false_path -hold -from [get_ports rst_n]

@@ -16,9 +16,9 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 # the receiving clock before they are read. Each path between the clocks is
 # bounded by one core period and needs no hold check.
 # Bound core to APB paths by one core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Bound APB to core paths by one core period
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold between the asynchronous clocks, as the synchronizers resolve it
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold between the asynchronous clocks, as the synchronizers resolve it
@@ -76,7 +76,7 @@ set_output_delay {*}$apb -min 0 $apb_out
 # Reset pins
 # rst_n is asynchronous and reaches only its synchronizer, so one core
 # period bounds it
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves a late rst_n, so its first stage needs no hold
 # check
 set_false_path -hold -from [get_ports rst_n]

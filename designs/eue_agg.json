@@ -87,6 +87,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/grade_800.sdc",
       "constraints/eue_agg_func.sdc"
     ]
   },

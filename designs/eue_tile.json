@@ -89,6 +89,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/grade_800.sdc",
       "constraints/eue_tile_func.sdc"
     ]
   },

@@ -106,6 +106,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/grade_800.sdc",
       "constraints/eue_top_func.sdc"
     ]
   },

@@ -23,7 +23,7 @@ LEVELS = [
 ]
 
 
-def convert(base, eco):
+def eco_design(base):
     with open(os.path.join(REPOSITORY, base)) as stream:
         design = json.load(stream)
 
@@ -41,7 +41,11 @@ def convert(base, eco):
         test = plusargs.split()[0].split("=", 1)[1]
         runs.append(plusargs + STEPS.get(test, ""))
     bench["plusargs"] = runs
+    return design
 
+
+def convert(base, eco):
+    design = eco_design(base)
     with open(os.path.join(REPOSITORY, eco), "w", newline="\n") as stream:
         json.dump(design, stream, indent=2)
         stream.write("\n")

@@ -9,14 +9,18 @@ if {$::env(FLOW_VIEW) eq "lef"} {
   puts "abstract: $build_dir/$design.lef"
 } else {
   # Leave set_driving_cell out, or the clock port's driver is counted into every arc.
-  set source [open $::env(FLOW_SDC)]
+  set text ""
+  foreach file $::env(FLOW_SDC) {
+    set source [open $file]
+    append text [read $source]
+    close $source
+  }
   set constraints [open $build_dir/abstract_$corner.sdc w]
-  foreach line [split [read $source] \n] {
+  foreach line [split $text \n] {
     if {![string match *set_driving_cell* $line]} {
       puts $constraints $line
     }
   }
-  close $source
   close $constraints
   read_sdc $build_dir/abstract_$corner.sdc
   source $platform/setRC.tcl

@@ -85,17 +85,19 @@ foreach {name value} {
   clock_min_layer M4
   setup_margin 10
   hold_margin 8
+  hold_cells {*/HB*xp67_ASAP7_75t_*}
+  hold_buffer HB1xp67_ASAP7_75t_R
 } {
   if {![info exists $name]} {
     set $name $value
   }
 }
 
-read_sdc $::env(FLOW_SDC)
+read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # Take the SRAM clock pins off the clock net
@@ -190,7 +192,7 @@ global_connect
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints read only once the tree is marked as built.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 
 # Delay each partition's clock pin to meet the registers across its boundary
@@ -313,7 +315,7 @@ if {[dict size $balance_targets] > 0} {
   }
   detailed_placement
   global_connect
-  read_sdc $::env(FLOW_SDC)
+  read_constraints
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement

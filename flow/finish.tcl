@@ -23,7 +23,7 @@ if {![info exists fill_cells]} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

@@ -335,7 +335,47 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-if {![info exists top_straps]} {
+# Copy every pin's layer, shape and place from another layout of the level
+# The pin placer follows the netlist, so a level laid out again from a new
+# netlist would move its pins.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "$def_file has no pins"
+  }
+  set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;}
+  set copied {}
+  foreach {match name layer x1 y1 x2 y2 status x y orient} [regexp -all -inline -- $pattern $pins] {
+    if {[regexp {\+ USE (POWER|GROUND)} $match]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || $orient ne "N"} {
+      error "pin $name ($orient) of $def_file does not fit this level"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus $status
+    lappend copied $name
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $copied} {
+      error "port [$bterm getName] has no pin in $def_file"
+    }
+  }
+  puts "pins: [llength $copied] pins copied from $def_file"
+}
+
+if {[info exists ::env(FLOW_PIN_SOURCE)]} {
+  copy_pins $::env(FLOW_PIN_SOURCE)
+} elseif {![info exists top_straps]} {
   place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
 }
 

@@ -9,10 +9,15 @@ OPENROAD ?= openroad
 FLOW_PICTURE_WIDTH ?= 1600
 
 # Stage inputs by level
+# A grade (GRADE) adds its settings file to each level's and reads its own period.
+GRADE ?=
+GRADE_SDC ?= constraints/grade_800.sdc
 netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/1_synth.v)
-func_sdc = $(or $(SDC_$(1)),constraints/$(1)_func.sdc)
+func_sdc = $(GRADE_SDC) $(or $(SDC_$(1)),constraints/$(1)_func.sdc)
+grade_settings = $(if $(GRADE),flow/$(1)_$(GRADE).tcl)
 stage_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) \
-  FLOW_NETLIST=$(call netlist,$(1)) FLOW_SDC=$(call func_sdc,$(1)) PNR_THREADS=$(PNR_THREADS)
+  FLOW_NETLIST=$(call netlist,$(1)) FLOW_SDC="$(call func_sdc,$(1))" PNR_THREADS=$(PNR_THREADS) \
+  $(if $(GRADE),FLOW_GRADE=$(GRADE)) $(if $(PIN_SOURCE_$(1)),FLOW_PIN_SOURCE=$(PIN_SOURCE_$(1)))
 
 # Run a stage only when the hash of its inputs differs from its stamp
 # The thread count is left out of the hash, because the results do not depend on it.
@@ -32,7 +37,7 @@ define hashed_stage
 endef
 
 SHELL := /bin/bash
-FLOW_COMMON := flow/load.tcl tools/pnr.mk
+FLOW_COMMON = flow/load.tcl tools/pnr.mk
 
 # The top places the partitions from their final views
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
@@ -41,30 +46,30 @@ PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level
 .SECONDEXPANSION:
 
 $(BUILD)/%/2_floorplan.odb: $$(call netlist,%) flow/floorplan.tcl flow/outline_top.tcl flow/outline_partition.tcl \
-    flow/%.tcl $(FLOW_COMMON) \
-    $$(if $$(filter eue_top,%),$(PARTITION_VIEWS)) FORCE
+    flow/%.tcl $$(call grade_settings,%) $(FLOW_COMMON) \
+    $$(if $$(filter eue_top,%),$(PARTITION_VIEWS)) $$(PIN_SOURCE_%) FORCE
 	$(call hashed_stage,$*,floorplan,2_floorplan,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/3_power.odb: $(BUILD)/%/2_floorplan.odb flow/power.tcl flow/power_top.tcl flow/%.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/3_power.odb: $(BUILD)/%/2_floorplan.odb flow/power.tcl flow/power_top.tcl flow/%.tcl $$(call grade_settings,%) $(FLOW_COMMON) FORCE
 	$(call hashed_stage,$*,power,3_power,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_power.odb flow/taps.tcl flow/%.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/4_taps.odb: $(BUILD)/%/3_power.odb flow/taps.tcl flow/%.tcl $$(call grade_settings,%) $(FLOW_COMMON) FORCE
 	$(call hashed_stage,$*,taps,4_taps,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/5_scan.odb: $(BUILD)/%/4_taps.odb flow/scan.tcl flow/%.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/%/5_scan.odb: $(BUILD)/%/4_taps.odb flow/scan.tcl flow/%.tcl $$(call grade_settings,%) $(FLOW_COMMON) FORCE
 	$(call hashed_stage,$*,scan,5_scan,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/%/6_place.odb: $(BUILD)/%/5_scan.odb flow/place.tcl flow/stitch.tcl flow/%.tcl $(FLOW_COMMON) $$(call func_sdc,%) FORCE
+$(BUILD)/%/6_place.odb: $(BUILD)/%/5_scan.odb flow/place.tcl flow/stitch.tcl flow/%.tcl $$(call grade_settings,%) $(FLOW_COMMON) $$(call func_sdc,%) FORCE
 	$(call hashed_stage,$*,place,6_place,$@,$(filter-out FORCE,$^))
 
 $(BUILD)/%/6_place.def: $(BUILD)/%/6_place.odb ;
 
 # Write the abstract and each corner's view in a session of its own
 define partition_views
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) FORCE
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/$(1).tcl $(call grade_settings,$(1)) $(FLOW_COMMON) FORCE
 	$$(call hashed_stage,$(1),abstract,abstract_lef,$$@,$$(filter-out FORCE,$$^),FLOW_CORNER=slow FLOW_VIEW=lef)
 
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) \
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/$(1).tcl $(call grade_settings,$(1)) $(FLOW_COMMON) \
     $$(call func_sdc,$(1)) FORCE
 	$$(call hashed_stage,$(1),abstract,abstract_$$*,$$@,$$(filter-out FORCE,$$^),FLOW_CORNER=$$* FLOW_VIEW=lib)
 endef

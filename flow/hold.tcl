@@ -30,7 +30,7 @@ foreach {name value} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -47,7 +47,7 @@ proc extract_and_time {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$name.spef
   }
-  read_sdc $::env(FLOW_SDC)
+  read_constraints
   set_propagated_clock [all_clocks]
 }
 

@@ -8,6 +8,11 @@ set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow
 file mkdir $build_dir/reports
 source $flow_dir/$level.tcl
 
+# Take a grade's own settings over the level's
+if {[info exists ::env(FLOW_GRADE)]} {
+  source $flow_dir/${level}_$::env(FLOW_GRADE).tcl
+}
+
 # Read the technology, the cells, the macros and the partitions' final views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -33,6 +38,13 @@ foreach master $macro_masters {
 }
 foreach partition [expr {[info exists partitions] ? [dict keys $partitions] : {}}] {
   read_liberty $::env(FLOW_BUILD_ROOT)/$partition/views/${partition}_$corner.lib
+}
+
+# Read the grade's clock period, then the level's constraints
+proc read_constraints {} {
+  foreach file $::env(FLOW_SDC) {
+    read_sdc $file
+  }
 }
 
 proc checkpoint {name} {
@@ -72,7 +84,7 @@ proc pad_input_ports {hold_target setup_floor wires} {
       set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
       set dbu [$block getDbUnitsPerMicron]
       set port_net [$bterm getNet]
-      set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [$port_net getName] \
+      set buffer [insert_buffer -buffer_cell $::hold_buffer -net [$port_net getName] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name port_hold -net_name port_hold_net]
       estimate_parasitics -$wires

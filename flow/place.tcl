@@ -7,7 +7,7 @@ set faults {}
 
 # Read the constraints and refuse any that match nothing
 with_output_to_variable sdc_messages {
-  read_sdc $::env(FLOW_SDC)
+  read_constraints
 }
 puts -nonewline $sdc_messages
 foreach line [split $sdc_messages \n] {

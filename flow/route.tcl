@@ -25,6 +25,8 @@ foreach {name value} {
   route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
   route_setup_floor -62
   route_hold_floor -10
+  hold_cells {*/HB*xp67_ASAP7_75t_*}
+  hold_buffer HB1xp67_ASAP7_75t_R
 } {
   if {![info exists $name]} {
     set $name $value
@@ -32,12 +34,12 @@ foreach {name value} {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # Report the worst slack of one corner over all path groups
@@ -97,7 +99,7 @@ foreach corner {slow fast} {
 # covers what extraction adds to the global routes' estimate.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 
 # Detailed routing moves setup by a few picoseconds either way, so the repair

@@ -13,14 +13,18 @@ if {$::env(FLOW_VIEW) eq "lef"} {
 }
 
 # Leave set_driving_cell out, or the clock port's driver is counted into every arc.
-set source [open $::env(FLOW_SDC)]
+set text ""
+foreach file $::env(FLOW_SDC) {
+  set source [open $file]
+  append text [read $source]
+  close $source
+}
 set constraints [open $view_dir/${design}_$corner.sdc w]
-foreach line [split [read $source] \n] {
+foreach line [split $text \n] {
   if {![string match *set_driving_cell* $line]} {
     puts $constraints $line
   }
 }
-close $source
 close $constraints
 
 # Time the routed partition with its own tree and wires

@@ -13,11 +13,11 @@ FLAT_CORNERS := slow fast
 OWN_CHECKS := check-fourstate $(addprefix check-scan-shift-,$(CHECK_LEVELS)) check-slvt check-outline \
   $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split
 BAD_CHECKS := check-fourstate-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
-  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad equivalence-bad bench-watch-bad
+  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad equivalence-bad bench-watch-bad check-release-800-bad
 
 include scripts/bench.mk
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist \
+.PHONY: own-checks own-checks-bad check-release-800 $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist \
   $(addprefix check-slvt-,$(CHECK_LEVELS))
 
 # Run every check, and fail at the end if any failed
@@ -29,6 +29,11 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# The 800 MHz netlists and final layouts equal those of release 1.1
+RELEASE_HASHES ?= flow/release_800.sha256
+check-release-800:
+	sha256sum --check --strict $(RELEASE_HASHES)
 
 # Four-state run of the first pass, on the RTL and on the netlists
 check-fourstate: check-fourstate-rtl check-fourstate-netlist
@@ -66,7 +71,7 @@ check-flat-timing:
 	@mkdir -p $(CHECK_WORK)/flat; failed=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat: $$mode $$corner"; \
-	  FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_GRADE_SDC=$(GRADE_SDC) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_OUT=$(CHECK_WORK)/flat timeout 3600 $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl \
 	    > $(CHECK_WORK)/flat/$${mode}_$${corner}.log 2>&1 || failed="$$failed $$mode/$$corner"; \
 	  grep '^flat:' $(CHECK_WORK)/flat/$${mode}_$${corner}.log; \
@@ -122,12 +127,15 @@ check-route-bad:
 check-clock-skew-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_clock_skew.py --flat tests/cases/bad_clock_skew --modes func,FAIL skew/func/slow)
 
+check-release-800-bad:
+	@$(call expect_miss,sha256sum --check --strict tests/cases/bad_release_hash/release_800.sha256,eue_tile/6_final.def: FAILED$$)
+
 check-ir-split-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_ir_split.py --signoff tests/cases/bad_ir,FAIL ir/eue_tile)
 
 # Needs each level's final netlist, as the real run does
 check-flat-timing-bad:
 	@mkdir -p $(CHECK_WORK)/bad/flat
-	@$(call expect_miss,env FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_MODE=func \
+	@$(call expect_miss,env FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_GRADE_SDC=$(GRADE_SDC) FLAT_MODE=func \
 	  FLAT_CORNER=slow FLAT_OUT=$(CHECK_WORK)/bad/flat FLAT_SDC=tests/cases/bad_flat_timing/eue_top_func_late.sdc \
 	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl,negative setup slack)

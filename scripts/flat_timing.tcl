@@ -70,9 +70,12 @@ if {[file exists $spef]} {
 
 # Read the top constraints of the mode with the clock tree built
 set ::clock_tree_built 1
+set grade_sdc [expr {[info exists ::env(FLAT_GRADE_SDC)] ? $::env(FLAT_GRADE_SDC) : "constraints/grade_800.sdc"}]
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/eue_top_$mode.sdc"}]
-puts "flat: reading $sdc"
-read_sdc $sdc
+foreach file [list $grade_sdc $sdc] {
+  puts "flat: reading $file"
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # The partitions' SRAMs have only a typical view, so their delays take 10% each way, as in their own constraints.

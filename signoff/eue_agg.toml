@@ -8,11 +8,11 @@ gds = "build/eue_agg/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/eue_agg_func.sdc"]
+sdc = ["constraints/grade_800.sdc", "constraints/eue_agg_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/eue_agg_shift.sdc"]
+sdc = ["constraints/grade_800.sdc", "constraints/eue_agg_shift.sdc"]
 
 # Port budgets: the outside takes 60% of the period, and inputs may change
 # 55 ps ahead of the mean clock to cover the spread between partitions

@@ -8,11 +8,11 @@ gds = "build/eue_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/eue_top_func.sdc"]
+sdc = ["constraints/grade_800.sdc", "constraints/eue_top_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/eue_top_shift.sdc"]
+sdc = ["constraints/grade_800.sdc", "constraints/eue_top_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,26 @@
+# Speed grades of the ECO revision
+
+# Each grade builds every level again in a folder of its own, from the ECO
+# revision's sources, with its own period and settings.
+GRADES := 900
+GRADE_RTL_900 = $(ECO_SRC)/rtl
+grade_build = build/g$(1)
+
+# A grade keeps the pins of the 800 MHz layouts
+PIN_SOURCES_900 := eue_tile=build/eue_tile_eco/6_final.def eue_agg=build/eue_agg/6_final.def
+pin_sources = $(foreach source,$(PIN_SOURCES_$(1)),PIN_SOURCE_$(source))
+grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD=$(call grade_build,$(1)) \
+  GRADE_SDC=constraints/grade_$(1).sdc SYNTH_RTL_DIR=$(GRADE_RTL_$(1)) ECO_SRC=$(ECO_SRC) $(call pin_sources,$(1))
+
+.PHONY: $(addprefix grade-,$(GRADES))
+
+# Every level of a grade to its GDS and views, such as make grade-900
+$(addprefix grade-,$(GRADES)): grade-%: eco-src $$(foreach source,$$(PIN_SOURCES_$$*),$$(lastword $$(subst =, ,$$(source))))
+	$(call grade_make,$*) gds-eue_top $(foreach level,$(LAYOUT_LEVELS),views-$(level))
+
+# Any level target of a grade, such as make g900-place-eue_tile
+define grade_targets
+g$(1)-%: eco-src $(foreach source,$(PIN_SOURCES_$(1)),$(lastword $(subst =, ,$(source))))
+	$$(call grade_make,$(1)) $$*
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
