@@ -97,10 +97,16 @@ picture: $(BUILD)/eue_top/reports/placed.png
 $(foreach level,$(LAYOUT_LEVELS),$(eval picture-placed-$(level): $(BUILD)/$(level)/reports/placed.png))
 $(foreach level,$(LAYOUT_LEVELS),$(eval picture-final-$(level): $(BUILD)/$(level)/reports/final.png))
 
+# Worst paths by class at placement, or at the stage that CLASS_STAGE names
+CLASS_STAGE ?= 6_place
+$(foreach level,$(LAYOUT_LEVELS),$(eval classes-$(level): ; \
+  $(call stage_env,$(level)) FLOW_STAGE=$(CLASS_STAGE) $(PNR) $(PNR_FLAGS) flow/path_classes.tcl \
+    && cat $(BUILD)/$(level)/reports/$(CLASS_STAGE)_classes.rpt))
+
 $(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/6_place.def ; \
   $(or $(PYTHON),python3) scripts/check_floorplan.py $(level) --build $(BUILD)))
 
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) abstract check-floorplan picture-placed picture-final)) picture
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) abstract check-floorplan classes picture-placed picture-final)) picture
 
 include flow/route.mk
 
