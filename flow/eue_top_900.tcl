@@ -10,3 +10,9 @@
 set hold_cells {*/HB*xp67_ASAP7_75t_SL}
 set hold_buffer HB2xp67_ASAP7_75t_SL
 set input_hold_buffer HB2xp67_ASAP7_75t_SL
+
+# Routing
+# M2 overflowed by a track on one edge at the aggregator's north-west corner,
+# where the north-west tile's message links meet the aggregator's pins and the
+# grade's repair buffers them more, so the grade holds back 15% of M2.
+set route_adjustments {M2 0.15 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
