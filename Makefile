@@ -66,7 +66,8 @@ ci: tools-present model-test test-agg bench-watch eco-test signoff-function flow
 # A top's run reads its partitions' reports, so it waits for their runs. Two
 # runs go side by side (SIGNOFF_PARALLEL), each with SIGNOFF_JOBS jobs, and
 # each run's output is kept in build/signoff/NAME.log.
-SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco
+GRADE_CONFIGS := eue_tile_900 eue_agg_900 eue_top_900
+SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco $(GRADE_CONFIGS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 
@@ -75,11 +76,18 @@ signoff-run-eue_agg: gds-eue_agg views-eue_agg
 signoff-run-eue_top: gds-eue_top signoff-run-eue_tile signoff-run-eue_agg
 signoff-run-eue_tile_eco: eco-eue_tile eco-src
 signoff-run-eue_top_eco: eco-eue_top eco-src signoff-run-eue_tile_eco signoff-run-eue_agg
+signoff-run-eue_tile_900 signoff-run-eue_agg_900: grade-900
+signoff-run-eue_top_900: grade-900 signoff-run-eue_tile_900 signoff-run-eue_agg_900
 
+# A grade level with rows in signoff/pending runs without the release bars
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@mkdir -p build/signoff
 	@echo "signoff: $* started $$(date +%H:%M:%S)"
-	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
+	@flags="$(SIGNOFF_FLAGS)"; \
+	if [ -n "$(filter $*,$(GRADE_CONFIGS))" ] && grep -q '^$*:' signoff/pending; then \
+	  flags="$${flags//--release/}"; echo "signoff: $* has pending rows, so it runs without the release bars"; \
+	fi; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags > build/signoff/$*.log 2>&1; \
 	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) release own-checks-eco eco-view
@@ -87,10 +95,12 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 signoff-runs:
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
-# Every level of both revisions to GDS, the sign-off runs, then the own checks
+# Every level of both revisions and the grade to GDS, the sign-off runs, the
+# comparison of the 800 MHz databases with release 1.1, then the own checks
 signoff:
 	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) -j 2 own-checks own-checks-eco || status=1; \
+	$(MAKE) check-release-800 || status=1; \
+	$(MAKE) -j 3 own-checks own-checks-eco own-checks-900 || status=1; \
 	exit $${status:-0}
 
 # The release runs every check with its release bars, and nothing may be open

@@ -24,3 +24,23 @@ g$(1)-%: eco-src $(foreach source,$(PIN_SOURCES_$(1)),$(lastword $(subst =, ,$(s
 	$$(call grade_make,$(1)) $$*
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
+
+# The own checks on a grade, with the ECO revision's RTL in the four-state run
+# The checks find the sign-off reports by level, so a folder of links names
+# the grade's runs after the levels.
+define grade_checks
+own-checks-$(1): eco-src
+	mkdir -p $(call grade_build,$(1))/signoff build/checks_eco
+	$(foreach level,$(LAYOUT_LEVELS),ln -sfn ../../signoff/$(level)_$(1) $(call grade_build,$(1))/signoff/$(level);)
+	sed 's|^rtl/|$$(ECO_SRC)/rtl/|' rtl/eue_top.f > build/checks_eco/eue_top.f
+	$$(MAKE) own-checks CHECK_BUILD=$(call grade_build,$(1)) CHECK_SIGNOFF=$(call grade_build,$(1))/signoff \
+	  CHECK_WORK=build/checks_$(1) FOURSTATE_RTL=build/checks_eco/eue_top.f GRADE_SDC=constraints/grade_$(1).sdc IR_BUILD=build
+	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py $(level) --build $(call grade_build,$(1)) &&) true
+
+# The grade's placed tile against the ECO revision's RTL, through its netlist
+equivalence-$(1): eco-src
+	$$(call grade_make,$(1)) equivalence-eue_tile EQ_NETLIST=6_place EQ_RTL_LIST=$(call grade_build,$(1))/eue_tile/eue_tile.f
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_checks,$(grade))))
+.PHONY: $(addprefix own-checks-,$(GRADES)) $(addprefix equivalence-,$(GRADES))
+
