@@ -15,11 +15,12 @@ include tests/agg/agg.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/grade.mk
+include scripts/handoff.mk
 
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
 
-.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci equivalence-placed signoff signoff-runs handoff
+.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci equivalence-placed signoff signoff-runs
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -125,30 +126,3 @@ own-checks-eco: eco-view eco-src
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/eue_top.f > build/checks_eco/eue_top.f
 	$(MAKE) own-checks CHECK_BUILD=$(ECO_VIEW) CHECK_SIGNOFF=$(ECO_VIEW)/signoff CHECK_WORK=build/checks_eco \
 	  FOURSTATE_RTL=build/checks_eco/eue_top.f IR_BUILD=build
-
-# Hand-off views of both revisions: GDS, LEF, Liberty at each corner, netlist,
-# SPEF at each corner from the sign-off extraction, and SDC for each mode
-HANDOFF := build/handoff
-HANDOFF_CORNERS := SS TT FF
-
-define handoff_level
-	mkdir -p $(HANDOFF)/$(1)/$(2)
-	cp $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
-	cp $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
-	cp $(4)/views/$(2).lef $(HANDOFF)/$(1)/$(2)/$(2).lef
-	for corner in $(CORNERS); do cp $(4)/views/$(2)_$$corner.lib $(HANDOFF)/$(1)/$(2)/ || exit 1; done
-	for corner in $(HANDOFF_CORNERS); do cp build/signoff/$(5)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$corner.spef || exit 1; done
-	for mode in func shift; do cp constraints/$(2)_$$mode.sdc $(HANDOFF)/$(1)/$(2)/ || exit 1; done
-
-endef
-
-handoff: gds-eue_tile views-eue_tile gds-eue_agg views-eue_agg gds-eue_top views-eue_top eco-eue_tile eco-eue_top \
-    views-eue_top_eco
-	rm -rf $(HANDOFF)
-	$(call handoff_level,base,eue_tile,build/eue_tile,build/eue_tile,eue_tile)
-	$(call handoff_level,base,eue_agg,build/eue_agg,build/eue_agg,eue_agg)
-	$(call handoff_level,base,eue_top,build/eue_top,build/eue_top,eue_top)
-	$(call handoff_level,eco,eue_tile,build/eue_tile_eco,build/eue_tile_eco,eue_tile_eco)
-	$(call handoff_level,eco,eue_agg,build/eue_agg,build/eue_agg,eue_agg)
-	$(call handoff_level,eco,eue_top,build/eue_top_eco,build/eue_top_eco,eue_top_eco)
-	@echo "handoff: views of both revisions in $(HANDOFF)"

@@ -25,6 +25,12 @@ as it is, and whose ``signoff/`` folder links to the ECO runs. The four-state
 run then reads the patched RTL copy, and the IR split compares the runs with
 the layouts in ``build/`` that they read (``IR_BUILD``).
 
+``make own-checks-900`` runs them on the 900 MHz grade in ``build/g900``, with
+the grade's runs linked into ``build/g900/signoff/`` under the level names,
+the grade's period in flat timing and the ECO revision's RTL in the four-state
+run. It also runs the floorplan check (utilization, macros, pins, layers and
+scan) on each of the grade's placed levels.
+
 Checks
 ------
 
@@ -64,6 +70,10 @@ Checks
      - the register tables of flat timing
      - registers on either side of a partition boundary within 40 ps in
        every mode and corner
+   * - ``check-release-800``
+     - the netlists and final layouts of the five 800 MHz configurations
+     - each file's sha256 equals the one in ``flow/release_800.sha256``,
+       taken from a rebuild of release 1.1
    * - ``check-ir-split``
      - each level's ``report.json`` of a whole sign-off run of the current
        ``6_final.def``
@@ -217,7 +227,11 @@ Each check has a bad input in ``tests/cases/bad_*`` and a target
 ``check-NAME-bad`` that passes only when the check fails on it with the
 expected message. ``make own-checks-bad`` runs them all.
 ``check-flat-timing-bad`` links the final netlists and parasitics of every
-level, as the real run does, so it needs them.
+level, as the real run does, so it needs them. ``check-handoff-sdc-bad``
+drops the output delays of one port from the base tile's hand-off SDC
+(``tests/cases/bad_handoff_sdc``) and passes only when the hand-off SDC check
+reports an unconstrained endpoint, so it needs the folder that
+``make handoff`` writes.
 
 Two more failure cases, which ``make own-checks-bad`` also runs, belong to
 checks that CI runs. ``make equivalence-bad`` turns one gate of the placed

@@ -111,7 +111,8 @@ Views
 -----
 
 ``make handoff`` writes the views of both revisions into
-``build/handoff/base`` and ``build/handoff/eco``, a folder for each level.
+``build/handoff/base`` and ``build/handoff/eco``, and those of the ECO
+revision's 900 MHz grade into ``build/handoff/g900``, a folder for each level.
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +140,102 @@ Views
      - the sign-off command's extraction of the routed level at each corner
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the level's constraints for each mode
+     - plain constraints for each mode, written from the level's constraints
+       on the final layout (see Hand-off constraints)
 
 The SRAM macros have only a typical Liberty view. Every constraint file
 derates their delays by 10% each way, and timing figures of paths that start
 or end at an SRAM pin are therefore estimates. The SRAMs' power is the
 figure given above, not a characterized one.
+
+Hand-off constraints
+--------------------
+
+Each hand-off SDC holds plain SDC commands only, with no ``source``,
+procedure or variable, so you can read it in your own timer beside the
+netlist, the SPEF and the kit's Liberty. Times are in ps and capacitances in
+fF, the units of the kit's Liberty. The files set no units, so read them in a
+session whose first Liberty uses those units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - commands
+   * - clocks with their setup and hold uncertainty, the tree propagated
+     - ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``
+   * - port budgets, each referred to one register clock pin of the level
+     - ``set_input_delay``, ``set_output_delay``, with ``-reference_pin``
+   * - drivers and loads
+     - ``set_driving_cell`` (``BUFx4_ASAP7_75t_R`` at every input),
+       ``set_load``
+   * - derates, 5% early and late on cells and nets and 10% on the SRAMs
+     - ``set_timing_derate``
+   * - the mode, ``scan_en`` at 0 in ``func`` and at 1 in ``shift``
+     - ``set_case_analysis``
+   * - exceptions, at the top only: the bounds between ``clk`` and ``pclk``
+       and from ``rst_n`` and ``presetn``, and in ``func`` no setup check
+       from ``scan_in`` or to ``scan_out``
+     - ``set_max_delay -ignore_clock_latency``, ``set_false_path``
+
+The comments and written reasons of the block's constraint files are not
+kept, nor their order by clock and interface. You find the reason for each
+budget and exception in ``constraints/LEVEL_MODE.sdc``. The first lines of
+each hand-off SDC name the files that it was written from.
+
+The block's own constraints count every port budget from the mean clock
+arrival at the level's registers, which the timer measures on the routed
+layout. ``make handoff`` replaces that measurement by its result. The script
+``flow/handoff_sdc.tcl`` reads the level's final netlist, the sign-off
+parasitics, the partitions' hand-off Liberty of the same revision at the top,
+and the level's constraint files, in three sessions with one corner each.
+The first two measure every register's early and late clock arrival at SS
+and at FF, and the register nearest the mean at that corner, leaving the
+SRAMs and partitions out as the sign-off run does. The sign-off run refers a
+port budget to that register at each corner, but a hand-off SDC holds one
+pin for both corners, and no register has all four arrivals of the two
+corners' own choices. An input path is timed from the reference's late
+arrival for setup and its early arrival for hold, an output path the other
+way round, and the input paths are the ones that bind the partitions. The
+script therefore takes the register whose late arrival at SS and early
+arrival at FF lie nearest those of the two corners' own choices, and among
+equals the one nearest in the other two. The third session, at SS, writes
+what the timer holds with ``write_sdc`` and refers every port delay of the
+clock to that pin. The log of each file names the pin and its distance from
+the corners' own choices, for inputs and for outputs
+(``build/logs/handoff/REVISION_LEVEL_MODE.log``).
+
+``make handoff`` ends with ``make check-handoff-sdc``, which opens a fresh
+OpenSTA session for each level, mode and corner (SS and FF) of both
+revisions. A session reads the hand-off netlist, the hand-off SPEF of the
+corner, the kit's cell and SRAM Liberty of the corner (the sequential cells
+from the copy described below), at the top the partitions' hand-off Liberty
+of the corner, and the hand-off SDC, and nothing else of the project. It fails on a command that is not plain SDC, a message
+while the SDC is read, a connected cell without a timing view, and any
+``check_setup`` warning. The only warnings let through are those that the
+sign-off run also accepts: ``rst_n`` and ``presetn`` have no input delay,
+since ``set_max_delay`` alone bounds them, and the first stages of their
+synchronizers are unconstrained endpoints. The session then compares the
+worst setup slack at SS and the worst hold slack at FF with the sign-off
+run's figure for the same mode and corner, and fails on a difference of more
+than 1 ps. The figures of the release's hand-off are in its run record.
+
+An output path's own slack may differ from the sign-off run's by the
+distance for outputs that the log gives. At the 900 MHz aggregator that is
+4.6 ps (run R21), while its worst setup and hold match within 0.2 ps.
+
+Note that the kit's clock gates (``ICGx*``) give their rising ``CLK`` to
+``GCLK`` arc no condition, beside a falling arc under the condition
+``(ENA) + (!ENA * SE)``. In shift mode ``SE`` is 1, so that condition is
+always true, and OpenSTA then disables the unconditional arc as a default
+one. No rising clock passes a gate, and every register behind one is
+unclocked. With the kit's Liberty as it is, the check found 5,695
+unconstrained endpoints in the base tile's shift mode, 2,824 in the
+aggregator's and 3,349 at the top, on run R19's layouts. Both the SDC writer
+and the check therefore read the kit's sequential cells from a copy without
+that condition (``scripts/clock_gate_liberty.awk``, written to
+``build/liberty/clock_gates``), as the sign-off run does. If you time the
+shift mode in OpenSTA, read the sequential cells the same way.
 
 Scan
 ----
@@ -200,3 +291,15 @@ the configuration registers' clock gate and the end of the tile's scan chain
 aggregator and the top's own layout are the same, so the LEF of every level
 is unchanged. The GDS, netlist, SPEF and Liberty of the tile change, and the
 top's GDS and Liberty follow from them.
+
+900 MHz grade
+-------------
+
+The ECO revision also comes laid out for 900 MHz (1.111 ns). Its ports,
+register map, cycle behaviour, outline, pins and partition places are those
+of the ECO revision at 800 MHz, so the chip's floorplan takes either. The top
+port budgets are the same in ns. Every level's netlist, layout, GDS, SPEF,
+Liberty and SDC differ, and its hand-off SDC sets the clock at 1,111 ps. For
+the IR analysis each SRAM takes 900/800 of its 800 MHz power: 1.6875 mW for
+each 256x32 or 128x64 macro, 2.8125 mW for each 256x64 and 4.5 mW for each
+256x128.
