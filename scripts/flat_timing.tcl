@@ -195,9 +195,13 @@ foreach {check kind} {max setup min hold} {
 # Worst paths in full
 puts $report "\nWorst boundary paths"
 close $report
+# The block of with_output_to_variable runs inside a procedure, so it names globals in full.
 foreach check {max min} {
   with_output_to_variable text {
-    report_checks -through $boundary_pins -path_delay $check -group_path_count 3 -format full_clock_expanded -digits 1
+    report_checks -through $::boundary_pins -path_delay $::check -group_path_count 3 -format full_clock_expanded -digits 1
+  }
+  if {![string match *Startpoint* $text]} {
+    lappend problems "no $check boundary path in the report"
   }
   set report [open $out_dir/flat_${mode}_$corner.rpt a]
   puts $report $text
