@@ -230,6 +230,127 @@ below did not.
        run is in the specification's verification table.
      - the ECO steps ``pruning`` and ``window`` of the testbench
 
+Review of release 1.1
+---------------------
+
+Release 1.1 was read as a chip integrator reads a hand-off: the constraints,
+the ECO script and configuration, run records R16 to R19, the pictures and the
+documents. The three findings below followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The hand-off SDC of every level sources the sign-off command's helper
+       file and calls its mean-arrival procedure, which an integrator's timer
+       lacks, so the port budgets cannot be loaded from the hand-off.
+     - high
+     - ``make handoff`` writes each level's SDC for each mode in plain SDC,
+       with every port delay referred to the register clock pin that the
+       mean-arrival helper chose on the final layout, and checks each file
+       in a fresh timer session that reads only the hand-off folder and the
+       kit's Liberty.
+     - the hand-off SDC check and its bad input ``tests/cases/bad_handoff_sdc``
+   * - H2
+     - The README's picture was of run R09, while the released top carries
+       the 45 input hold buffers of R17.
+     - low
+     - The picture is drawn again from the final top of the release that the
+       README names.
+     - the release run's top (its layout is byte for byte the one drawn)
+   * - H3
+     - The flat worst setup path of both revisions lies inside each tile,
+       from ``u_control.broadcast_valid[2]`` to
+       ``g_fill[2].u_fill.u_stage.out_valid``, one control register that
+       drives every fill stage. It is the first path to read at 900 MHz.
+     - medium
+     - The grade's tile was read by path class at placement and after the
+       tree (run R20). Synthesized at 1.111 ns, the broadcast register is
+       no longer among the 400 worst endpoints at placement, and the tile's
+       worst paths are the MAC datapath and, after hold repair, the input
+       pins.
+     - R20, the grade's path classes and sign-off
+
+Review of the 900 MHz grade plan
+--------------------------------
+
+The plan for a 900 MHz grade of the ECO revision was reviewed by reading,
+against the release flow and the locked limits. Each case below needs a run
+that shows it handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The tile's 800 MHz netlist timed at 1.111 ns misses by about 109 ps.
+       If a grade level stays listed in ``signoff/pending`` after three
+       attempts, its run with the release bars fails, the grade top's
+       levels check fails with it, and ``make release`` exits 1.
+     - high
+     - ``make release`` applies the release bars to the five 800 MHz
+       configurations and to each grade configuration without a pending
+       row. A grade configuration that is listed runs as a whole run
+       without them (verdict OPEN), and the release record says so.
+     - the release run's record (R21)
+   * - G2
+     - A grade fix in a shared script rebuilds the released 800 MHz levels.
+       A change of the synthesis effort, of the SDC or of the tree's repair
+       changes every level's stage hash, the 800 MHz tile is laid out again,
+       its gate names move, and the ECO patch and the 13 base gates in the
+       ``[frozen]`` list of ``eue_tile_eco`` no longer apply.
+     - high
+     - Grade settings stand only in grade files and make variables
+       (``constraints/grade_900.sdc``, ``flow/LEVEL_900.tcl``,
+       ``flow/grade.mk``, ``tools/grade_900.mk``) and the grade builds in
+       ``build/g900``. Shared scripts take new settings only with the
+       800 MHz value as their default. ``make signoff`` compares the
+       netlists and final layouts of the five 800 MHz configurations with
+       the sha256 list of release 1.1 (``flow/release_800.sha256``).
+     - the hash comparison in the release run (R21), and its bad input
+       ``tests/cases/bad_release_hash``
+   * - G3
+     - The utilization check caps the tile's added cell area. Upsizing,
+       register duplication and fast-corner hold buffers to recover about
+       110 ps need more than the 170 um2 left, and no outline within the
+       die-area goal has more area.
+     - medium
+     - The specification gives the area budget, and threshold-voltage
+       swaps come first. Synthesized at 1.111 ns, the tile met the period
+       with 24 um2 more cell area than the ECO tile.
+     - the utilization check on the grade (R20, R21)
+   * - G4
+     - A grade RTL patch can drop the mutant count below the bar. The ECO
+       tile and top catch 26 of 30, exactly the bar. New logic is drawn
+       first, one survivor gives 25, and the locked testbench cannot gain
+       the test.
+     - medium
+     - Mutants run on any patched copy before it is adopted. The grade
+       needed no RTL patch, so its mutants run on the ECO revision's RTL.
+     - the grade configurations' mutants (R20, R21)
+   * - G5
+     - The hand-off SDC check cannot pass as first written. A level's
+       hand-off folder lacks the kit's Liberty, so linking fails, and port
+       delays resolved to plain numbers cannot match slow-corner setup and
+       fast-corner hold at once, because the mean clock arrival differs by
+       corner.
+     - medium
+     - The check reads the kit's cell and SRAM Liberty beside the hand-off
+       folder, and the hand-off SDC refers each port delay to one register
+       clock pin, which is valid at every corner.
+     - the hand-off SDC check and its bad input
+
 Status of the covering runs
 ---------------------------
 

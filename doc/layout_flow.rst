@@ -453,3 +453,61 @@ and clock tree to the base top's netlist, and the placement, pins and wires
 are the base's by the copy. The port registers' clock arrival of the
 ECO tile is measured again (``views/eue_tile_CORNER_insertion.tcl``), since the
 top's tree was balanced against the base tile's.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade lays out every level of the ECO revision again, from
+synthesis at 1.111 ns, in ``build/g900``. ``make grade-900`` builds it to GDS
+and views, and ``make g900-TARGET`` runs any level target of this page in the
+grade, such as ``make g900-place-eue_tile`` or ``make g900-classes-eue_agg``.
+``flow/grade.mk`` calls make again with these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - 900 MHz grade
+     - effect
+   * - ``BUILD``
+     - ``build/g900``
+     - every stage, view and report of the grade
+   * - ``GRADE_SDC``
+     - ``constraints/grade_900.sdc``
+     - the core period of 1,111 ps, read before each level's constraints
+   * - ``GRADE``
+     - ``900``
+     - each stage reads ``flow/LEVEL_900.tcl`` after ``flow/LEVEL.tcl``
+   * - ``SYNTH_RTL_DIR``
+     - ``build/eco/src/rtl``
+     - synthesis reads the ECO revision's patched sources
+   * - ``PIN_SOURCE_LEVEL``
+     - the 800 MHz final layouts of the ECO tile and the aggregator
+     - the floorplan copies every pin from there in place of placing pins
+
+The floorplan keeps the 800 MHz outline (``outline_width``), so the macro
+pairs and the partitions land where they did at 800 MHz. The top's pins are
+spread over fixed tracks and come out the same without a copy. The grade's
+own settings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setting
+     - reason
+   * - all
+     - ``hold_cells`` SLVT ``HB*xp67``, ``hold_buffer`` and
+       ``input_hold_buffer`` SLVT ``HB2xp67``
+     - hold buffers cost less setup at the slow corner in SLVT (run R20)
+   * - aggregator
+     - 25% of M2 held back
+     - one track of overflow at the head of the east channel (R20)
+   * - top
+     - 15% of M2 held back
+     - one track of overflow at the aggregator's north-west corner (R20)
+
+The shared scripts take these settings with the 800 MHz values as defaults,
+so the 800 MHz layouts are unchanged. ``make check-release-800`` compares
+their netlists and final layouts with ``flow/release_800.sha256``, and
+``make signoff`` runs it.

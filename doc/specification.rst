@@ -833,6 +833,62 @@ the spare slot decode and the write-back stage sit beside the edge-state
 macros, the configuration registers' clock gate has a free leaf, and a scan
 chain ends near that stage.
 
+900 MHz grade
+-------------
+
+The ECO revision also comes in a 900 MHz grade (1.111 ns). Its RTL, ports,
+register map and cycle behaviour are those of the ECO revision, and every
+target other than the core clock period and the macro power for the IR
+analysis (scaled by 900/800) is the 800 MHz one. Each level is synthesized and
+laid out again at 1.111 ns on the 800 MHz outline, with the same pins and the
+same macro and partition places, so that the chip's floorplan keeps the
+footprint. The 800 MHz layouts stay as released.
+
+The core period is set once for each grade, in ``constraints/grade_800.sdc``
+and ``constraints/grade_900.sdc``, which every reader of a level's constraints
+reads first. The partition port budgets follow the period as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 800 MHz
+     - 900 MHz
+     - rule
+   * - partition input and output delay (max)
+     - 750 ps
+     - 666.6 ps
+     - 60% of the period for the outside
+   * - partition input delay (min)
+     - -55 ps
+     - -55 ps
+     - fixed, since the clock spread, OCV and hold uncertainty it covers do
+       not scale with the period
+   * - top port budgets
+     - 0.5, 0.6 and 4 ns
+     - 0.5, 0.6 and 4 ns
+     - fixed by the chip's floorplan
+   * - crossing bounds at the top
+     - 1.25 ns
+     - 1.111 ns
+     - one core period
+
+A partition input path therefore keeps 444 ps less the 35 ps setup
+uncertainty at 900 MHz, against 500 ps at 800 MHz, and it also carries the
+hold padding that the -55 ps window needs at the fast corner. Hold buffers
+cost setup at the slow corner, about 1.9 times their fast-corner delay in RVT
+and 1.65 to 1.7 times in SLVT, so the grade repairs hold with SLVT buffers
+(``HB*xp67`` SLVT) and pads the input pins with ``HB2xp67``.
+
+The tile's utilization bounds its growth. The ECO tile uses 56.4% of its
+10,816.5 um2 core, and the utilization target of 56% +-2 leaves about
+170 um2 of cell area for the grade. Threshold-voltage swaps keep the
+footprint, so they come first (SLVT at most 32% of cells), and upsizing,
+buffering, register duplication and hold buffers share the 170 um2. The
+placement check counts the growth after placement as 9.3% of the placed cell
+area in the tile and 24.5% in the aggregator, the shares measured on the
+800 MHz layouts.
+
 Verification
 ------------
 

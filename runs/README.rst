@@ -307,6 +307,15 @@ that stage.
      - 0
      - 0
      - as R11
+   * - R20
+     - tile_900 / agg_900 / top_900
+     - final, whole sign-off runs PASS
+     - +20.1 / +19.9 / +85.8
+     - 0
+     - +7.3 / +5.0 / +10.5
+     - 0
+     - 0
+     - 56.6% / 56.9% / as R11
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

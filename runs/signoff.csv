@@ -12,6 +12,20 @@ eue_agg,setup_slack_ns,0.041574
 eue_agg,synth_cells,8767
 eue_agg,timed_endpoints,11398
 eue_agg,wire_length_um,150762
+eue_agg_900,bench_edge_cycles,7.999
+eue_agg_900,bench_edge_cycles_pruned,8
+eue_agg_900,cell_area_um2,2127.97
+eue_agg_900,core_area_um2,13792.5
+eue_agg_900,die_area_um2,14108.7
+eue_agg_900,excepted_endpoints,0
+eue_agg_900,exceptions,2
+eue_agg_900,hold_slack_ns,0.004993
+eue_agg_900,period_ns,1.111
+eue_agg_900,power_mw,29.3332
+eue_agg_900,setup_slack_ns,0.019942
+eue_agg_900,synth_cells,10077
+eue_agg_900,timed_endpoints,11398
+eue_agg_900,wire_length_um,153705
 eue_tile,bench_edge_cycles,7.999
 eue_tile,cell_area_um2,3186.71
 eue_tile,core_area_um2,10816.5
@@ -25,6 +39,20 @@ eue_tile,setup_slack_ns,0.029762
 eue_tile,synth_cells,15647
 eue_tile,timed_endpoints,19860
 eue_tile,wire_length_um,109447
+eue_tile_900,bench_edge_cycles,7.999
+eue_tile_900,bench_edge_cycles_pruned,8
+eue_tile_900,cell_area_um2,3217.73
+eue_tile_900,core_area_um2,10816.5
+eue_tile_900,die_area_um2,11081
+eue_tile_900,excepted_endpoints,0
+eue_tile_900,exceptions,2
+eue_tile_900,hold_slack_ns,0.007335
+eue_tile_900,period_ns,1.111
+eue_tile_900,power_mw,32.3333
+eue_tile_900,setup_slack_ns,0.020123
+eue_tile_900,synth_cells,15827
+eue_tile_900,timed_endpoints,19892
+eue_tile_900,wire_length_um,109296
 eue_tile_eco,bench_edge_cycles,7.999
 eue_tile_eco,bench_edge_cycles_pruned,8
 eue_tile_eco,cell_area_um2,3193.6
@@ -54,6 +82,21 @@ eue_top,setup_slack_ns,0.136623
 eue_top,synth_cells,11253
 eue_top,timed_endpoints,15738
 eue_top,wire_length_um,241787
+eue_top_900,bench_edge_cycles,7.999
+eue_top_900,bench_edge_cycles_pruned,8
+eue_top_900,cell_area_um2,2559.26
+eue_top_900,core_area_um2,79615.9
+eue_top_900,die_area_um2,79615.9
+eue_top_900,excepted_endpoints,372
+eue_top_900,exceptions,20
+eue_top_900,hold_slack_ns,0.010545
+eue_top_900,max_delays_ns,11.111
+eue_top_900,period_ns,1.111
+eue_top_900,power_mw,182.361
+eue_top_900,setup_slack_ns,0.085825
+eue_top_900,synth_cells,11183
+eue_top_900,timed_endpoints,15738
+eue_top_900,wire_length_um,243276
 eue_top_eco,bench_edge_cycles,7.999
 eue_top_eco,bench_edge_cycles_pruned,8
 eue_top_eco,cell_area_um2,2585.81
