@@ -30,11 +30,11 @@ $(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
 # the grade's runs after the levels.
 define grade_checks
 own-checks-$(1): eco-src
-	mkdir -p $(call grade_build,$(1))/signoff build/checks_eco
+	mkdir -p $(call grade_build,$(1))/signoff build/checks_$(1)
 	$(foreach level,$(LAYOUT_LEVELS),ln -sfn ../../signoff/$(level)_$(1) $(call grade_build,$(1))/signoff/$(level);)
-	sed 's|^rtl/|$$(ECO_SRC)/rtl/|' rtl/eue_top.f > build/checks_eco/eue_top.f
+	sed 's|^rtl/|$$(ECO_SRC)/rtl/|' rtl/eue_top.f > build/checks_$(1)/eue_top.f
 	$$(MAKE) own-checks CHECK_BUILD=$(call grade_build,$(1)) CHECK_SIGNOFF=$(call grade_build,$(1))/signoff \
-	  CHECK_WORK=build/checks_$(1) FOURSTATE_RTL=build/checks_eco/eue_top.f GRADE_SDC=constraints/grade_$(1).sdc IR_BUILD=build
+	  CHECK_WORK=build/checks_$(1) FOURSTATE_RTL=build/checks_$(1)/eue_top.f GRADE_SDC=constraints/grade_$(1).sdc IR_BUILD=build
 	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py $(level) --build $(call grade_build,$(1)) &&) true
 
 # The grade's placed tile against the ECO revision's RTL, through its netlist
