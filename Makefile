@@ -29,8 +29,11 @@ help:
 	@echo "make synth         synthesize every level"
 	@echo "make place-LEVEL   run a level through placement"
 	@echo "make gds-LEVEL     run a level to its GDS"
+	@echo "make grade-900     lay out every level of the 900 MHz grade in build/g900"
+	@echo "make g900-TARGET   run a level target in the grade, such as g900-place-eue_tile"
 	@echo "make signoff       rebuild every level and run the sign-off and the own checks"
-	@echo "make handoff       collect the hand-off views of every level in build/handoff"
+	@echo "make release       make signoff with the release bars"
+	@echo "make handoff       write and check the hand-off views of every level in build/handoff"
 
 # Reference model and its cases
 cases:

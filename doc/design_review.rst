@@ -265,17 +265,21 @@ documents. The three findings below followed.
        README names.
      - the release run's top (its layout is byte for byte the one drawn)
    * - H3
-     - The flat worst setup path of both revisions lies inside each tile,
-       from ``u_control.broadcast_valid[2]`` to
+     - The README of release 1.1 gave the flat worst setup path of both
+       revisions as ``u_control.broadcast_valid[2]`` to
        ``g_fill[2].u_fill.u_stage.out_valid``, one control register that
-       drives every fill stage. It is the first path to read at 900 MHz.
+       drives every fill stage, and named it the first path to read at
+       900 MHz.
      - medium
-     - The grade's tile was read by path class at placement and after the
-       tree (run R20). Synthesized at 1.111 ns, the broadcast register is
-       no longer among the 400 worst endpoints at placement, and the tile's
-       worst paths are the MAC datapath and, after hold repair, the input
-       pins.
-     - R20, the grade's path classes and sign-off
+     - Read again in run R21, that path is the top's worst hold path at the
+       slow corner (+26.0 ps), a scan path into the ``SI`` pin of a fill
+       stage, listed first in the flat report, which gives hold paths ahead
+       of setup paths. The flat worst setup path at SS lies in each tile's
+       requantizer, from ``u_requant.stage0_multiplier[11]`` to
+       ``stage1_high``: +29.8 ps at 800 MHz and +34.0 ps at 900 MHz. The
+       README now names it, and the grade was read by path class at
+       placement and after the tree (R20).
+     - R20 and R21, flat timing at both grades
 
 Review of the 900 MHz grade plan
 --------------------------------

@@ -261,10 +261,10 @@ with the testbench as it stood beside them.
        8.000, no stalls
    * - the 12 runs in the four-state simulator
      - 12 of 12 pass
-   * - whole sign-off run of ``eue_tile_eco`` with the release bars (R16, again in R19)
+   * - whole sign-off run of ``eue_tile_eco`` with the release bars (R16, again in R19 and R21)
      - SIGNOFF PASS: coverage 100% of lines, 99.5% of branches; mutants 26
        of 30 and 19 of 20 in control; 67 cells added, 0 moved
-   * - whole sign-off run of ``eue_top_eco`` with the release bars (R16, again in R19)
+   * - whole sign-off run of ``eue_top_eco`` with the release bars (R16, again in R19 and R21)
      - SIGNOFF PASS: coverage 98.1% of lines, 97.1% of branches; mutants 26
        of 30 and 15 of 20 in control
 

@@ -64,10 +64,14 @@ to each of the 400 worst endpoints at the slow corner, with ideal clocks:
    partitions    1 endpoints, worst 190.2 ps
 
 The tile's MAC datapath is its only class near zero at placement, and the
-repair after the tree closes it. The control register that led the flat
-paths of release 1.1 (``u_control.broadcast_valid[2]``) is not among the 400
-worst endpoints. The aggregator and the top place with 67 ps or more to spare
-in every class.
+repair after the tree closes it. The top's control register
+``u_control.broadcast_valid[2]``, which release 1.1's README named as the
+flat worst setup path, is not among the top's 400 worst endpoints. Flat timing
+shows why: its path into ``g_fill[2].u_fill.u_stage.out_valid`` is a scan
+path into the fill stage's ``SI`` pin, and the worst hold path at the slow
+corner (+26.0 ps at 800 MHz), which the flat report lists ahead of the setup
+paths. The aggregator and the top place with 67 ps or more to spare in every
+class.
 
 The input pins after the tree
 -----------------------------

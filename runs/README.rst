@@ -316,6 +316,15 @@ that stage.
      - 0
      - 0
      - 56.6% / 56.9% / as R11
+   * - R21
+     - all eight
+     - make release, PASS, own checks passed on three
+     - as R19 and R20
+     - 0
+     - as R19 and R20
+     - 0
+     - 0
+     - as R19 and R20
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

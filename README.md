@@ -10,39 +10,54 @@ tile `eue_tile` (a hardened partition placed four times), the aggregator
 `eue_agg` (a hardened partition), and the top `eue_top`, with 32 SRAM macros in
 all. It comes in two revisions: the base revision, and the ECO revision, which
 can prune the messages of low-scoring edges (a threshold in slot 1 of the tile
-configuration window) and was made as a functional ECO on the routed tile.
+configuration window) and was made as a functional ECO on the routed tile. The
+ECO revision also comes in a 900 MHz grade, laid out again at every level on
+the same outlines, pins and macro places.
 
 ![Final layout of eue_top](doc/images/eue_top_final.png)
 
-The picture, drawn by `flow/picture.tcl` from the final layout of the top
-(run R09; R19's top differs only by 45 input hold buffers) and scaled to 800 pixels, shows the four
-tiles in two rows (their abstracts), the aggregator east of the top's own
-region in the band between them, and the node banks and the top's own cells in
-that region. Pictures of the routed tile and aggregator are in
-`doc/floorplan.rst`.
+The picture, drawn by `flow/picture.tcl` from the final layout of the 800 MHz
+top in run R21 and scaled to 800 pixels, shows the four tiles in two rows
+(their abstracts), the aggregator east of the top's own region in the band
+between them, and the node banks and the top's own cells in that region. The
+ECO revision's top is the same layout. The 900 MHz grade's top is in
+`doc/images/eue_top_900_final.png`, and pictures of the routed tile and
+aggregator are in `doc/floorplan.rst`.
 
 ## Status
 
-Both revisions are signed off. Run R19, one `make release` from a clean
-checkout of commit 9f70e88 with an empty build folder, rebuilt every level of
-both revisions to GDS, gave SIGNOFF PASS with the release bars at all five
-sign-off configurations, and every own check passed on both revisions. This
-is release 1.1. It differs from release 1.0 (R16, commit 435aba0) by a hold
-stage of the top that pads its inputs on the extracted routed layout (R17),
-by the aggregator's unit testbench as an extra bench of its sign-off
-configuration (R18), and by layout stages up to placement that are redone by
-the hash of their inputs. The tile and the aggregator are byte for byte as in
-release 1.0. The commits after 9f70e88 change documents and run records only.
-`make handoff` wrote the views of both revisions from R19's build (66 files).
-Excerpts of the five sign-off reports are in `runs/excerpts/*_R19.txt`.
+Release 1.2 is signed off: both revisions at 800 MHz and the ECO revision's
+900 MHz grade. Run R21, one `make release` from a clean checkout of commit
+90cb3a3 with an empty build folder and an empty home folder, rebuilt every
+level of both revisions and of the grade to GDS, gave SIGNOFF PASS with the
+release bars at all eight sign-off configurations, found the netlists and
+final layouts of the five 800 MHz configurations byte for byte those of
+release 1.1 (`make check-release-800`), and every own check passed on both
+revisions and on the grade. It took 1 h 26 min 11 s of wall time, with
+7.8 GiB of peak resident memory in one process and at most 23.0 GiB in use
+on the machine. `make handoff` then wrote the views of both revisions and
+the grade from R21's build (99 files), and every hand-off SDC passed its
+check in a fresh timer (36 sessions, within 0.54 ps of the sign-off
+figures). The commits after 90cb3a3 change documents, run records and the
+help text only. Excerpts of the eight sign-off reports are in
+`runs/excerpts/*_R21.txt`.
 
-| configuration | what it judges | verdict (R19) |
+| configuration | what it judges | verdict (R21) |
 |---|---|---|
 | `eue_tile` | the base tile | SIGNOFF PASS, release |
-| `eue_agg` | the aggregator, the same in both revisions | SIGNOFF PASS, release |
+| `eue_agg` | the aggregator, the same in both 800 MHz revisions | SIGNOFF PASS, release |
 | `eue_top` | the base top with four base tiles | SIGNOFF PASS, release |
 | `eue_tile_eco` | the ECO tile, `[frozen]` against the base routed tile | SIGNOFF PASS, release |
 | `eue_top_eco` | the unchanged top with four ECO tiles, `[frozen]` against the base top | SIGNOFF PASS, release |
+| `eue_tile_900` | the ECO tile at 900 MHz, outline and pins `[frozen]` against the ECO tile | SIGNOFF PASS, release |
+| `eue_agg_900` | the aggregator at 900 MHz, outline and pins `[frozen]` against the 800 MHz one | SIGNOFF PASS, release |
+| `eue_top_900` | the top at 900 MHz with four grade tiles and the grade aggregator | SIGNOFF PASS, release |
+
+| release | run | commit | content |
+|---|---|---|---|
+| 1.0 | R16 | 435aba0 | both revisions at 800 MHz |
+| 1.1 | R19 | 9f70e88 | the top's input hold stage, the aggregator's unit testbench in sign-off |
+| 1.2 | R21 | 90cb3a3 | the 900 MHz grade, plain hand-off SDC, the 800 MHz databases unchanged |
 
 The RTL of the base revision is frozen at commit fb9f91b (run record R07).
 Every level has a routed database and a GDS at full size: 4 x 19,431 placed
@@ -50,13 +65,13 @@ cells in the tiles, 14,469 in the aggregator and 19,094 in the top, 111,287
 in all, with 32 SRAM macros. The ECO adds 67 cells to each tile and moves
 none (at most 200 added or moved). Its routed, patched tile netlist is proved
 equal to the changed RTL in two steps (`make equivalence-eue_tile` with the
-ECO files; R12), and so is the placed base tile in every CI run.
-`signoff/pending` is empty. The open items below are margins and test
-weaknesses that no check fails on.
+ECO files; R12), and so is the placed base tile in every CI run and the
+grade's placed tile (`make equivalence-900`, R20). `signoff/pending` is empty.
+The open items below are margins and test weaknesses that no check fails on.
 
-## Targets against results
+## Targets against results at 800 MHz
 
-Figures are the sign-off command's from run R19 (commit 9f70e88), a
+Figures are the sign-off command's from run R21 (commit 90cb3a3), a
 `make release` from a clean checkout, unless the run column says otherwise.
 Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps uncertainty; hold at FF
 with 10 ps. Where the ECO revision differs, its figure follows the base
@@ -64,25 +79,59 @@ revision's after a slash.
 
 | target | specification | tile (base / ECO) | aggregator | top (base / ECO) | run |
 |---|---|---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 at SS | +29.8 / +29.8 ps | +41.6 ps | +136.6 / +136.6 ps | R19 |
-| hold | slack >= 0 at FF | +7.6 / +7.3 ps | +9.7 ps | +10.1 / +10.1 ps | R19 |
-| flat timing across the hierarchy | setup and hold >= 0 | | | setup +29.8 ps at SS (`u_control.broadcast_valid[2]` to `g_fill[2].u_fill.u_stage.out_valid`), hold +7.6 / +7.3 ps at FF (inside each tile, `u_requant.g_result[2].layer2_words[25]` to `layer1_words[25]`; in the ECO tile `u_requant.g_result[0].layer1_words[67]` to `u_params.shift2[4]`) | R19, own check |
-| modes | func and shift timed | both | both | both | R19 |
-| throughput | at most 8.0 cycles an edge | | | 7.999 / 7.999 (8.000 with pruning) | R19 (bench) |
-| utilization | 56% | 56.3% / 56.4% | 56.1% | no target | R19 |
-| outline | about 1.2:1, fixed at RTL freeze | 151.794 x 73 um | 160.326 x 88 um | 313.362 x 254.07 um, 1.233:1 | R19 (goal on die area) |
-| channels between partitions | at most 10 um | | | 9.77 to 9.94 um | R19, own check |
-| IR drop | 0.6% each partition, 2.4% top, 3% together | 0.39% / 0.39% | 0.28% | 1.93% / 1.96%; 2.32% / 2.35% together | R19 |
-| SLVT share | at most 32% of cells | 4.1% | 0.1% | 4.9% | R19, own check |
-| routing layers | partitions M1-M6, top M1-M7, M8-M9 power | met | met | met | R19 |
-| global-route overflow in macro channels | none | 0 / 0 | 0 | 0 | R19, own check |
-| pin-access errors on SRAM pins | none | 0 / 0 | 0 | 0 | R19, own check |
-| boundary clock spread | registers within 40 ps | | | at most 31.8 ps / 31.8 ps | R19, own check |
-| scan | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 / 3 x 1,178 + 1,186 | 4 x 627 | 24 chains, 0 mismatches in both | R19, own check |
-| ECO cells added or moved | at most 200 | 67 added, 0 moved | | | R19 (goal) |
-| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 | 27, 17 (28, 18 with its unit testbench, not counted at a release; R18) | 27, 15 / 26, 15 | R19 |
-| coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% / 98.1%, 97.1% | R19 |
-| cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 19,094; 111,287 in all / 111,503 | R19 |
+| core clock | 1.25 ns, setup slack >= 0 at SS | +29.8 / +29.8 ps | +41.6 ps | +136.6 / +136.6 ps | R21 |
+| hold | slack >= 0 at FF | +7.6 / +7.3 ps | +9.7 ps | +10.1 / +10.1 ps | R21 |
+| flat timing across the hierarchy | setup and hold >= 0 | | | setup +29.8 / +29.8 ps at SS (inside each tile, `u_requant.stage0_multiplier[11]` to `stage1_high[30]`), hold +7.6 / +7.3 ps at FF (inside each tile, `u_requant.g_result[2].layer2_words[25]` to `layer1_words[25]`; in the ECO tile `u_requant.g_result[0].layer1_words[67]` to `u_params.shift2[4]`) | R21, own check |
+| modes | func and shift timed | both | both | both | R21 |
+| throughput | at most 8.0 cycles an edge | | | 7.999 / 7.999 (8.000 with pruning) | R21 (bench) |
+| utilization | 56% | 56.3% / 56.4% | 56.1% | no target | R21 |
+| outline | about 1.2:1, fixed at RTL freeze | 151.794 x 73 um | 160.326 x 88 um | 313.362 x 254.07 um, 1.233:1 | R21 (goal on die area) |
+| channels between partitions | at most 10 um | | | 9.77 to 9.94 um | R21, own check |
+| IR drop | 0.6% each partition, 2.4% top, 3% together | 0.39% / 0.39% | 0.28% | 1.93% / 1.96%; 2.32% / 2.35% together | R21 |
+| SLVT share | at most 32% of cells | 4.1% / 4.1% | 0.1% | 4.9% | R21, own check |
+| routing layers | partitions M1-M6, top M1-M7, M8-M9 power | met | met | met | R21 |
+| global-route overflow in macro channels | none | 0 / 0 | 0 | 0 | R21, own check |
+| pin-access errors on SRAM pins | none | 0 / 0 | 0 | 0 | R21, own check |
+| boundary clock spread | registers within 40 ps | | | at most 31.8 ps / 31.8 ps | R21, own check |
+| scan | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 / 3 x 1,178 + 1,186 | 4 x 627 | 24 chains, 0 mismatches in both | R21, own check |
+| ECO cells added or moved | at most 200 | 67 added, 0 moved | | | R21 (goal) |
+| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 | 27, 17 (28, 18 with its unit testbench, not counted at a release; R18) | 27, 15 / 26, 15 | R21 |
+| coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% / 98.1%, 97.1% | R21 |
+| cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 19,094; 111,287 in all / 111,503 | R21 |
+
+## The ECO revision at 800 and 900 MHz
+
+The grade changes the core period to 1.111 ns and the SRAM power for the IR
+analysis by 900/800; every other target is the 800 MHz one. The partition port
+budgets take 60% of the period (666.6 ps at 900 MHz), and the hold window of
+-55 ps stays. The 800 MHz figures are those of the ECO revision
+(`eue_tile_eco`, `eue_agg`, `eue_top_eco`), all from run R21.
+
+| figure | tile, 800 | tile, 900 | aggregator, 800 | aggregator, 900 | top, 800 | top, 900 |
+|---|---|---|---|---|---|---|
+| setup slack at SS | +29.8 ps | +20.1 ps | +41.6 ps | +19.9 ps | +136.6 ps | +85.8 ps |
+| hold slack at FF | +7.3 ps | +7.3 ps | +9.7 ps | +5.0 ps | +10.1 ps | +10.5 ps |
+| SLVT share (own check) | 4.1% | 7.8% | 0.1% | 17.2% | 4.9% | 7.1% |
+| placed cells | 19,485 | 19,272 | 14,469 | 15,915 | 19,094 | 18,070 |
+| utilization, final | 56.4% | 56.6% | 56.1% | 56.9% | no target | no target |
+| power (`power_mw`, the top's with its partitions) | 28.9 mW | 32.3 mW | 26.1 mW | 29.3 mW | 162.9 mW | 182.4 mW |
+| IR drop | 0.39% | 0.44% | 0.28% | 0.29% | 1.96% | 2.19% |
+| placed cells of the whole block | | | | | 111,503 | 111,073 |
+
+In run R21's own checks at 900 MHz, flat timing across the hierarchy reads
+setup +34.0 ps at SS (inside each tile, `u_requant.stage0_multiplier[11]` to
+`stage1_high[18]`) and hold +5.0 ps at FF (inside the aggregator, as in its
+own run), the boundary clock spread is at most 25.5 ps, and the IR drop of the
+top with its worst partition is 2.63%. Mutants and coverage equal the ECO
+revision's at 800 MHz, since the RTL is the same: 26 of 30 and 19 of 20 in the
+tile, 27 and 17 in the aggregator, 26 and 15 at the top. The grade's tile grew
+by 24 um2 of cell area over the ECO tile, of the 170 um2 that the utilization
+target leaves. Run R20 records how the grade was laid out: synthesis at
+1.111 ns met the period, the partitions' input pins became the binding paths
+once hold was padded, and SLVT hold buffers (1.65 to 1.7 times their
+fast-corner delay at the slow corner, against 1.9 for RVT) gave the
+aggregator back its setup. The power rises with the clock by about 12% at
+each level.
 
 ## Open items
 
@@ -116,11 +165,23 @@ Nothing in `signoff/pending` fails. These items are open, worst first:
   | top | 106 | a layer-1 result clock gate ignores its reset | power only: the registers behind that gate have no reset |
   | top | 107 | an input clock gate inverts its reset | power only in operation. During a reset, `msg_ready` may stay high while the tile is in reset too |
 
-- **Hold margin.** The smallest hold slack at FF is now the tiles' own,
-  +7.6 ps (+7.3 ps in the ECO tile), and flat timing across the
-  hierarchy reads the same path at the same figure (R19). The top's inputs are
-  padded to 15 ps on the extracted wires by a stage of their own (R17). The
-  boundary clock spread is at most 31.8 ps of 40 ps.
+- **Hold margin.** The smallest hold slack at FF of the 800 MHz levels is
+  the tiles' own, +7.6 ps (+7.3 ps in the ECO tile), and flat timing across
+  the hierarchy reads the same path at the same figure (R21). In the 900 MHz
+  grade it is the aggregator's, +5.0 ps, on a scan path inside it, and flat
+  timing reads the same. The top's inputs are padded to 15 ps on the
+  extracted wires by a stage of their own (R17). The boundary clock spread is
+  at most 31.8 ps at 800 MHz and 25.5 ps at 900 MHz of 40 ps.
+- **Hand-off constraints.** A hand-off SDC refers each clock's port delays to
+  one register clock pin for both corners, where the sign-off run takes the
+  register nearest the mean at each corner alone. The pin is chosen to match
+  the arrivals that time the inputs, so an output path's own slack may differ
+  from the sign-off run's by up to 4.6 ps (the 900 MHz aggregator; each log
+  gives the figure), while the worst setup and hold of every file match
+  within 1 ps. The check reads the kit's sequential-cell Liberty with the
+  clock gates' conditional arc removed, as the sign-off command does, because
+  with the kit's file as it is OpenSTA passes no rising clock through a gate
+  in shift mode (`doc/integration.rst`).
 - **Equivalence.** The proof of a layout netlist runs in two steps (R12). Its
   first step lets the RTL's unknown at an entry of the tile's three-entry
   fill FIFO that the read pointer never reaches take any value, and its
@@ -136,7 +197,9 @@ Nothing in `signoff/pending` fails. These items are open, worst first:
 - **SRAM views.** The SRAMs have only a typical Liberty view, derated by 10%
   each way, so figures of paths at SRAM pins are estimates.
 - **Reproducibility.** R16 reproduced the layouts of R11 byte for byte at
-  every level, and R19 those of the tile and the aggregator again. An
+  every level, R19 those of the tile and the aggregator again, and R21 the
+  netlists and final layouts of all five 800 MHz configurations of R19, and
+  the grade's final layouts of R20. An
   earlier release run (R15) synthesized the top before the partitions' views
   existed, which gave a different top that failed the
   boundary clock spread (42.6 ps); the top is now synthesized only after the
@@ -166,10 +229,15 @@ Other targets:
 | `make gds-LEVEL views-LEVEL` | runs a level to its GDS, and writes its views |
 | `make eco-eue_tile eco-eue_top` | the ECO on the routed tile, and the top merged with the ECO tile |
 | `make equivalence-eue_tile EQ_NETLIST=NAME` | proves a netlist of the tile equal to its RTL, in two steps |
-| `make signoff` | rebuilds both revisions to GDS, runs the sign-off command on all five configurations, then the own checks on both revisions |
-| `make release` | `make signoff` with the release bars |
-| `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level of both revisions into `build/handoff/base` and `build/handoff/eco` |
-| `make own-checks`, `make own-checks-eco` | the project's own checks of targets that the sign-off command does not measure |
+| `make grade-900` | lays out every level of the ECO revision's 900 MHz grade in `build/g900` |
+| `make g900-TARGET` | runs a level target in the grade, such as `make g900-place-eue_tile` or `make g900-classes-eue_agg` |
+| `make classes-LEVEL` | the worst paths of a placed level by class (SRAM, control, datapath, port, partitions) |
+| `make signoff` | rebuilds both revisions and the grade to GDS, runs the sign-off command on all eight configurations, compares the 800 MHz databases with release 1.1, then runs the own checks on both revisions and the grade |
+| `make release` | `make signoff` with the release bars; a grade configuration with rows in `signoff/pending` runs without them |
+| `make check-release-800` | compares the netlists and final layouts of the five 800 MHz configurations with `flow/release_800.sha256` |
+| `make equivalence-900` | proves the grade's placed tile equal to the ECO revision's RTL, in two steps |
+| `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and plain SDC of every level of both revisions and the grade into `build/handoff/base`, `eco` and `g900`, and checks each SDC in a timer session of its own (`make check-handoff-sdc`) |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-900` | the project's own checks of targets that the sign-off command does not measure |
 | `make own-checks-bad` | shows each own check failing on its bad input |
 | `make eco-src eco-test` | the ECO revision's patched sources in `build/eco/src`, and their model and testbench runs |
 | `make model` | the aggregator's protocol models (needs the Debian package `rumur`; outside CI) |
@@ -187,7 +255,7 @@ files stay as they were frozen.
 - The synthesis, layout, simulation and equivalence tools listed with their
   versions and steps in `tools/README.rst`. Everything that names them stands
   in `tools/`.
-- OpenROAD and OpenSTA (pictures, flat timing), KLayout with its Python module
+- OpenROAD and OpenSTA (pictures, flat timing, hand-off SDC), KLayout with its Python module
   (GDS merge), Verilator, Icarus Verilog (scan shift), and the ASAP7 platform
   of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 - Python 3 (standard library only) for the model and the own checks.
@@ -196,9 +264,9 @@ files stay as they were frozen.
 
 | document | content |
 |---|---|
-| `doc/specification.rst` | the specification, with its floorplan, clocking and the functional ECO |
+| `doc/specification.rst` | the specification, with its floorplan, clocking, the functional ECO and the 900 MHz grade |
 | `doc/interface.rst` | every port and register of both revisions, fully enough to verify from |
-| `doc/design_review.rst` | the review findings of the plan and of the ECO plan, and the test or run covering each |
+| `doc/design_review.rst` | the review findings of the plan, the ECO plan, release 1.1 and the grade plan, and the test or run covering each |
 | `doc/integration.rst` | notes for chip integration of both revisions |
 | `doc/floorplan.rst`, `doc/layout_flow.rst` | the floorplan, the layout stages and the ECO stage |
 | `doc/checks.rst` | the project's own checks |
