@@ -191,4 +191,10 @@ An output path of the 900 MHz aggregator can therefore read up to 4.6 ps
 from the sign-off run's figure for that path, although the worst setup and
 hold of the file match.
 
+``make own-checks-bad`` then ran on R21's build and hand-off (2 min 57 s).
+Each of the twelve checks failed on its bad input, as it must, the two new
+ones included: ``check-release-800-bad`` (a zeroed hash of the base tile's
+final layout) and ``check-handoff-sdc-bad`` (the base tile's functional
+hand-off SDC without the output delays of ``msg_valid``).
+
 Excerpts of the eight sign-off reports are in ``runs/excerpts/*_R21.txt``.
