@@ -207,10 +207,11 @@ the corners' own choices, for inputs and for outputs
 
 ``make handoff`` ends with ``make check-handoff-sdc``, which opens a fresh
 OpenSTA session for each level, mode and corner (SS and FF) of both
-revisions. A session reads the hand-off netlist, the hand-off SPEF of the
-corner, the kit's cell and SRAM Liberty of the corner (the sequential cells
-from the copy described below), at the top the partitions' hand-off Liberty
-of the corner, and the hand-off SDC, and nothing else of the project. It fails on a command that is not plain SDC, a message
+revisions and the grade. A session reads the hand-off netlist, the hand-off
+SPEF of the corner, the kit's cell and SRAM Liberty of the corner (the
+sequential cells from the copy described below), at the top the partitions'
+hand-off Liberty of the corner, and the hand-off SDC, and nothing else of the
+project. It fails on a command that is not plain SDC, a message
 while the SDC is read, a connected cell without a timing view, and any
 ``check_setup`` warning. The only warnings let through are those that the
 sign-off run also accepts: ``rst_n`` and ``presetn`` have no input delay,
