@@ -47,6 +47,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Gate the clocks of registers that share an enable, where a build asks for it
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R {*}$::env(SYNTH_CLOCK_GATING)
+}
+
 # Read the RTL and the functional constraints
 set channel [open $file_list]
 set files [split [string trim [read $channel]] \n]

@@ -17,6 +17,7 @@ SYNTH_VT := RVT LVT SLVT
 SYNTH_VT_LEF := R L SL
 SYNTH_EFFORT := medium
 SYNTH_BOXES_eue_top := eue_tile eue_agg
+SYNTH_CLOCK_GATING :=
 
 # A speed grade's own settings
 ifneq ($(GRADE),)
@@ -46,14 +47,16 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/1_synth.v
 
 # Synthesize a level when the hash of its inputs differs from the one stored
 # beside its netlist. Dates are no guide here, since a checkout sets them all.
-# SYNTH_RTL_DIR points the file list into a patched copy of the sources.
+# SYNTH_RTL_DIR points the file list into a patched copy of the sources, and
+# SYNTH_LIST_DIR takes the list from that copy where the patch adds a file.
 SYNTH_RTL_DIR ?=
+SYNTH_LIST_DIR ?= rtl
 synth_file_list = $(if $(SYNTH_RTL_DIR),$(BUILD)/$(1)/$(1).f,rtl/$(1).f)
 $(BUILD)/%/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/$*
-	@$(if $(SYNTH_RTL_DIR),sed 's|^rtl/|$(SYNTH_RTL_DIR)/|' rtl/$*.f > $(BUILD)/$*/$*.f)
+	@$(if $(SYNTH_RTL_DIR),sed 's|^rtl/|$(SYNTH_RTL_DIR)/|' $(SYNTH_LIST_DIR)/$*.f > $(BUILD)/$*/$*.f)
 	@GATESYN=$(GATESYN) FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
-	  SYNTH_VT_LEF="$(SYNTH_VT_LEF)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BOXES="$(SYNTH_BOXES_$*)" \
+	  SYNTH_VT_LEF="$(SYNTH_VT_LEF)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BOXES="$(SYNTH_BOXES_$*)" SYNTH_CLOCK_GATING="$(SYNTH_CLOCK_GATING)" \
 	  SYNTH_EXTRA_LIBS="$(SYNTH_LIBS_$*)" SYNTH_OUT=$(BUILD)/$* SYNTH_SDC="$(GRADE_SDC) constraints/$*_func.sdc" \
 	  SYNTH_FILE_LIST=$(call synth_file_list,$*) tools/synth.sh $*
 
