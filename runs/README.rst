@@ -325,6 +325,15 @@ that stage.
      - 0
      - 0
      - as R19 and R20
+   * - R22
+     - eue_tile_eco / eue_agg / eue_top_eco
+     - power table of R21's sign-off runs: 28.92 / 26.08 / 162.94 mW
+     - as R21
+     -
+     - as R21
+     -
+     -
+     - as R21
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
