@@ -14,8 +14,10 @@ include model/murphi/model.mk
 include tests/agg/agg.mk
 include eco/eco.mk
 include flow/eco.mk
+include lp/lp.mk
 include flow/grade.mk
 include scripts/handoff.mk
+include scripts/power.mk
 
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
@@ -31,6 +33,9 @@ help:
 	@echo "make gds-LEVEL     run a level to its GDS"
 	@echo "make grade-900     lay out every level of the 900 MHz grade in build/g900"
 	@echo "make g900-TARGET   run a level target in the grade, such as g900-place-eue_tile"
+	@echo "make grade-lp      lay out every level of the low-power implementation in build/lp"
+	@echo "make lp-TARGET     run a level target of the low-power implementation, such as lp-place-eue_tile"
+	@echo "make power-table   tabulate where the power goes, from the sign-off runs' reports"
 	@echo "make signoff       rebuild every level and run the sign-off and the own checks"
 	@echo "make release       make signoff with the release bars"
 	@echo "make handoff       write and check the hand-off views of every level in build/handoff"
@@ -71,7 +76,12 @@ ci: tools-present model-test test-agg bench-watch eco-test signoff-function flow
 # runs go side by side (SIGNOFF_PARALLEL), each with SIGNOFF_JOBS jobs, and
 # each run's output is kept in build/signoff/NAME.log.
 GRADE_CONFIGS := eue_tile_900 eue_agg_900 eue_top_900
-SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco $(GRADE_CONFIGS)
+LP_CONFIGS := eue_tile_lp eue_agg_lp eue_top_lp
+SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco $(GRADE_CONFIGS) $(LP_CONFIGS)
+PARTITIONS_eue_top := eue_tile eue_agg
+PARTITIONS_eue_top_eco := eue_tile_eco eue_agg
+PARTITIONS_eue_top_900 := eue_tile_900 eue_agg_900
+PARTITIONS_eue_top_lp := eue_tile_lp eue_agg_lp
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 
@@ -82,15 +92,21 @@ signoff-run-eue_tile_eco: eco-eue_tile eco-src
 signoff-run-eue_top_eco: eco-eue_top eco-src signoff-run-eue_tile_eco signoff-run-eue_agg
 signoff-run-eue_tile_900 signoff-run-eue_agg_900: grade-900
 signoff-run-eue_top_900: grade-900 signoff-run-eue_tile_900 signoff-run-eue_agg_900
+signoff-run-eue_tile_lp signoff-run-eue_agg_lp: grade-lp
+signoff-run-eue_top_lp: grade-lp signoff-run-eue_tile_lp signoff-run-eue_agg_lp
 
-# A grade level with rows in signoff/pending runs without the release bars
+# A level with rows in signoff/pending, or a top whose partition has one, runs
+# as a whole run without the release bars, since the command counts a
+# partition's pending item as failed at its top under those bars
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@mkdir -p build/signoff
 	@echo "signoff: $* started $$(date +%H:%M:%S)"
 	@flags="$(SIGNOFF_FLAGS)"; \
-	if [ -n "$(filter $*,$(GRADE_CONFIGS))" ] && grep -q '^$*:' signoff/pending; then \
-	  flags="$${flags//--release/}"; echo "signoff: $* has pending rows, so it runs without the release bars"; \
-	fi; \
+	for listed in $* $(PARTITIONS_$*); do \
+	  if grep -q "^$$listed:" signoff/pending; then \
+	    flags="$${flags//--release/}"; echo "signoff: $$listed has pending rows, so $* runs without the release bars"; \
+	  fi; \
+	done; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags > build/signoff/$*.log 2>&1; \
 	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
 
@@ -99,12 +115,13 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 signoff-runs:
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
-# Every level of both revisions and the grade to GDS, the sign-off runs, the
-# comparison of the 800 MHz databases with release 1.1, then the own checks
+# Every level of both revisions, the grade and the low-power implementation to
+# GDS, the sign-off runs, the comparison of the released databases with their
+# hashes, then the own checks
 signoff:
 	$(MAKE) signoff-runs || status=1; \
-	$(MAKE) check-release-800 || status=1; \
-	$(MAKE) -j 3 own-checks own-checks-eco own-checks-900 || status=1; \
+	$(MAKE) check-release || status=1; \
+	$(MAKE) -j 4 own-checks own-checks-eco own-checks-900 own-checks-lp || status=1; \
 	exit $${status:-0}
 
 # The release runs every check with its release bars, and nothing may be open

@@ -87,6 +87,7 @@ foreach {name value} {
   hold_margin 8
   hold_cells {*/HB*xp67_ASAP7_75t_*}
   hold_buffer HB1xp67_ASAP7_75t_R
+  sram_gate_pin ""
 } {
   if {![info exists $name]} {
     set $name $value
@@ -109,6 +110,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm $sram_clock_pin]
+
+  # Take a gated SRAM's gate off the tree instead, at its clock input
+  if {$sram_gate_pin ne ""} {
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    set pin [$gate findITerm $sram_gate_pin]
+  }
   lappend sram_clocks $pin [[$pin getNet] getName]
   $pin disconnect
 }
@@ -171,6 +178,13 @@ foreach {pin root} $sram_clocks {
   }
   if {$best eq ""} {
     error "no leaf of $root reaches [[$pin getInst] getName]"
+  }
+
+  # Feed a gate from the leaf buffer's input, where its own delay stands for the leaf's
+  if {$sram_gate_pin ne ""} {
+    $pin connect [[$best findITerm A] getNet]
+    puts [format "cts: gate %s fed beside %s" [[$pin getInst] getName] [$best getName]]
+    continue
   }
   set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]

@@ -1,46 +1,62 @@
-# Speed grades of the ECO revision
+# Speed grades and the low-power implementation of the ECO revision
 
-# Each grade builds every level again in a folder of its own, from the ECO
-# revision's sources, with its own period and settings.
-GRADES := 900
+# Each builds every level again in a folder of its own, from a patched copy of
+# the sources, with its own period and settings. The 900 MHz grade takes the
+# ECO revision's sources; the low-power implementation (lp) takes them with
+# the SRAM clock gates of lp/rtl.patch, at the 800 MHz period.
+GRADES := 900 lp
+GRADE_DIR_900 := g900
+GRADE_DIR_lp := lp
+GRADE_SRC_900 := eco-src
+GRADE_SRC_lp := lp-src
 GRADE_RTL_900 = $(ECO_SRC)/rtl
-grade_build = build/g$(1)
+GRADE_RTL_lp = $(LP_SRC)/rtl
+GRADE_PERIOD_900 := constraints/grade_900.sdc
+GRADE_PERIOD_lp := constraints/grade_800.sdc
+GRADE_MODELS_lp = $(LP_MODELS)
+grade_build = build/$(GRADE_DIR_$(1))
 
-# A grade keeps the pins of the 800 MHz layouts
+# Each keeps the pins of the ECO revision's 800 MHz layouts
 PIN_SOURCES_900 := eue_tile=build/eue_tile_eco/6_final.def eue_agg=build/eue_agg/6_final.def
+PIN_SOURCES_lp := $(PIN_SOURCES_900)
 pin_sources = $(foreach source,$(PIN_SOURCES_$(1)),PIN_SOURCE_$(source))
+pin_source_files = $(foreach source,$(PIN_SOURCES_$(1)),$(lastword $(subst =, ,$(source))))
 grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD=$(call grade_build,$(1)) \
-  GRADE_SDC=constraints/grade_$(1).sdc SYNTH_RTL_DIR=$(GRADE_RTL_$(1)) ECO_SRC=$(ECO_SRC) $(call pin_sources,$(1))
+  GRADE_SDC=$(GRADE_PERIOD_$(1)) SYNTH_RTL_DIR=$(GRADE_RTL_$(1)) SYNTH_LIST_DIR=$(GRADE_RTL_$(1)) \
+  ECO_SRC=$(ECO_SRC) LP_SRC=$(LP_SRC) $(call pin_sources,$(1))
 
 .PHONY: $(addprefix grade-,$(GRADES))
 
-# Every level of a grade to its GDS and views, such as make grade-900
-$(addprefix grade-,$(GRADES)): grade-%: eco-src $$(foreach source,$$(PIN_SOURCES_$$*),$$(lastword $$(subst =, ,$$(source))))
+# Every level to its GDS and views, such as make grade-900 or make grade-lp
+$(addprefix grade-,$(GRADES)): grade-%: $$(GRADE_SRC_$$*) $$(call pin_source_files,$$*)
 	$(call grade_make,$*) gds-eue_top $(foreach level,$(LAYOUT_LEVELS),views-$(level))
 
-# Any level target of a grade, such as make g900-place-eue_tile
+# Any level target, such as make g900-place-eue_tile or make lp-route-eue_agg
 define grade_targets
-g$(1)-%: eco-src $(foreach source,$(PIN_SOURCES_$(1)),$(lastword $(subst =, ,$(source))))
+$(GRADE_DIR_$(1))-%: $(GRADE_SRC_$(1)) $(call pin_source_files,$(1))
 	$$(call grade_make,$(1)) $$*
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
 
-# The own checks on a grade, with the ECO revision's RTL in the four-state run
+# The own checks, with the level's own sources in the four-state run
 # The checks find the sign-off reports by level, so a folder of links names
-# the grade's runs after the levels.
+# the runs after the levels. FLAT_MARGINS_<grade> sets the flat timing's own bar.
+FLAT_MARGINS_900 := FLAT_SETUP_MARGIN=0 FLAT_HOLD_MARGIN=0
+FLAT_MARGINS_lp := FLAT_SETUP_MARGIN=10 FLAT_HOLD_MARGIN=5
 define grade_checks
-own-checks-$(1): eco-src
+own-checks-$(1): $(GRADE_SRC_$(1))
 	mkdir -p $(call grade_build,$(1))/signoff build/checks_$(1)
 	$(foreach level,$(LAYOUT_LEVELS),ln -sfn ../../signoff/$(level)_$(1) $(call grade_build,$(1))/signoff/$(level);)
-	sed 's|^rtl/|$$(ECO_SRC)/rtl/|' rtl/eue_top.f > build/checks_$(1)/eue_top.f
+	sed 's|^rtl/|$(GRADE_RTL_$(1))/|' $(GRADE_RTL_$(1))/eue_top.f > build/checks_$(1)/eue_top.f
+	$(if $(GRADE_MODELS_$(1)),printf '%s\n' $(GRADE_MODELS_$(1)) >> build/checks_$(1)/eue_top.f)
 	$$(MAKE) own-checks CHECK_BUILD=$(call grade_build,$(1)) CHECK_SIGNOFF=$(call grade_build,$(1))/signoff \
-	  CHECK_WORK=build/checks_$(1) FOURSTATE_RTL=build/checks_$(1)/eue_top.f GRADE_SDC=constraints/grade_$(1).sdc IR_BUILD=build
+	  CHECK_WORK=build/checks_$(1) FOURSTATE_RTL=build/checks_$(1)/eue_top.f GRADE_SDC=$(GRADE_PERIOD_$(1)) IR_BUILD=build \
+	  $(FLAT_MARGINS_$(1))
 	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py $(level) --build $(call grade_build,$(1)) &&) true
 
-# The grade's placed tile against the ECO revision's RTL, through its netlist
-equivalence-$(1): eco-src
+# The placed tile against the level's RTL, through its netlist
+equivalence-$(1): $(GRADE_SRC_$(1))
 	$$(call grade_make,$(1)) equivalence-eue_tile EQ_NETLIST=6_place EQ_RTL_LIST=$(call grade_build,$(1))/eue_tile/eue_tile.f
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_checks,$(grade))))
 .PHONY: $(addprefix own-checks-,$(GRADES)) $(addprefix equivalence-,$(GRADES))
-

@@ -8,6 +8,9 @@ set db [ord::get_db]
 # Swap each plain flop for the scan flop of the same drive
 # Both cells store the inverse of D at QN, so QN keeps its function when SE is low.
 set scan_enable [[$block findBTerm scan_en] getNet]
+if {![info exists scan_exempt]} {
+  set scan_exempt {}
+}
 set swapped 0
 set unscanned {}
 foreach inst [$block getInsts] {
@@ -16,7 +19,8 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    if {![string match ICG* [$master getName]] && ![string match SDFH* [$master getName]]} {
+    if {![string match ICG* [$master getName]] && ![string match SDFH* [$master getName]]
+        && [$master getName] ni $scan_exempt} {
       lappend unscanned "[$inst getName] ([$master getName])"
     }
     continue
@@ -37,6 +41,30 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped for scan flops"
+
+# Open the gates that synthesis added in scan shift, as the RTL's own gates open
+if {[info exists open_gates_in_shift] && $open_gates_in_shift} {
+  set opened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_pin [$inst findITerm SE]
+    if {[$test_pin getNet] ne "NULL" && [[$test_pin getNet] getName] eq [$scan_enable getName]} {
+      continue
+    }
+    set tie_net [$test_pin getNet]
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr opened
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts "scan: $opened gates of synthesis opened by scan_en"
+}
 if {[llength $unscanned] > 0} {
   puts "scan: [llength $unscanned] registers have no scan twin: [lrange $unscanned 0 9]"
   error "registers without a scan twin"

@@ -13,11 +13,11 @@ FLAT_CORNERS := slow fast
 OWN_CHECKS := check-fourstate $(addprefix check-scan-shift-,$(CHECK_LEVELS)) check-slvt check-outline \
   $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split
 BAD_CHECKS := check-fourstate-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
-  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad equivalence-bad bench-watch-bad check-release-800-bad
+  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad check-flat-margin-bad equivalence-bad bench-watch-bad check-release-bad
 
 include scripts/bench.mk
 
-.PHONY: own-checks own-checks-bad check-release-800 $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist \
+.PHONY: own-checks own-checks-bad check-release $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist \
   $(addprefix check-slvt-,$(CHECK_LEVELS))
 
 # Run every check, and fail at the end if any failed
@@ -30,9 +30,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# The 800 MHz netlists and final layouts equal those of release 1.1
-RELEASE_HASHES ?= flow/release_800.sha256
-check-release-800:
+# The released netlists and final layouts: 800 MHz of release 1.1, the 900 MHz grade of release 1.2
+RELEASE_HASHES ?= flow/release_800.sha256 flow/release_900.sha256
+check-release:
 	sha256sum --check --strict $(RELEASE_HASHES)
 
 # Four-state run of the first pass, on the RTL and on the netlists
@@ -67,12 +67,15 @@ $(addprefix check-route-,$(CHECK_LEVELS)): check-route-%:
 	$(CHECK_PYTHON) scripts/check_route_reports.py $* --build $(CHECK_BUILD)
 
 # Flat timing in each mode and corner, one session each
+# Setup at the slow corner and hold at the fast one must reach the margins (ps).
+FLAT_SETUP_MARGIN ?= 0
+FLAT_HOLD_MARGIN ?= 0
 check-flat-timing:
 	@mkdir -p $(CHECK_WORK)/flat; failed=""; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat: $$mode $$corner"; \
 	  FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_GRADE_SDC=$(GRADE_SDC) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_OUT=$(CHECK_WORK)/flat timeout 3600 $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl \
+	    FLAT_SETUP_MARGIN=$(FLAT_SETUP_MARGIN) FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) FLAT_OUT=$(CHECK_WORK)/flat timeout 3600 $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl \
 	    > $(CHECK_WORK)/flat/$${mode}_$${corner}.log 2>&1 || failed="$$failed $$mode/$$corner"; \
 	  grep '^flat:' $(CHECK_WORK)/flat/$${mode}_$${corner}.log; \
 	done; done; \
@@ -127,7 +130,7 @@ check-route-bad:
 check-clock-skew-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_clock_skew.py --flat tests/cases/bad_clock_skew --modes func,FAIL skew/func/slow)
 
-check-release-800-bad:
+check-release-bad:
 	@$(call expect_miss,sha256sum --check --strict tests/cases/bad_release_hash/release_800.sha256,eue_tile/6_final.def: FAILED$$)
 
 check-ir-split-bad:
@@ -138,4 +141,11 @@ check-flat-timing-bad:
 	@mkdir -p $(CHECK_WORK)/bad/flat
 	@$(call expect_miss,env FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_GRADE_SDC=$(GRADE_SDC) FLAT_MODE=func \
 	  FLAT_CORNER=slow FLAT_OUT=$(CHECK_WORK)/bad/flat FLAT_SDC=tests/cases/bad_flat_timing/eue_top_func_late.sdc \
-	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl,negative setup slack)
+	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl,setup slack -.* ps is under 0.0 ps)
+
+# A hold margin above every real hold slack must fail at the fast corner
+check-flat-margin-bad:
+	@mkdir -p $(CHECK_WORK)/bad/flat_margin
+	@$(call expect_miss,env FLAT_BUILD=$(CHECK_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_GRADE_SDC=$(GRADE_SDC) FLAT_MODE=func \
+	  FLAT_CORNER=fast FLAT_HOLD_MARGIN=500 FLAT_OUT=$(CHECK_WORK)/bad/flat_margin \
+	  $(STA) -no_init -exit -threads 4 scripts/flat_timing.tcl,hold slack .* ps is under 500.0 ps)

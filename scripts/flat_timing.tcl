@@ -112,6 +112,29 @@ set report [open $out_dir/flat_${mode}_$corner.rpt w]
 puts $report "mode $mode, corner $corner, $spef_count parasitic files"
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# Count a latch that borrows at the end of its borrowed path
+# The timer reads a borrowing latch's D pin as zero slack, and the time left shows
+# on the paths from the latch, so a latch end is only held to be met.
+set latch_ends 0
+set latch_worst ""
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {![$path_end is_latch_check]} {
+    set worst_setup $slack
+    break
+  }
+  if {$slack < 0} {
+    lappend problems "latch [get_full_name [$path_end pin]] misses setup by [format %.1f [expr {-$slack}]] ps"
+  }
+  if {$latch_worst eq "" || $slack < $latch_worst} {
+    set latch_worst $slack
+  }
+  incr latch_ends
+}
+if {$latch_ends > 0} {
+  puts "flat: $mode $corner $latch_ends latch ends, the worst with [format %.1f $latch_worst] ps"
+}
 puts "flat: $mode $corner worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps"
 puts $report "worst setup slack [format %.1f $worst_setup] ps"
 puts $report "worst hold slack [format %.1f $worst_hold] ps"
@@ -236,12 +259,16 @@ dict for {key entry} $registers {
 close $arrivals
 puts "flat: $mode $corner [dict size $registers] boundary registers, $register_side clock arrivals"
 
-# Judge
-if {$worst_setup < 0} {
-  lappend problems "negative setup slack [format %.1f $worst_setup] ps"
+# Judge setup at the slow corner and hold at the fast one against their margins
+# The released revisions and the grade are held to zero; the low-power
+# implementation keeps 10 ps of setup and 5 ps of hold as its own bars.
+set setup_margin [expr {$corner eq "slow" && [info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0}]
+set hold_margin [expr {$corner eq "fast" && [info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0}]
+if {$worst_setup < $setup_margin} {
+  lappend problems "setup slack [format %.1f $worst_setup] ps is under [format %.1f $setup_margin] ps"
 }
-if {$worst_hold < 0} {
-  lappend problems "negative hold slack [format %.1f $worst_hold] ps"
+if {$worst_hold < $hold_margin} {
+  lappend problems "hold slack [format %.1f $worst_hold] ps is under [format %.1f $hold_margin] ps"
 }
 foreach problem $problems {
   puts "flat: FAIL $mode $corner: $problem"

@@ -88,6 +88,12 @@ $(eval $(call handoff_level,g900,eue_tile,$(G900)/eue_tile,$(G900)/eue_tile,eue_
 $(eval $(call handoff_level,g900,eue_agg,$(G900)/eue_agg,$(G900)/eue_agg,eue_agg_900,grade-900,$(subst %LEVEL%,eue_agg,$(G900_SDC))))
 $(eval $(call handoff_level,g900,eue_top,$(G900)/eue_top,$(G900)/eue_top,eue_top_900,grade-900,$(subst %LEVEL%,eue_top,$(G900_SDC))))
 
+# The low-power implementation
+LP_BUILD := $(call grade_build,lp)
+$(eval $(call handoff_level,lp,eue_tile,$(LP_BUILD)/eue_tile,$(LP_BUILD)/eue_tile,eue_tile_lp,grade-lp))
+$(eval $(call handoff_level,lp,eue_agg,$(LP_BUILD)/eue_agg,$(LP_BUILD)/eue_agg,eue_agg_lp,grade-lp))
+$(eval $(call handoff_level,lp,eue_top,$(LP_BUILD)/eue_top,$(LP_BUILD)/eue_top,eue_top_lp,grade-lp))
+
 .PHONY: handoff check-handoff-sdc check-handoff-sdc-bad
 
 handoff: $$(HANDOFF_TARGETS)
