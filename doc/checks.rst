@@ -31,6 +31,12 @@ the grade's period in flat timing and the ECO revision's RTL in the four-state
 run. It also runs the floorplan check (utilization, macros, pins, layers and
 scan) on each of the grade's placed levels.
 
+``make own-checks-lp`` runs them in the same way on the low-power
+implementation in ``build/lp``, with its patched RTL and the models of the
+SRAM gate's cells in the four-state run. There, flat timing must keep +10 ps
+of setup at the slow corner and +5 ps of hold at the fast corner
+(``FLAT_SETUP_MARGIN`` and ``FLAT_HOLD_MARGIN``, in ps, 0 elsewhere).
+
 Checks
 ------
 
@@ -65,15 +71,19 @@ Checks
    * - ``check-flat-timing``
      - the netlist and the ``SS`` and ``FF`` parasitics of each level's
        sign-off run, and the top's functional and shift constraints
-     - no negative setup or hold slack at the slow and fast corners
+     - no setup slack at the slow corner under ``FLAT_SETUP_MARGIN`` and
+       no hold slack at the fast corner under ``FLAT_HOLD_MARGIN``, and
+       none negative elsewhere
    * - ``check-clock-skew``
      - the register tables of flat timing
      - registers on either side of a partition boundary within 40 ps in
        every mode and corner
-   * - ``check-release-800``
+   * - ``check-release``
      - the netlists and final layouts of the five 800 MHz configurations
+       and of the three 900 MHz grade configurations
      - each file's sha256 equals the one in ``flow/release_800.sha256``,
-       taken from a rebuild of release 1.1
+       taken from a rebuild of release 1.1, or in
+       ``flow/release_900.sha256``, taken from release 1.2's build (R21)
    * - ``check-ir-split``
      - each level's ``report.json`` of a whole sign-off run of the current
        ``6_final.def``
@@ -117,6 +127,12 @@ top reads its own. A missing parasitics file fails the session, and so
 does a sign-off run whose ``layout/final.def`` is older than the level's
 ``6_final.def``. Clocks are propagated, and the top constraints set the 5%
 derates.
+
+A latch that borrows reads as zero setup slack at its D pin, and the time
+left shows on the paths from the latch. The worst setup slack is therefore
+that of the worst path end that is not a latch's D pin, and each latch end
+is only held to be met. The SRAM clock gates of the low-power implementation
+are the only latches in the block.
 
 A boundary path is one that passes a port of a partition copy and whose
 launching and capturing registers lie on different sides. The session
@@ -231,7 +247,15 @@ level, as the real run does, so it needs them. ``check-handoff-sdc-bad``
 drops the output delays of one port from the base tile's hand-off SDC
 (``tests/cases/bad_handoff_sdc``) and passes only when the hand-off SDC check
 reports an unconstrained endpoint, so it needs the folder that
-``make handoff`` writes.
+``make handoff`` writes. ``check-flat-margin-bad`` runs flat timing at the
+fast corner with a hold margin of 500 ps and passes only when the margin
+fails it. ``power-table-bad`` gives the power table a run folder whose
+instance table is cut off mid-line (``tests/cases/bad_power_table``).
+
+The power table (``make power-table``, ``scripts/power_table.py``) is a
+reading, not a check: it splits each sign-off run's power by level, unit and
+class of cell. It fails on a missing file, figure or unparsed line, as the
+checks do.
 
 Two more failure cases, which ``make own-checks-bad`` also runs, belong to
 checks that CI runs. ``make equivalence-bad`` turns one gate of the placed

@@ -355,6 +355,96 @@ that shows it handled.
        clock pin, which is valid at every corner.
      - the hand-off SDC check and its bad input
 
+Review of the low-power plan
+----------------------------
+
+The plan for a low-power implementation of the ECO revision at 800 MHz was
+reviewed by reading, before its work began (L1 to L5). Work on the SRAM clock
+gates found two more cases (L6 and L7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - SRAM power is not fixed. The kit's SRAM Liberty adds about 2.3 mW per
+       SRAM on the ungated clock to the fixed figures of the limits, so a
+       goal on power less the fixed figures leaves the aggregator about
+       1 mW of standard-cell power from which to find 1 mW, and a formula of
+       figures cannot take out only the fixed part.
+     - high
+     - Goals on ``power_mw`` and on ``power_mw - macro_power_mw``, and SRAM
+       clocks as the first row of the power table.
+     - the power table (R22) and each level's goals
+   * - L2
+     - A gating gain cannot show in a flow timer session. A session that
+       loads the SDC's clocks runs every register and SRAM behind a new gate
+       at 1.6 G transitions a second and adds the gate's power, so a real
+       gain reads as a loss.
+     - high
+     - Every change is judged by the sign-off command's power check on the
+       routed candidate, with activity from the workload's simulation.
+     - the run records of each change (R23, R24)
+   * - L3
+     - The release fails when a partition is listed. ``eue_tile_lp`` runs
+       OPEN, ``eue_top_lp`` has no row of its own and runs with the release
+       bars, its levels check counts the tile's pending item as failed, and
+       ``make release`` exits 1.
+     - medium
+     - ``make release`` applies the release bars to each configuration that
+       has no pending row and whose partitions have none; the others run as
+       whole runs without them.
+     - the release run's record
+   * - L4
+     - Power recovery can push utilization under 54%. The tile may lose at
+       most about 260 um2 of its 3,193.6 um2 of cell area, and area mapping
+       with downsizing can take more, with the outline fixed.
+     - medium
+     - The specification gives the area floors, each level has a goal on
+       ``utilisation_pct`` from 54 to 58%, and no cell is added to stay
+       above the floor.
+     - the utilization goals and check on the low-power implementation
+   * - L5
+     - Flat-timing margins cannot be configuration goals. The top's
+       ``setup_slack_ns`` leaves out paths inside the partitions (+136.6 ps
+       against +29.8 ps flat), and raising the shared flat check to +5 ps of
+       hold fails the released grade at +5.0 ps.
+     - medium
+     - The flat check takes a setup and a hold margin, 0 for the released
+       revisions and the grade, +10 ps and +5 ps for the low-power
+       implementation. ``check-flat-margin-bad`` shows it failing.
+     - the flat timing check on the low-power implementation
+   * - L6
+     - A clock gate cell in front of an SRAM fails the locked testbench. The
+       SRAM models count enables at the falling edge of their own clock,
+       for the rising edge that follows, and an integrated gate's clock
+       rests low, so an access after an idle cycle has no falling edge
+       before it and is not counted. The testbench also counts the gate
+       cells and expects 121.
+     - high
+     - The SRAM gate holds its clock high while idle: a latch open while
+       ``clk`` is high and an OR gate, so that the falling edge comes in the
+       cycle before each access. It adds no gate cell.
+     - the locked testbench on the low-power RTL (``make lp-bench``) and the
+       sign-off command's bench
+   * - L7
+     - The setup goal of +10 ps cannot be read with a latch in the gate. The
+       timer gives a latch that borrows zero slack at its D pin, and every
+       SRAM enable arrives after the latch opens, so ``setup_slack_ns`` is 0
+       at every level of the low-power implementation.
+     - medium
+     - The goal stays as stated and is listed in ``signoff/pending`` at each
+       level. The flat timing check counts a borrowing latch at the end of
+       its borrowed path, where the gates' clock-gating checks hold the
+       margin.
+     - the levels' goals and the flat timing check on the low-power
+       implementation
+
 Status of the covering runs
 ---------------------------
 

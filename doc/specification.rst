@@ -889,6 +889,82 @@ placement check counts the growth after placement as 9.3% of the placed cell
 area in the tile and 24.5% in the aggregator, the shares measured on the
 800 MHz layouts.
 
+Low-power implementation
+------------------------
+
+The ECO revision also comes as a low-power implementation at 800 MHz. Its
+function, ports, register map and cycle behaviour are those of the ECO
+revision, and every limit of the 800 MHz revisions holds. Each level is laid
+out again on the ECO revision's outline, with its pins, pin order and macro
+and partition places. Three changes take the power down:
+
+- Each of the 32 SRAMs has a clock gate of its own, enabled by the SRAM's
+  ``ce``. The SRAM clock rests high, falls in the middle of the cycle before an
+  access and rises at the access edge, so the macro sees one falling and one
+  rising edge for each access and none in an idle cycle. The gate is a latch
+  that is open while ``clk`` is high and an OR gate (``eue_sram_clock_gate``),
+  and it opens in scan shift as every other gate does. The enable has half a
+  period to reach the latch. The change is a patch to the ECO revision's RTL
+  (``lp/rtl.patch``), described in ``lp/README.rst``.
+- Synthesis gates the clocks of registers that share an enable, 32 bits or
+  more to a gate, and the scan step ties those gates' test enables to
+  ``scan_en``.
+- The clock tree's leaves drive from 6x buffers in the tile and at the top,
+  and from 4x buffers in clusters of up to 30 registers in the aggregator, in
+  place of 12x ones.
+
+A free-running SRAM clock costs about 2.15 mW per macro on the kit's SRAM
+model, which charges each clock transition whether or not the macro is enabled
+and has no enable-dependent power. Every SRAM power figure, and so every
+saving from the SRAM gates, is an estimate on that model.
+
+The bounds below come from the ECO revision at 800 MHz on the same workload,
+period and SRAM figures, as run R21 signs it off (``eue_tile_eco``,
+``eue_agg`` and ``eue_top_eco``). Standard-cell power is ``power_mw`` less
+``macro_power_mw``, which holds the SRAMs (their Liberty power and the fixed
+figures of the IR analysis) and, at the top, the partitions with the power of
+their own runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``power_mw``, ECO revision
+     - at most (85%)
+     - standard cells, ECO revision
+     - at most (90%)
+   * - tile
+     - 28.917 mW
+     - 24.579 mW
+     - 4.176 mW
+     - 3.758 mW
+   * - aggregator
+     - 26.078 mW
+     - 22.166 mW
+     - 0.947 mW
+     - 0.852 mW
+   * - top, with its partitions
+     - 162.943 mW
+     - 138.501 mW
+     - 2.060 mW
+     - 1.854 mW
+
+The outlines are fixed, so the utilization target of 56% +-2 is a floor as
+well as a ceiling for each partition. With the macros and tap cells of the
+ECO revision's layouts, the tile's cell area must stay between 2,935 and
+3,368 um2 (3,193.6 um2 in the ECO revision) and the aggregator's between
+1,732 and 2,283 um2 (2,021.7 um2). Cells are never added to stay above the
+floor.
+
+Setup slack of at least +10 ps at the slow corner and hold slack of at least
++5 ps at the fast corner, at every level and across the hierarchy, are the
+project's own bars for this implementation. They stand as goals of each level's
+configuration and as margins of the flat timing check. The flat check counts a
+latch that borrows at the end of its borrowed path. The level figure
+``setup_slack_ns`` reads zero at each SRAM gate latch's D pin, since the timer
+gives a borrowing latch zero slack there, so that goal is listed as not met and
+the margin of the gates shows in their clock-gating checks.
+
 Verification
 ------------
 
