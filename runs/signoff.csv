@@ -26,6 +26,21 @@ eue_agg_900,setup_slack_ns,0.019942
 eue_agg_900,synth_cells,10077
 eue_agg_900,timed_endpoints,11398
 eue_agg_900,wire_length_um,153705
+eue_agg_lp,bench_edge_cycles,7.999
+eue_agg_lp,bench_edge_cycles_pruned,8
+eue_agg_lp,cell_area_um2,1965.17
+eue_agg_lp,core_area_um2,13792.5
+eue_agg_lp,die_area_um2,14108.7
+eue_agg_lp,excepted_endpoints,0
+eue_agg_lp,exceptions,2
+eue_agg_lp,hold_slack_ns,0.01009
+eue_agg_lp,period_ns,1.25
+eue_agg_lp,power_mw,17.7505
+eue_agg_lp,setup_slack_ns,0
+eue_agg_lp,standard_cell_power_mw,0.82999
+eue_agg_lp,synth_cells,8049
+eue_agg_lp,timed_endpoints,11526
+eue_agg_lp,wire_length_um,145240
 eue_tile,bench_edge_cycles,7.999
 eue_tile,cell_area_um2,3186.71
 eue_tile,core_area_um2,10816.5
@@ -68,6 +83,21 @@ eue_tile_eco,setup_slack_ns,0.029766
 eue_tile_eco,synth_cells,15710
 eue_tile_eco,timed_endpoints,19892
 eue_tile_eco,wire_length_um,110766
+eue_tile_lp,bench_edge_cycles,7.999
+eue_tile_lp,bench_edge_cycles_pruned,8
+eue_tile_lp,cell_area_um2,3122.34
+eue_tile_lp,core_area_um2,10816.5
+eue_tile_lp,die_area_um2,11081
+eue_tile_lp,excepted_endpoints,0
+eue_tile_lp,exceptions,2
+eue_tile_lp,hold_slack_ns,0.007356
+eue_tile_lp,period_ns,1.25
+eue_tile_lp,power_mw,17.0832
+eue_tile_lp,setup_slack_ns,0
+eue_tile_lp,standard_cell_power_mw,3.02091
+eue_tile_lp,synth_cells,14856
+eue_tile_lp,timed_endpoints,19956
+eue_tile_lp,wire_length_um,108485
 eue_top,bench_edge_cycles,7.999
 eue_top,cell_area_um2,2585.81
 eue_top,core_area_um2,79615.9
@@ -112,3 +142,19 @@ eue_top_eco,setup_slack_ns,0.136623
 eue_top_eco,synth_cells,11253
 eue_top_eco,timed_endpoints,15738
 eue_top_eco,wire_length_um,241787
+eue_top_lp,bench_edge_cycles,7.999
+eue_top_lp,bench_edge_cycles_pruned,8
+eue_top_lp,cell_area_um2,2390.73
+eue_top_lp,core_area_um2,79615.9
+eue_top_lp,die_area_um2,79615.9
+eue_top_lp,excepted_endpoints,372
+eue_top_lp,exceptions,20
+eue_top_lp,hold_slack_ns,0.008409
+eue_top_lp,max_delays_ns,11.25
+eue_top_lp,period_ns,1.25
+eue_top_lp,power_mw,98.2318
+eue_top_lp,setup_slack_ns,0
+eue_top_lp,standard_cell_power_mw,1.34602
+eue_top_lp,synth_cells,9075
+eue_top_lp,timed_endpoints,15900
+eue_top_lp,wire_length_um,242766

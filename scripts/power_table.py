@@ -24,6 +24,8 @@ GLUE = "glue"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7")
 SRAM = re.compile(r"^fakeram")
 CLOCK_GATE = re.compile(r"^ICG")
+# The OR gate of an SRAM clock gate, whose clock rests high while the SRAM is idle
+SRAM_GATE = re.compile(r"(^|\.)u_clock_gate\.u_clock_or$")
 TREE_NAMES = re.compile(r"^(clkbuf_\w+|sram_clock_buffer_\d+|partition_clock_buffer_\d+)$")
 HOLD_NAMES = re.compile(r"^(hold|port_hold|input_hold|eco_hold)\d*$")
 REPEATER_NAMES = re.compile(r"^(rebuffer|load_slew|max_length|wire|split|port_buffer|scan_out_buffer_)\d+$")
@@ -266,7 +268,7 @@ class Level:
                 kind = "sram"
             elif not cell.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")):
                 kind = "partition"
-            elif CLOCK_GATE.match(cell):
+            elif CLOCK_GATE.match(cell) or (SRAM_GATE.search(path) and path in self.groups["clock"]):
                 kind = "clock_gate"
             elif path in self.groups["clock"]:
                 kind = "clock_tree"
@@ -380,7 +382,7 @@ class Level:
                     break
                 driver, _ = drivers[0]
                 driver_cell = self.cells[driver][1]
-                if CLOCK_GATE.match(driver_cell):
+                if self.kind[driver] == "clock_gate":
                     gate = driver
                     break
                 driver_pins = flat.leaves[driver][2]
@@ -455,9 +457,15 @@ class Level:
         for index, (path, cell) in enumerate(self.cells):
             if self.kind[index] != "clock_gate":
                 continue
-            clock_rate = self.pin_activity(f"{path}.CLK")[0]
-            gated_rate = self.pin_activity(f"{path}.GCLK")[0]
-            enable = self.pin_activity(f"{path}.ENA")[1]
+            if CLOCK_GATE.match(cell):
+                clock_rate = self.pin_activity(f"{path}.CLK")[0]
+                gated_rate = self.pin_activity(f"{path}.GCLK")[0]
+                enable = self.pin_activity(f"{path}.ENA")[1]
+            else:
+                # The OR gate passes the clock while its latched idle input is low
+                clock_rate = self.pin_activity(f"{path}.A")[0]
+                gated_rate = self.pin_activity(f"{path}.Y")[0]
+                enable = 1.0 - self.pin_activity(f"{path}.B")[1]
             gates.append({"name": path, "unit": self.unit[index], "enable": enable,
                           "ratio": gated_rate / clock_rate if clock_rate else 0.0, "loads": fanout[index]})
         return shares, gates

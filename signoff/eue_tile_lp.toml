@@ -93,3 +93,12 @@ max = 58
 what = "latch"
 names = ["*.u_clock_gate.u_idle_latch"]
 reason = "the latch of an SRAM clock gate is transparent in the high phase and holds the gate's state through the low phase, as the gate's clock-gating check requires"
+
+# The gate watches of lp/tb judge every clock gate and SRAM clock gate with the
+# kit's cell, which the bench's own gate model cannot, on runs with rest, resets and scan
+[[extra_bench]]
+top = "eue_tb"
+files = ["build/lp/src/rtl/eue_agg.sv", "build/lp/src/rtl/eue_agg_arbiter.sv", "build/lp/src/rtl/eue_agg_bank.sv", "build/lp/src/rtl/eue_agg_control.sv", "build/lp/src/rtl/eue_agg_crossbar.sv", "build/lp/src/rtl/eue_agg_input.sv", "build/lp/src/rtl/eue_agg_readout.sv", "build/lp/src/rtl/eue_sram_256x128.sv", "build/lp/src/rtl/eue_sync2.sv", "build/lp/src/rtl/eue_top_apb.sv", "build/lp/src/rtl/eue_top_arbiter.sv", "build/lp/src/rtl/eue_top_bridge.sv", "build/lp/src/rtl/eue_top_control.sv", "build/lp/src/rtl/eue_top_drain.sv", "build/lp/src/rtl/eue_top_fill.sv", "build/lp/src/rtl/eue_top_gather.sv", "build/lp/src/rtl/eue_top_load.sv", "build/lp/src/rtl/eue_top_readout.sv", "build/lp/src/rtl/eue_top.sv", "build/lp/src/tb/eue_tb_pkg.sv", "build/lp/src/tb/eue_tb_if.sv", "build/lp/src/tb/eue_tb_env_pkg.sv", "build/lp/src/tb/eue_tb.sv", "lp/tb/eue_gate_watch.sv", "lp/tb/eue_sram_gate_watch.sv", "lp/tb/eue_gate_watch_bind.sv"]
+inc = ["build/lp/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +eco=workload +cases=build/lp/src/tests/cases", "+test=reset_core +eco=reset_core", "+test=reset_both", "+test=scan_start"]

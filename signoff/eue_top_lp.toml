@@ -113,3 +113,12 @@ min = 0.005
 what = "latch"
 names = ["*.u_clock_gate.u_idle_latch"]
 reason = "the latch of an SRAM clock gate is transparent in the high phase and holds the gate's state through the low phase, as the gate's clock-gating check requires"
+
+# The gate watches of lp/tb judge every clock gate and SRAM clock gate with the
+# kit's cell, which the bench's own gate model cannot, on runs with rest, resets and scan
+[[extra_bench]]
+top = "eue_tb"
+files = ["build/lp/src/tb/eue_tb_pkg.sv", "build/lp/src/tb/eue_tb_if.sv", "build/lp/src/tb/eue_tb_env_pkg.sv", "build/lp/src/tb/eue_tb.sv", "lp/tb/eue_gate_watch.sv", "lp/tb/eue_sram_gate_watch.sv", "lp/tb/eue_gate_watch_bind.sv"]
+inc = ["build/lp/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +eco=workload +cases=build/lp/src/tests/cases", "+test=reset_core +eco=reset_core", "+test=reset_both", "+test=scan_start"]
