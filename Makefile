@@ -68,7 +68,7 @@ signoff-early: place-eue_tile place-eue_agg place-eue_top
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-ci: tools-present model-test test-agg bench-watch eco-test signoff-function flow-ci equivalence-placed signoff-early check-floorplan
+ci: tools-present model-test test-agg bench-watch eco-test lp-bench signoff-function flow-ci equivalence-placed signoff-early check-floorplan
 	@echo "ci: all checks passed"
 
 # Whole sign-off runs of both revisions
@@ -117,11 +117,13 @@ signoff-runs:
 
 # Every level of both revisions, the grade and the low-power implementation to
 # GDS, the sign-off runs, the comparison of the released databases with their
-# hashes, then the own checks
+# hashes, then the own checks and the equivalence of the grade's and the
+# low-power implementation's placed tiles with their RTL
 signoff:
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) check-release || status=1; \
 	$(MAKE) -j 4 own-checks own-checks-eco own-checks-900 own-checks-lp || status=1; \
+	$(MAKE) equivalence-900 equivalence-lp || status=1; \
 	exit $${status:-0}
 
 # The release runs every check with its release bars, and nothing may be open

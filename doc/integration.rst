@@ -112,7 +112,8 @@ Views
 
 ``make handoff`` writes the views of both revisions into
 ``build/handoff/base`` and ``build/handoff/eco``, and those of the ECO
-revision's 900 MHz grade into ``build/handoff/g900``, a folder for each level.
+revision's 900 MHz grade and its low-power implementation into
+``build/handoff/g900`` and ``build/handoff/lp``, a folder for each level.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,20 @@ Liberty and SDC differ, and its hand-off SDC sets the clock at 1,111 ps. For
 the IR analysis each SRAM takes 900/800 of its 800 MHz power: 1.6875 mW for
 each 256x32 or 128x64 macro, 2.8125 mW for each 256x64 and 4.5 mW for each
 256x128.
+
+Low-power implementation
+------------------------
+
+The ECO revision also comes as a low-power implementation at 800 MHz. Its
+ports, register map, cycle behaviour, outlines, pins and partition places
+are those of the ECO revision, so the chip's floorplan and constraints take
+either. Each SRAM's clock comes through a gate of its own that rests high,
+and synthesis gates more registers, so every level's netlist, layout, GDS,
+SPEF, Liberty and SDC differ. Each SRAM enable now has half a period to reach
+its gate's latch inside the level; no partition port feeds one, so the port
+budgets are unchanged. The latches are the block's only ones. A timer reads
+their D pins as zero setup slack, since they borrow, and the margin of each
+gate is in its clock-gating check. The SRAM power of this implementation
+rests on the kit's SRAM model, which has no enable-dependent power, so the
+power saved at the SRAMs is an estimate.
+

@@ -508,6 +508,56 @@ own settings are:
      - one track of overflow at the aggregator's north-west corner (R20)
 
 The shared scripts take these settings with the 800 MHz values as defaults,
-so the 800 MHz layouts are unchanged. ``make check-release-800`` compares
-their netlists and final layouts with ``flow/release_800.sha256``, and
-``make signoff`` runs it.
+so the 800 MHz layouts are unchanged. ``make check-release`` compares
+their netlists and final layouts with ``flow/release_800.sha256``, and the
+grade's with ``flow/release_900.sha256``, and ``make signoff`` runs it.
+
+Low-power implementation
+------------------------
+
+The low-power implementation lays out every level of the ECO revision again
+at 800 MHz, in ``build/lp``, from the RTL with the SRAM clock gates that
+``make lp-src`` writes into ``build/lp/src``. ``make grade-lp`` builds it to
+GDS and views, and ``make lp-TARGET`` runs any level target, such as
+``make lp-place-eue_tile``. It goes through the grade rules of
+``flow/grade.mk`` with ``GRADE=lp``, the 800 MHz period
+(``constraints/grade_800.sdc``), the ECO revision's pins and outlines, and
+these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setting
+     - reason
+   * - all
+     - synthesis gates registers of 32 bits or more that share an enable
+       (``tools/grade_lp.mk``), and ``open_gates_in_shift`` ties those
+       gates' test enables to ``scan_en`` in the scan stage
+     - registers outside a gate took 1.16 mW of the tile's 4.18 mW of
+       standard cells (R22, R23)
+   * - all
+     - ``scan_exempt`` takes the SRAM gates' latches out of the scan swap
+     - they hold no state that a chain needs
+   * - all
+     - ``sram_gate_pin`` A: the tree stage takes each SRAM gate's OR input,
+       in place of the SRAM clock pin, off the tree and feeds it from the
+       input of the nearest ungated leaf buffer
+     - the gate's own delay stands for the leaf buffer's, so the SRAM keeps
+       the registers' latency
+   * - tile, top
+     - ``BUFx6f`` leaf buffers
+     - the tree's own power fell by a sixth (R23)
+   * - aggregator
+     - ``BUFx4f`` leaves in clusters of up to 30 within 60 um, 12 ps of hold
+       margin
+     - +10.1 ps of hold at the fast corner, against +4.6 ps (R23)
+   * - top
+     - 2 um macro halo
+     - one M2 track of overflow at node bank 2's south-west corner (R23)
+
+The latch of each SRAM gate borrows in every cycle, since the enable is
+launched by the edge that opens it. The timer gives its D pin zero setup
+slack, and the setup repair reads those ends as missing the margin and works
+on them without gain. The gate's margin shows at the OR gate's clock-gating
+check.
