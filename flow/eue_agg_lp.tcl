@@ -6,8 +6,8 @@
 set outline_width 160.32
 
 # Scan
-# The latch of each SRAM clock gate holds no state that scan needs to reach.
-set scan_exempt {DHLx1_ASAP7_75t_R}
+# The latch of each SRAM clock gate, of any Vt, holds no state that scan needs to reach.
+set scan_exempt {DHLx1_ASAP7_75t_*}
 # Synthesis ties the test enable of the clock gates that it adds, and scan shift
 # needs every gate open.
 set open_gates_in_shift 1

@@ -52,7 +52,7 @@ own-checks-$(1): $(GRADE_SRC_$(1))
 	$$(MAKE) own-checks CHECK_BUILD=$(call grade_build,$(1)) CHECK_SIGNOFF=$(call grade_build,$(1))/signoff \
 	  CHECK_WORK=build/checks_$(1) FOURSTATE_RTL=build/checks_$(1)/eue_top.f GRADE_SDC=$(GRADE_PERIOD_$(1)) IR_BUILD=build \
 	  $(FLAT_MARGINS_$(1))
-	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py $(level) --build $(call grade_build,$(1)) &&) true
+	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py $(level) --build $(call grade_build,$(1)) --grade $(1) &&) true
 
 # The placed tile against the level's RTL, through its netlist
 equivalence-$(1): $(GRADE_SRC_$(1))

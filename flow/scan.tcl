@@ -19,8 +19,13 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    if {![string match ICG* [$master getName]] && ![string match SDFH* [$master getName]]
-        && [$master getName] ni $scan_exempt} {
+    set exempt 0
+    foreach pattern $scan_exempt {
+      if {[string match $pattern [$master getName]]} {
+        set exempt 1
+      }
+    }
+    if {![string match ICG* [$master getName]] && ![string match SDFH* [$master getName]] && !$exempt} {
       lappend unscanned "[$inst getName] ([$master getName])"
     }
     continue

@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed level."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -464,7 +465,9 @@ def check_scan(level, settings, design, masters, target):
                 return f"{driver} ({master})"
         return None
 
-    flops = {name for name, c in components.items() if FLOP_PATTERN.match(c["master"])}
+    exempt = tcl_words(settings.get("scan_exempt", ""))
+    flops = {name for name, c in components.items() if FLOP_PATTERN.match(c["master"])
+             and not any(fnmatch.fnmatchcase(c["master"], pattern) for pattern in exempt)}
     scan_flops = {name for name in flops if components[name]["master"].startswith("SDF")}
     report(flops == scan_flops, "every flop scanned", f"{len(scan_flops)} of {len(flops)} flops are scan flops")
 
@@ -555,6 +558,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--settings")
+    parser.add_argument("--grade", help="also read the grade's own settings, flow/LEVEL_GRADE.tcl, over the level's")
     parser.add_argument("--final", action="store_true", help="the DEF is a final layout, which holds the growth after placement")
     arguments = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -562,6 +566,10 @@ def main():
     def_path = arguments.def_file or os.path.join(arguments.build, arguments.level, "6_place.def")
     target = TARGETS[arguments.level]
     settings = read_settings(settings_path)
+    if arguments.grade:
+        grade_path = os.path.join(root, "flow", f"{arguments.level}_{arguments.grade}.tcl")
+        settings.update(read_settings(grade_path))
+        settings_path += f" and {grade_path}"
 
     print(f"check: {arguments.level} from {def_path} and {settings_path}")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
