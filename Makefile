@@ -72,6 +72,7 @@ ci: tools-present model-test test-agg bench-watch eco-test lp-bench signoff-func
 	@echo "ci: all checks passed"
 
 # Whole sign-off runs of both revisions
+# A run waits for the layouts that its [frozen] table starts from.
 # A top's run reads its partitions' reports, so it waits for their runs. Two
 # runs go side by side (SIGNOFF_PARALLEL), each with SIGNOFF_JOBS jobs, and
 # each run's output is kept in build/signoff/NAME.log.
@@ -91,9 +92,9 @@ signoff-run-eue_top: gds-eue_top signoff-run-eue_tile signoff-run-eue_agg
 signoff-run-eue_tile_eco: eco-eue_tile eco-src
 signoff-run-eue_top_eco: eco-eue_top eco-src signoff-run-eue_tile_eco signoff-run-eue_agg
 signoff-run-eue_tile_900 signoff-run-eue_agg_900: grade-900
-signoff-run-eue_top_900: grade-900 signoff-run-eue_tile_900 signoff-run-eue_agg_900
+signoff-run-eue_top_900: grade-900 signoff-run-eue_tile_900 signoff-run-eue_agg_900 gds-eue_top
 signoff-run-eue_tile_lp signoff-run-eue_agg_lp: grade-lp
-signoff-run-eue_top_lp: grade-lp signoff-run-eue_tile_lp signoff-run-eue_agg_lp
+signoff-run-eue_top_lp: grade-lp signoff-run-eue_tile_lp signoff-run-eue_agg_lp eco-eue_top
 
 # A level with rows in signoff/pending, or a top whose partition has one, runs
 # as a whole run without the release bars, since the command counts a
