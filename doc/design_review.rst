@@ -469,3 +469,13 @@ threshold (E4). Four faults planted in copies of the ECO RTL (a compare without
 equality, the reservation released only on a push, the threshold kept
 through the core reset, and a write of any slot taken as a threshold write)
 each fail at least one ECO step.
+
+For the low-power implementation (L1 to L7), the power table of release 1.2
+gave the order of the work (R22), and each change was judged by the sign-off
+command's power check on routed layouts (R23). The whole runs of its three
+levels meet the goals on power, standard-cell power, hold and utilization,
+and end OPEN on the setup goal alone, which ``signoff/pending`` lists (R24).
+The locked testbench passes unchanged on the patched RTL with exact SRAM
+enable counts, a gate that rests low fails it (L6), and the flat timing check
+with the low-power margins passes. ``check-flat-margin-bad`` fails on a hold
+margin of 500 ps, as it must.

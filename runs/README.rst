@@ -334,6 +334,24 @@ that stage.
      -
      -
      - as R21
+   * - R23
+     - eue_tile_lp / eue_agg_lp / eue_top_lp
+     - candidates judged by sign-off power: 17.08 / 17.75 / 12.17 mW (the top's own)
+     - 0 at the SRAM gate latches
+     - 0
+     - +7.4 / +10.1
+     - 0 after the top's halo
+     -
+     - 3,122 / 1,965 um2
+   * - R24
+     - eue_tile_lp / eue_agg_lp / eue_top_lp
+     - whole runs, OPEN (setup goal); 17.08 / 17.75 / 98.23 mW
+     - 0 at the latches; +32.4 flat
+     - 0
+     - +7.4 / +10.1 / +8.4
+     - 0
+     - 0
+     - 55.7% / 55.7% / 2,391
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
