@@ -352,6 +352,15 @@ that stage.
      - 0
      - 0
      - 55.7% / 55.7% / 2,391
+   * - R25
+     - all eleven
+     - make release, PASS at eight, OPEN at the three low-power ones, own checks passed on four
+     - as R21 and R24
+     - 0
+     - as R21 and R24
+     - 0
+     - 0
+     - as R21 and R24
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

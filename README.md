@@ -12,7 +12,8 @@ all. It comes in two revisions: the base revision, and the ECO revision, which
 can prune the messages of low-scoring edges (a threshold in slot 1 of the tile
 configuration window) and was made as a functional ECO on the routed tile. The
 ECO revision also comes in a 900 MHz grade, laid out again at every level on
-the same outlines, pins and macro places.
+the same outlines, pins and macro places, and in a low-power implementation at
+800 MHz on those outlines, in which each SRAM's clock is gated by its access.
 
 ![Final layout of eue_top](doc/images/eue_top_final.png)
 
@@ -21,28 +22,37 @@ top in run R21 and scaled to 800 pixels, shows the four tiles in two rows
 (their abstracts), the aggregator east of the top's own region in the band
 between them, and the node banks and the top's own cells in that region. The
 ECO revision's top is the same layout. The 900 MHz grade's top is in
-`doc/images/eue_top_900_final.png`, and pictures of the routed tile and
+`doc/images/eue_top_900_final.png`, the low-power implementation's top, drawn
+from its final layout in R24, in `doc/images/eue_top_lp_final.png`, and pictures of the routed tile and
 aggregator are in `doc/floorplan.rst`.
 
 ## Status
 
-Release 1.2 is signed off: both revisions at 800 MHz and the ECO revision's
-900 MHz grade. Run R21, one `make release` from a clean checkout of commit
-90cb3a3 with an empty build folder and an empty home folder, rebuilt every
-level of both revisions and of the grade to GDS, gave SIGNOFF PASS with the
-release bars at all eight sign-off configurations, found the netlists and
-final layouts of the five 800 MHz configurations byte for byte those of
-release 1.1 (`make check-release-800`), and every own check passed on both
-revisions and on the grade. It took 1 h 26 min 11 s of wall time, with
-7.8 GiB of peak resident memory in one process and at most 23.0 GiB in use
-on the machine. `make handoff` then wrote the views of both revisions and
-the grade from R21's build (99 files), and every hand-off SDC passed its
-check in a fresh timer (36 sessions, within 0.54 ps of the sign-off
-figures). The commits after 90cb3a3 change documents, run records and the
-help text only. Excerpts of the eight sign-off reports are in
-`runs/excerpts/*_R21.txt`.
+Release 1.3 signs off both revisions at 800 MHz and the ECO revision's 900 MHz
+grade again, and adds the ECO revision's low-power implementation, which is
+not signed off: it meets its power, standard-cell power, hold and
+utilization goals at every level and ends SIGNOFF OPEN on its setup goal
+alone. Run R25, one `make release` from a clean checkout of commit 0de2c50
+with an empty build folder and an empty home folder, rebuilt every level of
+both revisions, the grade and the low-power implementation to GDS, gave
+SIGNOFF PASS with the release bars at the eight released configurations and
+SIGNOFF OPEN at the three low-power ones, which have a row in
+`signoff/pending` and so ran without the release bars. It found the
+netlists and final layouts of the five 800 MHz configurations and of the
+three grade configurations byte for byte those of releases 1.1 and 1.2
+(`make check-release`), and the low-power implementation's byte for byte
+those of R24. Every own check passed on both revisions, the grade and the
+low-power implementation, and the placed tiles of the grade and the
+low-power implementation were proved equal to their RTL. It took 1 h 54 min
+26 s of wall time, with 7.5 GiB of peak resident memory in one process and
+at most 25.2 GiB in use on the machine. `make handoff` then
+wrote the views of every build from R25's build (132 files), and every
+hand-off SDC passed its check in a fresh timer (48 sessions, within 0.54 ps
+of the sign-off figures).
+The commits after 0de2c50 change documents, run records and pictures only.
+Excerpts of the eleven sign-off reports are in `runs/excerpts/*_R25.txt`.
 
-| configuration | what it judges | verdict (R21) |
+| configuration | what it judges | verdict (R25) |
 |---|---|---|
 | `eue_tile` | the base tile | SIGNOFF PASS, release |
 | `eue_agg` | the aggregator, the same in both 800 MHz revisions | SIGNOFF PASS, release |
@@ -52,12 +62,16 @@ help text only. Excerpts of the eight sign-off reports are in
 | `eue_tile_900` | the ECO tile at 900 MHz, outline and pins `[frozen]` against the ECO tile | SIGNOFF PASS, release |
 | `eue_agg_900` | the aggregator at 900 MHz, outline and pins `[frozen]` against the 800 MHz one | SIGNOFF PASS, release |
 | `eue_top_900` | the top at 900 MHz with four grade tiles and the grade aggregator | SIGNOFF PASS, release |
+| `eue_tile_lp` | the low-power ECO tile, outline and pins `[frozen]` against the ECO tile | SIGNOFF OPEN: the setup goal at the SRAM gate latches |
+| `eue_agg_lp` | the low-power aggregator, outline and pins `[frozen]` against the 800 MHz one | SIGNOFF OPEN: as the tile |
+| `eue_top_lp` | the low-power top with four low-power tiles and the low-power aggregator | SIGNOFF OPEN: as the tile, and its partitions open |
 
 | release | run | commit | content |
 |---|---|---|---|
 | 1.0 | R16 | 435aba0 | both revisions at 800 MHz |
 | 1.1 | R19 | 9f70e88 | the top's input hold stage, the aggregator's unit testbench in sign-off |
 | 1.2 | R21 | 90cb3a3 | the 900 MHz grade, plain hand-off SDC, the 800 MHz databases unchanged |
+| 1.3 | R25 | 0de2c50 | the low-power implementation (OPEN on its setup goal), the released databases unchanged |
 
 The RTL of the base revision is frozen at commit fb9f91b (run record R07).
 Every level has a routed database and a GDS at full size: 4 x 19,431 placed
@@ -66,13 +80,17 @@ in all, with 32 SRAM macros. The ECO adds 67 cells to each tile and moves
 none (at most 200 added or moved). Its routed, patched tile netlist is proved
 equal to the changed RTL in two steps (`make equivalence-eue_tile` with the
 ECO files; R12), and so is the placed base tile in every CI run and the
-grade's placed tile (`make equivalence-900`, R20). `signoff/pending` is empty.
-The open items below are margins and test weaknesses that no check fails on.
+grade's placed tile (`make equivalence-900`, R20) and the low-power
+implementation's (`make equivalence-lp`, R24, R25). `signoff/pending` holds
+the low-power implementation's setup goal at its three levels. The other open
+items below are margins and test weaknesses that no check fails on.
 
 ## Targets against results at 800 MHz
 
 Figures are the sign-off command's from run R21 (commit 90cb3a3), a
 `make release` from a clean checkout, unless the run column says otherwise.
+Run R25 (commit 0de2c50) rebuilt these layouts byte for byte and gave the
+same figures.
 Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps uncertainty; hold at FF
 with 10 ps. Where the ECO revision differs, its figure follows the base
 revision's after a slash.
@@ -133,9 +151,87 @@ fast-corner delay at the slow corner, against 1.9 for RVT) gave the
 aggregator back its setup. The power rises with the clock by about 12% at
 each level.
 
+## The low-power implementation
+
+The low-power implementation is the ECO revision at 800 MHz with less power on
+the block's own workload: each SRAM's clock comes through a gate of its own
+that rests high and falls only before an access (a latch open while `clk` is
+high and an OR gate, `lp/README.rst`), synthesis gates the clocks of
+registers of 32 bits or more that share an enable, and the clock trees drive
+from smaller leaf buffers. The function, ports, cycle behaviour, outlines,
+pins and macro and partition places are the ECO revision's. The goals are
+15% less `power_mw` and 10% less standard-cell power (`power_mw -
+macro_power_mw`) than the ECO revision at every level, utilization within
+56% +-2 in each partition, and, as the project's own bars, +10 ps of setup
+at SS and +5 ps of hold at FF (specification, section *Low-power
+implementation*). The ECO revision's figures are from run R21, the
+low-power implementation's from run R24; power is at the typical corner on
+the workload, and every SRAM figure is an estimate on the kit's SRAM model,
+which has no enable-dependent power.
+
+| figure | tile, ECO | tile, low power | aggregator, ECO | aggregator, low power | top, ECO | top, low power |
+|---|---|---|---|---|---|---|
+| `power_mw` (goal) | 28.917 mW | 17.083 mW, -40.9% (24.579) | 26.078 mW | 17.750 mW, -31.9% (22.166) | 162.943 mW | 98.232 mW, -39.7% (138.501) |
+| SRAMs (Liberty and the limits' fixed figures) | 24.741 mW | 14.062 mW, -43.2% | 25.131 mW | 16.920 mW, -32.7% | 19.134 mW | 10.803 mW, -43.5% |
+| partitions, each with its own run | | | | | 141.748 mW | 86.083 mW, -39.3% |
+| clock | 1.188 mW | 0.691 mW, -41.8% | 0.428 mW | 0.337 mW, -21.3% | 0.941 mW | 0.602 mW, -36.0% |
+| sequential | 2.103 mW | 1.451 mW, -31.0% | 0.398 mW | 0.361 mW, -9.3% | 0.893 mW | 0.556 mW, -37.8% |
+| combinational | 0.886 mW | 0.879 mW, -0.8% | 0.121 mW | 0.132 mW, +9.1% | 0.227 mW | 0.188 mW, -17.0% |
+| leakage (SRAMs included) | 0.787 mW | 0.784 mW, -0.3% | 0.519 mW | 0.520 mW, +0.2% | 0.531 mW | 0.530 mW, -0.2% |
+| standard cells (goal) | 4.176 mW | 3.021 mW, -27.7% (3.758) | 0.947 mW | 0.830 mW, -12.4% (0.852) | 2.060 mW | 1.346 mW, -34.7% (1.854) |
+| setup at SS, `setup_slack_ns` (goal +10 ps) | +29.8 ps | 0 ps, not met | +41.6 ps | 0 ps, not met | +136.6 ps | 0 ps, not met |
+| setup at SS, SRAM gates' clock-gating checks | | +49.2 ps | | +44.0 ps | | +370.2 ps |
+| hold at FF (goal +5 ps) | +7.3 ps | +7.4 ps | +9.7 ps | +10.1 ps | +10.1 ps | +8.4 ps |
+| SLVT share (own check) | 4.1% | 3.4% | 0.1% | 0.5% | 4.9% | 4.4% |
+| placed cells | 19,485 | 19,122 | 14,469 | 14,735 | 19,094 | 17,378 |
+| cell area | 3,193.6 um2 | 3,122.3 um2 | 2,021.7 um2 | 1,965.2 um2 | 2,585.8 um2 | 2,390.7 um2 |
+| utilization (54 to 58%) | 56.4% | 55.7% | 56.1% | 55.7% | no target | no target |
+| IR drop | 0.39% | 0.27% | 0.28% | 0.18% | 1.96% | 1.16% |
+
+The setup goal is not met at any level. The timer gives each SRAM gate
+latch's D pin zero slack, because the latch borrows in every cycle, and the
+gate's margin shows at its OR gate's clock-gating check instead. The gate
+must be a latch open while `clk` is high: the locked testbench counts each
+SRAM enable at the falling edge of the SRAM's own clock and counts the
+clock-gate cells, and a gate whose clock rests low, or another gate cell,
+fails it (design review L6, L7). The goal is listed in `signoff/pending` at
+each level. Across the hierarchy, flat timing counts a borrowing latch at the
+end of its borrowed path and reads +32.4 ps of setup at SS and +7.4 ps of
+hold at FF, the boundary clock spread is at most 29.8 ps, and the IR drop of
+the top with its worst partition is 1.43% (R25, own checks).
+
+R22 records where the power of release 1.2 went, R23 how each change was
+judged by the sign-off command's power check and what was not kept (a
+synthesis gate threshold of 8 bits, `repair_timing -recover_power`, which
+changed no cell, and other leaf buffers and routing adjustments), and R24 the
+whole runs. The top's mutants with the top-level testbench alone are 24 of
+30, under the bar of 26: two new mutants of the SRAM gate change no output.
+The project's gate watches (`lp/tb`), run by the sign-off command as an extra
+bench outside the release bars, bring it to 27 of 30 and 17 of 20.
+
 ## Open items
 
-Nothing in `signoff/pending` fails. These items are open, worst first:
+`signoff/pending` holds the low-power implementation's setup goal at each of
+its three levels, and nothing else. These items are open, worst first:
+
+- **Low-power setup goal not met.** `setup_slack_ns` is 0 at every level of
+  the low-power implementation, at the D pin of an SRAM gate latch, which
+  borrows in every cycle. The goal of +10 ps stays as the project set it and
+  is listed in `signoff/pending`, so those three configurations end OPEN,
+  not signed off. The gates keep +44 to +370 ps at their clock-gating
+  checks, and flat timing, which counts a borrowing latch at the end of its
+  borrowed path, reads +32.4 ps. The flow's setup repair also reads the
+  latch ends as missing its margin and works on them without gain.
+- **Low-power top mutants.** By the top-level testbench alone the top of the
+  low-power implementation catches 24 of 30 mutants, under the bar of 26.
+  The project's gate watches bring it to 27 of 30 as an extra bench, which
+  the sign-off command counts only outside the release bars. Two survivors
+  of the top-level testbench are in the SRAM gate: its enable stuck at 1
+  (the SRAM clock runs every cycle, power only) and the macro's `ce_in`
+  stuck at 1 (no clock edge reaches the macro while `ce` is low).
+- **Low-power figures are estimates.** The kit's SRAM model has no
+  enable-dependent power, so the SRAM share of every power figure, and the
+  saving of the SRAM gates, rest on its per-transition clock energy.
 
 - **Mutant aim not reached.** The sign-off bars are met at every level, but
   the aim of 28 of 30 and 17 of 20 is reached only at the aggregator, with its
@@ -199,7 +295,8 @@ Nothing in `signoff/pending` fails. These items are open, worst first:
 - **Reproducibility.** R16 reproduced the layouts of R11 byte for byte at
   every level, R19 those of the tile and the aggregator again, and R21 the
   netlists and final layouts of all five 800 MHz configurations of R19, and
-  the grade's final layouts of R20. An
+  the grade's final layouts of R20. R25 reproduced all fifteen of those
+  files and the low-power implementation's layouts of R24. An
   earlier release run (R15) synthesized the top before the partitions' views
   existed, which gave a different top that failed the
   boundary clock spread (42.6 ps); the top is now synthesized only after the
@@ -213,7 +310,8 @@ The test command, which CI runs on every landing, is:
 
 It runs the reference model's self-test, the aggregator's unit testbench, the
 testbench with its clock-gate and SRAM watches in Verilator, the ECO
-revision's model self-test and testbench, the design rules, testbench,
+revision's model self-test and testbench, the low-power RTL's testbench with
+the project's gate watches, the design rules, testbench,
 coverage and mutants of the sign-off command on the RTL of every level, the
 tile's flow through placement and the equivalence proof of its placed netlist
 against the RTL, the early sign-off checks of every placed level, and the
@@ -232,12 +330,17 @@ Other targets:
 | `make grade-900` | lays out every level of the ECO revision's 900 MHz grade in `build/g900` |
 | `make g900-TARGET` | runs a level target in the grade, such as `make g900-place-eue_tile` or `make g900-classes-eue_agg` |
 | `make classes-LEVEL` | the worst paths of a placed level by class (SRAM, control, datapath, port, partitions) |
-| `make signoff` | rebuilds both revisions and the grade to GDS, runs the sign-off command on all eight configurations, compares the 800 MHz databases with release 1.1, then runs the own checks on both revisions and the grade |
-| `make release` | `make signoff` with the release bars; a grade configuration with rows in `signoff/pending` runs without them |
-| `make check-release-800` | compares the netlists and final layouts of the five 800 MHz configurations with `flow/release_800.sha256` |
-| `make equivalence-900` | proves the grade's placed tile equal to the ECO revision's RTL, in two steps |
-| `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and plain SDC of every level of both revisions and the grade into `build/handoff/base`, `eco` and `g900`, and checks each SDC in a timer session of its own (`make check-handoff-sdc`) |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-900` | the project's own checks of targets that the sign-off command does not measure |
+| `make grade-lp` | lays out every level of the low-power implementation in `build/lp` |
+| `make lp-TARGET` | runs a level target of the low-power implementation, such as `make lp-place-eue_tile` |
+| `make lp-src lp-bench` | the low-power RTL in `build/lp/src`, and the locked testbench on it with the gate watches |
+| `make lp-function`, `make lp-watch-bad` | the sign-off command's function checks on the low-power RTL; the gate watches failing on broken copies |
+| `make power-table` | splits the power of sign-off runs by level, unit and class of cell (`POWER_CONFIGS`, `POWER_RUNS`) |
+| `make signoff` | rebuilds both revisions, the grade and the low-power implementation to GDS, runs the sign-off command on all eleven configurations, compares the released databases with their hashes, then runs the own checks on every build and the placed-tile proofs of the grade and the low-power implementation |
+| `make release` | `make signoff` with the release bars; a configuration with rows in `signoff/pending`, or a top whose partition has one, runs without them |
+| `make check-release` | compares the netlists and final layouts of the five 800 MHz configurations and the three grade configurations with `flow/release_800.sha256` and `flow/release_900.sha256` |
+| `make equivalence-900`, `make equivalence-lp` | proves the grade's or the low-power implementation's placed tile equal to its RTL, in two steps |
+| `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and plain SDC of every level of both revisions, the grade and the low-power implementation into `build/handoff/base`, `eco`, `g900` and `lp`, and checks each SDC in a timer session of its own (`make check-handoff-sdc`) |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-900`, `make own-checks-lp` | the project's own checks of targets that the sign-off command does not measure |
 | `make own-checks-bad` | shows each own check failing on its bad input |
 | `make eco-src eco-test` | the ECO revision's patched sources in `build/eco/src`, and their model and testbench runs |
 | `make model` | the aggregator's protocol models (needs the Debian package `rumur`; outside CI) |
@@ -264,12 +367,13 @@ files stay as they were frozen.
 
 | document | content |
 |---|---|
-| `doc/specification.rst` | the specification, with its floorplan, clocking, the functional ECO and the 900 MHz grade |
+| `doc/specification.rst` | the specification, with its floorplan, clocking, the functional ECO, the 900 MHz grade and the low-power implementation |
 | `doc/interface.rst` | every port and register of both revisions, fully enough to verify from |
-| `doc/design_review.rst` | the review findings of the plan, the ECO plan, release 1.1 and the grade plan, and the test or run covering each |
+| `doc/design_review.rst` | the review findings of the plan, the ECO plan, release 1.1, the grade plan and the low-power plan, and the test or run covering each |
 | `doc/integration.rst` | notes for chip integration of both revisions |
 | `doc/floorplan.rst`, `doc/layout_flow.rst` | the floorplan, the layout stages and the ECO stage |
 | `doc/checks.rst` | the project's own checks |
 | `eco/README.rst` | the ECO revision's patches |
+| `lp/README.rst` | the low-power implementation's SRAM clock gate, its patch and its gate watches |
 | `runs/README.rst` | the table of runs, with a record of each run that decided something |
 | `tb/README.rst` | the testbench runs |
