@@ -315,8 +315,8 @@ the project's gate watches, the design rules, testbench,
 coverage and mutants of the sign-off command on the RTL of every level, the
 tile's flow through placement and the equivalence proof of its placed netlist
 against the RTL, the early sign-off checks of every placed level, and the
-floorplan check. It took 9 min 29 s in the last rehearsal on a clean
-checkout with an empty home folder (commit 955ad04).
+floorplan check. It took 13 min 53 s in the last rehearsal on a clean
+checkout with an empty home folder (commit 3ce6a8c).
 
 Other targets:
 
