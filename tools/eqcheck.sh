@@ -111,6 +111,12 @@ else
   cp "$netlist" "$step_b/in/net.v"
   scan=no
 fi
+
+# Leave unused spare flops unread, and name used ones after their registers
+if grep -q 'spare_[a-z0-9]*_flop_' "$step_b/in/net.v"; then
+  python3 scripts/unread_spares.py "$step_b/in/net.v" "$step_b/in/net_spares.v" ${EQ_SPARE_PAIRS:+--pair "$EQ_SPARE_PAIRS"} || exit 4
+  mv "$step_b/in/net_spares.v" "$step_b/in/net.v"
+fi
 cp "$step_a/in/ref.v.boxes" "$step_b/in/boxes.v"
 write_job tools/eqcheck_netlist.yaml > "$step_b/job.yaml"
 if [ $scan = yes ]; then
