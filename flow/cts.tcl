@@ -68,7 +68,7 @@ proc read_liberty {path} {
 source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
 rename read_liberty_once read_liberty
-read_db $build_dir/6_place.odb
+read_db $build_dir/[expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "6_place"}].odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -125,6 +125,13 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tre
 set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers
 clock_tree_synthesis -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -no_inverters -apply_ndr half
+
+# Keep the repairs off the spare flops, now that the tree has them as sinks
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Name the clock net that reaches a leaf through buffers alone, or none for a gated leaf
 proc ungated_root {net} {

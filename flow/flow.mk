@@ -64,6 +64,12 @@ $(BUILD)/%/6_place.odb: $(BUILD)/%/5_scan.odb flow/place.tcl flow/stitch.tcl flo
 
 $(BUILD)/%/6_place.def: $(BUILD)/%/6_place.odb ;
 
+# Spare cells, where a build places them between placement and the clock tree
+# (PLACED=6_spare)
+PLACED ?= 6_place
+$(BUILD)/%/6_spare.odb: $(BUILD)/%/6_place.odb flow/spare.tcl flow/%.tcl $$(call grade_settings,%) $(FLOW_COMMON) FORCE
+	$(call hashed_stage,$*,spare,6_spare,$@,$(filter-out FORCE,$^))
+
 # Write the abstract and each corner's view in a session of its own
 define partition_views
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/6_place.odb flow/abstract.tcl flow/$(1).tcl $(call grade_settings,$(1)) $(FLOW_COMMON) FORCE
@@ -91,6 +97,7 @@ STAGES := floorplan power taps scan place
 STAGE_FILES := 2_floorplan 3_power 4_taps 5_scan 6_place
 $(foreach level,$(LAYOUT_LEVELS),$(foreach index,1 2 3 4 5,\
   $(eval $(word $(index),$(STAGES))-$(level): $(BUILD)/$(level)/$(word $(index),$(STAGE_FILES)).odb)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval spare-$(level): $(BUILD)/$(level)/6_spare.odb))
 $(foreach level,$(PARTITIONS),$(eval abstract-$(level): $(BUILD)/$(level)/$(level).lef \
   $(foreach corner,slow typical fast,$(BUILD)/$(level)/$(level)_$(corner).lib)))
 picture: $(BUILD)/eue_top/reports/placed.png
@@ -106,7 +113,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval classes-$(level): ; \
 $(foreach level,$(LAYOUT_LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/6_place.def ; \
   $(or $(PYTHON),python3) scripts/check_floorplan.py $(level) --build $(BUILD)))
 
-.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) abstract check-floorplan classes picture-placed picture-final)) picture
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),$(addsuffix -$(level),$(STAGES) spare abstract check-floorplan classes picture-placed picture-final)) picture
 
 include flow/route.mk
 

@@ -1,29 +1,40 @@
-# Speed grades and the low-power implementation of the ECO revision
+# Speed grades, the low-power implementation and the spare-cell revision
 
 # Each builds every level again in a folder of its own, from a patched copy of
 # the sources, with its own period and settings. The 900 MHz grade takes the
 # ECO revision's sources; the low-power implementation (lp) takes them with
-# the SRAM clock gates of lp/rtl.patch, at the 800 MHz period.
-GRADES := 900 lp
+# the SRAM clock gates of lp/rtl.patch, at the 800 MHz period. The spare-cell
+# revision (sp) takes them with the revision ties of sp/rtl.patch, at the
+# 800 MHz period, and places its spare cells in a stage of their own.
+GRADES := 900 lp sp
 GRADE_DIR_900 := g900
 GRADE_DIR_lp := lp
+GRADE_DIR_sp := sp
 GRADE_SRC_900 := eco-src
 GRADE_SRC_lp := lp-src
+GRADE_SRC_sp := sp-src
 GRADE_RTL_900 = $(ECO_SRC)/rtl
 GRADE_RTL_lp = $(LP_SRC)/rtl
+GRADE_RTL_sp = $(SP_SRC)/rtl
 GRADE_PERIOD_900 := constraints/grade_900.sdc
 GRADE_PERIOD_lp := constraints/grade_800.sdc
+GRADE_PERIOD_sp := constraints/grade_800.sdc
 GRADE_MODELS_lp = $(LP_MODELS)
+GRADE_MODELS_sp = $(SP_MODELS)
+GRADE_PLACED_sp := 6_spare
+GRADE_EQ_RTL_sp = $(BUILD)/sp/eco_tile.f
 grade_build = build/$(GRADE_DIR_$(1))
 
 # Each keeps the pins of the ECO revision's 800 MHz layouts
 PIN_SOURCES_900 := eue_tile=build/eue_tile_eco/6_final.def eue_agg=build/eue_agg/6_final.def
 PIN_SOURCES_lp := $(PIN_SOURCES_900)
+PIN_SOURCES_sp := $(PIN_SOURCES_900)
 pin_sources = $(foreach source,$(PIN_SOURCES_$(1)),PIN_SOURCE_$(source))
 pin_source_files = $(foreach source,$(PIN_SOURCES_$(1)),$(lastword $(subst =, ,$(source))))
 grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD=$(call grade_build,$(1)) \
   GRADE_SDC=$(GRADE_PERIOD_$(1)) SYNTH_RTL_DIR=$(GRADE_RTL_$(1)) SYNTH_LIST_DIR=$(GRADE_RTL_$(1)) \
-  ECO_SRC=$(ECO_SRC) LP_SRC=$(LP_SRC) $(call pin_sources,$(1))
+  ECO_SRC=$(ECO_SRC) LP_SRC=$(LP_SRC) SP_SRC=$(SP_SRC) $(call pin_sources,$(1)) \
+  $(if $(GRADE_PLACED_$(1)),PLACED=$(GRADE_PLACED_$(1)))
 
 .PHONY: $(addprefix grade-,$(GRADES))
 
@@ -43,6 +54,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
 # the runs after the levels. FLAT_MARGINS_<grade> sets the flat timing's own bar.
 FLAT_MARGINS_900 := FLAT_SETUP_MARGIN=0 FLAT_HOLD_MARGIN=0
 FLAT_MARGINS_lp := FLAT_SETUP_MARGIN=10 FLAT_HOLD_MARGIN=5
+FLAT_MARGINS_sp := $(FLAT_MARGINS_900)
 define grade_checks
 own-checks-$(1): $(GRADE_SRC_$(1))
 	mkdir -p $(call grade_build,$(1))/signoff build/checks_$(1)
@@ -54,9 +66,11 @@ own-checks-$(1): $(GRADE_SRC_$(1))
 	  $(FLAT_MARGINS_$(1))
 	$(foreach level,$(LAYOUT_LEVELS),$(PYTHON) scripts/check_floorplan.py $(level) --build $(call grade_build,$(1)) --grade $(1) &&) true
 
-# The placed tile against the level's RTL, through its netlist
-equivalence-$(1): $(GRADE_SRC_$(1))
-	$$(call grade_make,$(1)) equivalence-eue_tile EQ_NETLIST=6_place EQ_RTL_LIST=$(call grade_build,$(1))/eue_tile/eue_tile.f
+# The placed tile against the level's RTL, through its netlist. The spare-cell
+# tile is proved against the ECO revision's RTL, with its spares placed.
+equivalence-$(1): $(GRADE_SRC_$(1)) $(GRADE_EQ_RTL_$(1))
+	$$(call grade_make,$(1)) equivalence-eue_tile EQ_NETLIST=$(or $(GRADE_PLACED_$(1)),6_place) \
+	  EQ_RTL_LIST=$(or $(GRADE_EQ_RTL_$(1)),$(call grade_build,$(1))/eue_tile/eue_tile.f)
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_checks,$(grade))))
 .PHONY: $(addprefix own-checks-,$(GRADES)) $(addprefix equivalence-,$(GRADES))

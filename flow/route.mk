@@ -15,8 +15,8 @@ FINAL_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).le
   $(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
 
 # Clock tree, routing and the final layout
-$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_place.odb flow/cts.tcl $$(call route_common,$$*) FORCE
-	$(call hashed_stage,$*,cts,7_cts,$@,$(filter-out FORCE,$^))
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/$(PLACED).odb flow/cts.tcl $$(call route_common,$$*) FORCE
+	$(call hashed_stage,$*,cts,7_cts,$@,$(filter-out FORCE,$^),$(if $(filter-out 6_place,$(PLACED)),FLOW_PLACED=$(PLACED)))
 
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/route.tcl flow/overflow.tcl $$(call route_common,$$*) FORCE
 	$(call hashed_stage,$*,route,8_route,$@,$(filter-out FORCE,$^))

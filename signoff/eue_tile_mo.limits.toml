@@ -1,0 +1,34 @@
+# Metal-only ECO on the spare-cell revision, at the 800 MHz limits
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 2.5
+fakeram7_256x32 = 1.5
+fakeram7_128x64 = 1.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 151.794 x 73 um
+[[goal]]
+figure = "die_area_um2"
+min = 11080
+max = 11082

@@ -1,0 +1,9 @@
+// Behavioural model of the low tie cell
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
