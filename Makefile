@@ -17,9 +17,9 @@ include flow/eco.mk
 include lp/lp.mk
 include sp/sp.mk
 include flow/grade.mk
-include flow/mo.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include scripts/spare_checks.mk
 
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
