@@ -318,7 +318,10 @@ Tile configuration window
 
 The window has 16 word slots at 0x100 + 4 x slot. A write goes to all four
 tiles and ends without an error, whatever the slot. A write to ``CAPS`` or to
-a spare slot changes nothing. A read returns the slot of ``u_tile0``.
+a spare slot changes nothing. A read returns the slot of ``u_tile0``. Which
+slots are spare depends on the revision, which ``CAPS`` gives: the base
+revision, the ECO revision, or revision 3, the metal-only change of the
+spare-cell tile.
 
 .. list-table::
    :header-rows: 1
@@ -331,13 +334,21 @@ a spare slot changes nothing. A read returns the slot of ``u_tile0``.
      - ``CAPS``
      - R
      - ``[7:0]`` lanes of the MAC array (16), ``[15:8]`` revision: 1 in the
-       base revision, 2 in the ECO revision
+       base revision, 2 in the ECO revision, 3 in revision 3. ``CAPS`` reads
+       0x0000_0110, 0x0000_0210 and 0x0000_0310.
    * - 1
-     - ``THRESHOLD`` in the ECO revision, spare in the base revision
-     - RW in the ECO revision
+     - ``THRESHOLD`` in the ECO revision and revision 3, spare in the base
+       revision
+     - RW in the ECO revision and revision 3
      - ``[7:0]`` pruning threshold, reset value 0. Bits ``[31:8]`` are
        ignored and read as 0.
-   * - 2 to 15
+   * - 2
+     - ``FEATURE`` in revision 3, spare in the base and ECO revisions
+     - RW in revision 3
+     - ``[2:0]`` feature of the new state that the threshold is compared
+       with, 0 to 7, reset value 0. Bits ``[31:3]`` are ignored and read as
+       0.
+   * - 3 to 15
      - spare
      - R
      - read as 0, writes ignored
@@ -347,8 +358,20 @@ applies from the next pass. Like every write of the window, it ends with
 ``apb_pslverr`` and changes nothing in any tile while a pass or a drain runs,
 and a read waits until the pass or drain ends. A write during a clear or a
 readout is taken. The core reset clears the threshold in every tile, and the
-APB reset leaves it as it is. Software reads revision 2 in ``CAPS`` before it
-relies on slot 1.
+APB reset leaves it as it is. Software reads revision 2 or more in ``CAPS``
+before it relies on slot 1.
+
+In revision 3, ``FEATURE`` follows the same rules as ``THRESHOLD``. A write
+reaches all four tiles and applies from the next pass. During a pass or a
+drain it ends with ``apb_pslverr`` and changes nothing in any tile, during a
+clear or a readout it is taken, and a read waits until a pass or drain ends.
+The core reset clears it in every tile, and the APB reset leaves it as it is.
+A write of ``THRESHOLD`` never changes ``FEATURE``, whatever its bits
+``[31:8]``, and a write of ``FEATURE`` never changes ``THRESHOLD``. With
+``FEATURE`` at 0, its reset value, revision 3 behaves exactly as the ECO
+revision at every port. Software reads revision 3 in ``CAPS`` before it
+relies on slot 2, since the earlier revisions ignore a write there and read
+it as 0.
 
 Weights and biases
 ~~~~~~~~~~~~~~~~~~
@@ -411,7 +434,7 @@ pass writes anything. Node states are never changed by a pass. All sums are
 Each feature of a new state is therefore 0 to 127. The new state ``y`` replaces
 the edge's state in place and is sent as a message to the edge's receiver. In
 the ECO revision the message is sent only if ``y[0]`` is at least the
-threshold (see Messages).
+threshold, and in revision 3 only if ``y[FEATURE]`` is (see Messages).
 
 Tile partition ports (``eue_tile``)
 -----------------------------------
@@ -572,6 +595,11 @@ revision does, and a threshold of 128 or more sends none. Pruning changes no
 edge state, and a pass without stalls takes the same ``PASS_CYCLES`` at any
 threshold.
 
+Revision 3 compares feature ``f`` of the new state (``msg_data[8f+7:8f]``,
+0 to 127), where ``f`` is ``FEATURE``, with the threshold by the same rule.
+With ``FEATURE`` at 0 this is the ECO revision's rule, and a pass without
+stalls takes the same ``PASS_CYCLES`` at any select and threshold.
+
 Aggregator partition ports (``eue_agg``)
 ----------------------------------------
 
@@ -689,8 +717,8 @@ reset.
 
 A core reset alone stops a pass, clear, readout or drain. After it ends, the
 core's registers hold their reset values (``EDGE_COUNT``, ``NODE_COUNT`` and
-``LOAD_COUNT`` 0, ``STATUS`` 0, counters 0, and in the ECO revision
-``THRESHOLD`` 0 in every tile). The APB domain keeps working:
+``LOAD_COUNT`` 0, ``STATUS`` 0, counters 0, in the ECO revision
+``THRESHOLD`` 0 in every tile, and in revision 3 also ``FEATURE`` 0). The APB domain keeps working:
 ``ID`` and ``BRIDGE`` answer, and every other access ends with
 ``apb_pslverr`` until ``BRIDGE`` bit 0 is set again. An access that was waiting
 for the core domain when the reset came ends with ``apb_pslverr``, and may or

@@ -965,6 +965,159 @@ latch that borrows at the end of its borrowed path. The level figure
 gives a borrowing latch zero slack there, so that goal is listed as not met and
 the margin of the gates shows in their clock-gating checks.
 
+Spare cells
+-----------
+
+The spare-cell revision is the ECO revision at 800 MHz, laid out again with
+spare cells at every level (``eue_tile_sp``, ``eue_agg_sp`` and
+``eue_top_sp``). Its function, ports, register map and cycle behaviour are
+those of the ECO revision, and ``CAPS`` still reads 0x0000_0210. Each level
+keeps the ECO revision's outline, pins, pin order and macro and partition
+places, and every 800 MHz limit holds. A later functional change can then be
+made in the metal and via layers alone, by rewiring spares that already stand
+in the rows.
+
+Spares take about 2% of each level's own standard-cell area, measured at
+placement before the spares go in. The tile's utilization rises by about
+0.6 points, so each partition stays within 56% +-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells at placement
+     - spares
+     - clusters
+     - spare flops
+   * - tile
+     - 3,060.7 um2
+     - 489 cells, 61.5 um2 (2.01%)
+     - 23
+     - 48
+   * - aggregator
+     - 1,819.8 um2
+     - 308 cells, 37.6 um2 (2.06%)
+     - 28
+     - 28
+   * - top, its own rows
+     - 2,583.6 um2
+     - 408 cells, 51.4 um2 (1.99%)
+     - 24
+     - 48
+
+The mix follows what the kit's cells make of small logic changes. The kit has
+no multiplexer cell, so a selection is built from AOI22 and OAI22 gates and
+inverters. No clock-gate cell is a spare, because the testbench counts the
+clock-gate cells of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - use
+   * - ``inv``
+     - ``INVx1``
+     - select polarity, inversion between AOI and OAI levels
+   * - ``buf``, ``buf4``
+     - ``BUFx2``, ``BUFx4``
+     - fanout of select lines, a delay or a repeater for a changed path
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - decodes, load enables, resets
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - two-way selections and read-back multiplexing
+   * - ``xor2``
+     - ``XOR2x1``
+     - compares and parity
+   * - ``flop``
+     - ``SDFHx1``
+     - a new register bit, with its scan
+   * - tie
+     - ``TIELOx1``
+     - one a cluster, holding every spare input of the cluster low
+
+A usual cluster holds 2 flops, 3 inverters, 2 buffers, 2 NAND2, 2 NOR2,
+2 AOI22, one OAI22, one AO22 and one XOR2 (2.14 um2). The aggregator's
+registers spread over its banks, so it takes more clusters of one cell a kind
+(1.34 um2). Clusters stand where the level's registers are, so that every
+register has a cluster within 20 um: the stage picks cluster places among the
+registers by a k-means spread and adds clusters until every register is within
+18 um of one, which leaves room for the legalizer. Each cluster then sits on
+the register nearest the middle of the registers that it serves, which lies in
+the rows.
+
+Two clusters of the tile are sized for the first metal-only change (see
+*Metal-only change*), as the kit's cells map it: ``wb`` beside the write-back
+stage holds 36 AOI22, 14 OAI22, 12 inverters, 8 ``BUFx4``, 4 NAND2, 4 NOR2,
+2 AO22, 2 XOR2 and 2 flops, for a 7-bit eight-way selection whose select lines
+have fanouts of 28, 14 and 7 in both polarities. ``cfg`` beside the
+configuration registers holds 4 flops with gates for their load enable, reset
+and read-back.
+
+Spares are placed after the standard cells and before the clock tree, in a
+layout stage of their own (``6_spare``) with its checkpoint. The legalizer
+moves only the spares, with every other cell locked. Each spare's name
+starts with ``spare_`` and names its cluster and kind
+(``spare_wb_aoi22_3``). Inputs are tied low, outputs are left open, and the
+spare gates, tie cells and tie nets are marked so that sizing, buffering, hold
+repair and removal leave them alone. The spare flops are marked only once the
+clock tree is built, because the tree builder stops on a marked sink.
+
+A spare flop has its D tied low, its clock on the ungated core clock ``clk``
+and its scan enable on ``scan_en``, and it is spliced into the scan chain
+beside it, after the nearest chain flop on ``clk``. A register made from spares
+therefore keeps its scan and its clock, and takes its load enable and
+synchronous reset from spare gates. The spare flops add 48, 28 and 48 sinks to
+the ungated trees of the tile, the aggregator and the top, and lower the share
+of flops behind a clock gate accordingly.
+
+Each tile's ``CAPS`` revision field (bits ``[15:8]``) comes from tie cells of
+its own, one ``TIEHIx1`` and one ``TIELOx1`` for each bit
+(``u_writeback.u_revision``), so that a metal-only change can move a bit to
+the other cell and raise the revision. Synthesis keeps both cells of each bit,
+and layout marks them like the spares. The function is unchanged: the change
+is a patch of the ECO revision's RTL (``sp/rtl.patch``) that replaces the
+constant revision by the tie cells, with the revision still 2.
+
+The project's spare check reads each level's final layout and reports the
+count of each spare kind, the cluster sizes, the largest distance from a
+register to a cluster, that every spare input is tied and every spare output
+open, and that every spare flop is on a chain. The placed spare-cell tile is
+proved equal to the ECO revision's RTL in two steps, with the unused spare
+flops left unread in the second step.
+
+Metal-only change
+-----------------
+
+Revision 3 of the tile prunes on a feature of the new state that software
+chooses, where the ECO revision always takes feature 0. Slot 2 of the tile
+configuration window becomes ``FEATURE``, a 3-bit select with reset value 0.
+In the write-back stage the tile compares feature ``FEATURE`` of the new state
+(bits ``[8f+7:8f]`` for select ``f``, 0 to 127 like every new feature) with
+``THRESHOLD`` as unsigned 8-bit numbers. A message whose selected feature is
+below the threshold is not sent, and its edge state is still written. Only the
+feature that enters the compare changes. The threshold still gates only the
+push into the message FIFO, every write-back still releases its reservation,
+and the end marker still follows each tile's last edge, so a pass takes the
+same cycles at any select and threshold.
+
+``FEATURE`` keeps bits ``[2:0]`` of a write, ignores bits ``[31:3]`` and reads
+them as 0. It behaves as ``THRESHOLD`` does. A write reaches all four tiles
+and applies from the next pass, a write during a pass or a drain ends with
+``apb_pslverr`` and changes nothing in any tile, and a write during a clear or
+a readout is taken. The core reset clears the select in every tile, and the
+APB reset keeps it. Slots 3 to 15 stay spare. ``CAPS`` reads 0x0000_0310
+(revision 3, 16 lanes).
+
+With ``FEATURE`` at 0 every output of revision 3 is the ECO revision's, bit for
+bit and cycle for cycle, so software written for revision 2 runs unchanged.
+The select takes a spare slot rather than the free bits ``[31:8]`` of
+``THRESHOLD``, because software for revision 2 may write any value to those
+bits, and such a write would then change the select. For the same reason a
+write of ``THRESHOLD`` never changes ``FEATURE``.
+
 Verification
 ------------
 
