@@ -66,6 +66,7 @@ EQ_NETLIST ?= 1_synth
 EQ_RTL_LIST ?=
 EQ_SYNTH ?=
 EQ_STAGES ?=
+EQ_SPARE_PAIRS ?=
 EQ_BUDGET_S ?= 180
 EQ_CLOCKS_eue_tile := clk
 EQ_CLOCKS_eue_agg := clk
@@ -74,7 +75,7 @@ EQ_CLOCKS_eue_top := clk pclk
 eq_netlist = $(if $(findstring /,$(EQ_NETLIST)),$(EQ_NETLIST),$(BUILD)/$(1)/$(EQ_NETLIST).v)
 eq_synth = $(or $(EQ_SYNTH),$(BUILD)/$(1)/1_synth.v)
 eq_run = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
-  EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_BOXES="$(SYNTH_BOXES_$(1))" EQ_STAGES=$(EQ_STAGES) \
+  EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_BOXES="$(SYNTH_BOXES_$(1))" EQ_STAGES=$(EQ_STAGES) EQ_SPARE_PAIRS=$(EQ_SPARE_PAIRS) \
   tools/eqcheck.sh $(1) $(or $(EQ_RTL_LIST),rtl/$(1).f) $(call eq_synth,$(1)) $(2) $(CELL_LIBS) $(MACRO_LIBS)
 
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(or $(EQ_SYNTH),$(BUILD)/%/1_synth.v)
