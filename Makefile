@@ -16,7 +16,9 @@ include eco/eco.mk
 include flow/eco.mk
 include lp/lp.mk
 include sp/sp.mk
+include mo/mo.mk
 include flow/grade.mk
+include flow/mo.mk
 include scripts/handoff.mk
 include scripts/power.mk
 include scripts/spare_checks.mk
@@ -81,12 +83,15 @@ ci: tools-present model-test test-agg bench-watch eco-test lp-bench signoff-func
 GRADE_CONFIGS := eue_tile_900 eue_agg_900 eue_top_900
 LP_CONFIGS := eue_tile_lp eue_agg_lp eue_top_lp
 SP_CONFIGS := eue_tile_sp eue_agg_sp eue_top_sp
-SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco $(GRADE_CONFIGS) $(LP_CONFIGS) $(SP_CONFIGS)
+MO_CONFIGS := eue_tile_mo eue_top_mo
+SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco $(GRADE_CONFIGS) $(LP_CONFIGS) $(SP_CONFIGS) \
+  $(MO_CONFIGS)
 PARTITIONS_eue_top := eue_tile eue_agg
 PARTITIONS_eue_top_eco := eue_tile_eco eue_agg
 PARTITIONS_eue_top_900 := eue_tile_900 eue_agg_900
 PARTITIONS_eue_top_lp := eue_tile_lp eue_agg_lp
 PARTITIONS_eue_top_sp := eue_tile_sp eue_agg_sp
+PARTITIONS_eue_top_mo := eue_tile_mo eue_agg_sp
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 
@@ -101,6 +106,8 @@ signoff-run-eue_tile_lp signoff-run-eue_agg_lp: grade-lp
 signoff-run-eue_top_lp: grade-lp signoff-run-eue_tile_lp signoff-run-eue_agg_lp eco-eue_top
 signoff-run-eue_tile_sp signoff-run-eue_agg_sp: grade-sp
 signoff-run-eue_top_sp: grade-sp signoff-run-eue_tile_sp signoff-run-eue_agg_sp eco-eue_top
+signoff-run-eue_tile_mo: grade-sp mo-eue_tile mo-src
+signoff-run-eue_top_mo: grade-sp mo-eue_top signoff-run-eue_tile_mo signoff-run-eue_agg_sp
 
 # A level with rows in signoff/pending, or a top whose partition has one, runs
 # as a whole run without the release bars, since the command counts a
@@ -129,8 +136,8 @@ signoff-runs:
 signoff:
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) check-release || status=1; \
-	$(MAKE) -j 4 own-checks own-checks-eco own-checks-900 own-checks-lp own-checks-sp || status=1; \
-	$(MAKE) equivalence-900 equivalence-lp equivalence-sp || status=1; \
+	$(MAKE) -j 4 own-checks own-checks-eco own-checks-900 own-checks-lp own-checks-sp own-checks-mo || status=1; \
+	$(MAKE) equivalence-900 equivalence-lp equivalence-sp equivalence-mo || status=1; \
 	exit $${status:-0}
 
 # The release runs every check with its release bars, and nothing may be open

@@ -94,6 +94,15 @@ $(eval $(call handoff_level,lp,eue_tile,$(LP_BUILD)/eue_tile,$(LP_BUILD)/eue_til
 $(eval $(call handoff_level,lp,eue_agg,$(LP_BUILD)/eue_agg,$(LP_BUILD)/eue_agg,eue_agg_lp,grade-lp))
 $(eval $(call handoff_level,lp,eue_top,$(LP_BUILD)/eue_top,$(LP_BUILD)/eue_top,eue_top_lp,grade-lp))
 
+# The spare-cell revision, and the metal-only change with the spare-cell aggregator
+SP_BUILD := $(call grade_build,sp)
+$(eval $(call handoff_level,sp,eue_tile,$(SP_BUILD)/eue_tile,$(SP_BUILD)/eue_tile,eue_tile_sp,grade-sp))
+$(eval $(call handoff_level,sp,eue_agg,$(SP_BUILD)/eue_agg,$(SP_BUILD)/eue_agg,eue_agg_sp,grade-sp))
+$(eval $(call handoff_level,sp,eue_top,$(SP_BUILD)/eue_top,$(SP_BUILD)/eue_top,eue_top_sp,grade-sp))
+$(eval $(call handoff_level,mo,eue_tile,$(MO_TILE),$(MO_TILE),eue_tile_mo,mo-eue_tile))
+$(eval $(call handoff_level,mo,eue_agg,$(SP_BUILD)/eue_agg,$(SP_BUILD)/eue_agg,eue_agg_sp,grade-sp))
+$(eval $(call handoff_level,mo,eue_top,$(MO_TOP),$(MO_TOP),eue_top_mo,mo-eue_top))
+
 .PHONY: handoff check-handoff-sdc check-handoff-sdc-bad
 
 handoff: $$(HANDOFF_TARGETS)

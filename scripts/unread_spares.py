@@ -23,6 +23,10 @@ def instance_of(statement):
     return match.group(1), match.group(2), pins
 
 
+def found_instance(statement):
+    return instance_of(statement) is not None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Leave the unused spare flops of a netlist unread and name the used ones after their registers.")
     parser.add_argument("netlist")
@@ -58,7 +62,8 @@ def main():
     if pairs:
         sys.exit(f"unread_spares: no spare flop {sorted(pairs)[0]} in {arguments.netlist}")
 
-    # Pass each chain around the unused flops, so that nothing reads them
+    # Pass each chain around the unused flops, at every pin that reads their scan
+    # nets (hold buffers as well as the next flop), so that nothing reads them
     bypass = {output: source for source, output in unused.values() if output}
     for output in list(bypass):
         source = bypass[output]
@@ -74,8 +79,8 @@ def main():
             escaped = "\\" + register + " " if re.search(r"[^\w]", register) else register
             part = part.replace(name + " ", escaped, 1) if name.startswith("\\") else re.sub(
                 r"(\s)" + re.escape(name) + r"(\s*\()", r"\1" + escaped.replace("\\", "\\\\") + r"\2", part, count=1)
-        if bypass and ".SI(" in part:
-            part = re.sub(r"\.SI\(\s*([^()]*?)\s*\)", lambda match: ".SI(" + bypass.get(match.group(1), match.group(1)) + ")", part)
+        if bypass and found_instance(part):
+            part = re.sub(r"\.(\w+)\(\s*([^()]*?)\s*\)", lambda match: "." + match.group(1) + "(" + bypass.get(match.group(2), match.group(2)) + ")", part)
         result.append(part)
     open(arguments.output, "w").write("".join(result))
     print(f"unread_spares: {len(unused)} unused spare flops left unread, {len(used)} named after their registers")
