@@ -68,3 +68,29 @@ mo-change-cells: $(call spare_synth_dir,sp)/1_synth.v $(call spare_synth_dir,mo)
 	    if (!total) { print "mo-change-cells: no cell in the patch"; exit 1 } \
 	    if (shown != total) { print "mo-change-cells: the patch holds cells outside the spare mix"; exit 1 } }' \
 	  $(MO_CHANGE)/change.tcl
+
+MO_BENCH ?= $(BUILD)/mo/bench
+MO_DESIGN ?= designs/eue_top_mo.json
+.PHONY: mo-model-test mo-bench mo-test
+
+# The base and ECO models' self-tests, then the revision-3 model's own
+mo-model-test: mo-src
+	$(PYTHON) $(MO_SRC)/model/test_model.py --cases tests/cases
+	$(PYTHON) $(MO_SRC)/model/test_eco_model.py --cases $(ECO_SRC)/tests/cases --base $(ECO_BASE)
+	$(PYTHON) $(MO_SRC)/model/test_mo_model.py --cases $(MO_SRC)/tests/cases --eco $(ECO_SRC)
+
+# Every run of the revision-3 design description, in the order it lists them
+mo-bench: mo-src
+	mkdir -p $(MO_BENCH)
+	$(VERILATOR) --binary --timing -Wno-fatal --top-module eue_tb -f $(MO_SRC)/tb/bench.f -I$(MO_SRC)/tb \
+	  -Mdir $(MO_BENCH)/obj -j 4 > $(MO_BENCH)/build.log 2>&1 || { tail -n 20 $(MO_BENCH)/build.log; exit 1; }
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(MO_DESIGN) \
+	  | sed 's|build/mo/src|$(MO_SRC)|g' > $(MO_BENCH)/runs.txt
+	@status=0; index=0; while read -r run; do \
+	  index=$$((index + 1)); \
+	  $(MO_BENCH)/obj/Veue_tb $$run +period_ns=1.25 > $(MO_BENCH)/run$$index.log 2>&1; \
+	  grep -E '^(FIGURE|BENCH)' $(MO_BENCH)/run$$index.log | sed "s|^|mo-bench: $${run%% +cases*}: |"; \
+	  tail -n 5 $(MO_BENCH)/run$$index.log | grep -q '^BENCH PASS' || { echo "mo-bench: $$run failed"; status=1; }; \
+	done < $(MO_BENCH)/runs.txt; exit $$status
+
+mo-test: mo-model-test mo-bench
