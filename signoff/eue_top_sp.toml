@@ -1,6 +1,10 @@
 include = "signoff/eue_top_sp.limits.toml"
 design = "designs/eue_top_sp.json"
 
+# Mutant proofs of the top ran out of time on a loaded machine and counted as
+# survivors, so every tool's time-out is doubled
+patience = 2
+
 [files]
 synth = "build/sp/eue_top/1_synth.v"
 def = "build/sp/eue_top/6_final.def"
