@@ -20,9 +20,13 @@ MO_TOP_BASE_TARGETS ?= grade-sp
 # The layout stages run in a make of their own, with the change's settings
 # (GRADE=mo) and build folder, as the grades' stages do
 mo_make = $(MAKE) --no-print-directory GRADE=mo BUILD=$(MO_BUILD) GRADE_SDC=constraints/grade_800.sdc \
-  MO_TILE_BASE=$(MO_TILE_BASE) MO_AGG_BASE=$(MO_AGG_BASE) MO_TOP_BASE=$(MO_TOP_BASE)
+  MO_TILE_BASE=$(MO_TILE_BASE) MO_AGG_BASE=$(MO_AGG_BASE) MO_TOP_BASE=$(MO_TOP_BASE) \
+  SYNTH_RTL_DIR=$(MO_SRC)/rtl SYNTH_LIST_DIR=$(MO_SRC)/rtl
 MO_TILE_VIEWS := $(MO_TILE)/views/eue_tile.lef $(foreach corner,$(CORNERS),$(MO_TILE)/views/eue_tile_$(corner).lib)
-MO_TILE_OUTPUTS := $(MO_TILE)/6_final.gds $(MO_TILE_VIEWS) \
+# The changed RTL is also synthesized as the levels are (1_synth.v), for the
+# sign-off command's comparison with the changed layout, whose arithmetic
+# comes from that synthesis of the unchanged lanes
+MO_TILE_OUTPUTS := $(MO_TILE)/1_synth.v $(MO_TILE)/6_final.gds $(MO_TILE_VIEWS) \
   $(foreach corner,$(INSERTION_CORNERS),$(MO_TILE)/views/eue_tile_$(corner)_insertion.tcl) \
   $(MO_TILE)/reports/mo_layers.rpt $(MO_TILE)/reports/mo_timing.rpt
 MO_TOP_OUTPUTS := $(MO_TOP)/6_final.gds $(foreach corner,$(CORNERS),$(MO_TOP)/views/eue_top_$(corner).lib)

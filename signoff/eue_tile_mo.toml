@@ -2,7 +2,7 @@ include = "signoff/eue_tile_mo.limits.toml"
 design = "designs/eue_tile_mo.json"
 
 [files]
-synth = "build/mo/layout_synth/1_synth.v"
+synth = "build/mo/eue_tile/1_synth.v"
 def = "build/mo/eue_tile/6_final.def"
 gds = "build/mo/eue_tile/6_final.gds"
 
