@@ -41,6 +41,20 @@ eue_agg_lp,standard_cell_power_mw,0.82999
 eue_agg_lp,synth_cells,8049
 eue_agg_lp,timed_endpoints,11526
 eue_agg_lp,wire_length_um,145240
+eue_agg_sp,bench_edge_cycles,7.999
+eue_agg_sp,bench_edge_cycles_pruned,8
+eue_agg_sp,cell_area_um2,2005.17
+eue_agg_sp,core_area_um2,13792.5
+eue_agg_sp,die_area_um2,14108.7
+eue_agg_sp,excepted_endpoints,0
+eue_agg_sp,exceptions,2
+eue_agg_sp,hold_slack_ns,0.004129
+eue_agg_sp,period_ns,1.25
+eue_agg_sp,power_mw,26.1578
+eue_agg_sp,setup_slack_ns,0.062547
+eue_agg_sp,synth_cells,8767
+eue_agg_sp,timed_endpoints,11454
+eue_agg_sp,wire_length_um,149697
 eue_tile,bench_edge_cycles,7.999
 eue_tile,cell_area_um2,3186.71
 eue_tile,core_area_um2,10816.5
@@ -98,6 +112,36 @@ eue_tile_lp,standard_cell_power_mw,3.02091
 eue_tile_lp,synth_cells,14856
 eue_tile_lp,timed_endpoints,19956
 eue_tile_lp,wire_length_um,108485
+eue_tile_mo,bench_edge_cycles,7.999
+eue_tile_mo,bench_edge_cycles_pruned,8
+eue_tile_mo,bench_edge_cycles_selected,8
+eue_tile_mo,cell_area_um2,3228.16
+eue_tile_mo,cells_changed,0
+eue_tile_mo,core_area_um2,10816.5
+eue_tile_mo,die_area_um2,11081
+eue_tile_mo,excepted_endpoints,0
+eue_tile_mo,exceptions,2
+eue_tile_mo,hold_slack_ns,0.003997
+eue_tile_mo,period_ns,1.25
+eue_tile_mo,power_mw,29.1643
+eue_tile_mo,setup_slack_ns,0.02708
+eue_tile_mo,synth_cells,15719
+eue_tile_mo,timed_endpoints,19994
+eue_tile_mo,wire_length_um,111314
+eue_tile_sp,bench_edge_cycles,7.999
+eue_tile_sp,bench_edge_cycles_pruned,8
+eue_tile_sp,cell_area_um2,3228.16
+eue_tile_sp,core_area_um2,10816.5
+eue_tile_sp,die_area_um2,11081
+eue_tile_sp,excepted_endpoints,0
+eue_tile_sp,exceptions,2
+eue_tile_sp,hold_slack_ns,0.003972
+eue_tile_sp,period_ns,1.25
+eue_tile_sp,power_mw,28.9752
+eue_tile_sp,setup_slack_ns,0.028463
+eue_tile_sp,synth_cells,15723
+eue_tile_sp,timed_endpoints,19988
+eue_tile_sp,wire_length_um,109679
 eue_top,bench_edge_cycles,7.999
 eue_top,cell_area_um2,2585.81
 eue_top,core_area_um2,79615.9
@@ -158,3 +202,34 @@ eue_top_lp,standard_cell_power_mw,1.34602
 eue_top_lp,synth_cells,9075
 eue_top_lp,timed_endpoints,15900
 eue_top_lp,wire_length_um,242766
+eue_top_mo,bench_edge_cycles,7.999
+eue_top_mo,bench_edge_cycles_pruned,8
+eue_top_mo,bench_edge_cycles_selected,8
+eue_top_mo,cell_area_um2,2646.47
+eue_top_mo,core_area_um2,79615.9
+eue_top_mo,die_area_um2,79615.9
+eue_top_mo,excepted_endpoints,372
+eue_top_mo,exceptions,20
+eue_top_mo,hold_slack_ns,0.009372
+eue_top_mo,max_delays_ns,11.25
+eue_top_mo,period_ns,1.25
+eue_top_mo,power_mw,164.126
+eue_top_mo,setup_slack_ns,0.162312
+eue_top_mo,synth_cells,11385
+eue_top_mo,timed_endpoints,15854
+eue_top_mo,wire_length_um,243522
+eue_top_sp,bench_edge_cycles,7.999
+eue_top_sp,bench_edge_cycles_pruned,8
+eue_top_sp,cell_area_um2,2646.47
+eue_top_sp,core_area_um2,79615.9
+eue_top_sp,die_area_um2,79615.9
+eue_top_sp,excepted_endpoints,372
+eue_top_sp,exceptions,20
+eue_top_sp,hold_slack_ns,0.009372
+eue_top_sp,max_delays_ns,11.25
+eue_top_sp,period_ns,1.25
+eue_top_sp,power_mw,163.338
+eue_top_sp,setup_slack_ns,0.162312
+eue_top_sp,synth_cells,11385
+eue_top_sp,timed_endpoints,15854
+eue_top_sp,wire_length_um,243522
