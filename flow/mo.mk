@@ -161,7 +161,9 @@ BAD_CHECKS += mo-layers-bad
 
 # The own checks of the changed tile in the spare-cell top, with the spare-cell
 # aggregator, then the spare check with the spares that the change uses, the
-# masks that it touches and the top's DEF
+# masks that it touches and the top's DEF. The changed tile's route check reads
+# the one global routing of the changed nets. The top's own layout is the
+# spare-cell top's, whose folder holds its routing reports.
 MO_OWN_VIEW := $(MO_BUILD)/own_view
 MO_USED := $(MO_TILE)/reports/mo_used.txt
 .PHONY: own-checks-mo
@@ -169,7 +171,7 @@ own-checks-mo: mo-src
 	mkdir -p $(MO_OWN_VIEW)/signoff build/checks_mo
 	ln -sfn ../eue_tile $(MO_OWN_VIEW)/eue_tile
 	ln -sfn ../../sp/eue_agg $(MO_OWN_VIEW)/eue_agg
-	ln -sfn ../eue_top $(MO_OWN_VIEW)/eue_top
+	ln -sfn ../../sp/eue_top $(MO_OWN_VIEW)/eue_top
 	ln -sfn ../../../signoff/eue_tile_mo $(MO_OWN_VIEW)/signoff/eue_tile
 	ln -sfn ../../../signoff/eue_agg_sp $(MO_OWN_VIEW)/signoff/eue_agg
 	ln -sfn ../../../signoff/eue_top_mo $(MO_OWN_VIEW)/signoff/eue_top
@@ -178,7 +180,10 @@ own-checks-mo: mo-src
 	tail -n +2 $(MO_TILE)/reports/mo_spares.csv | cut -d, -f1 > $(MO_USED)
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(MO_OWN_VIEW) CHECK_SIGNOFF=$(MO_OWN_VIEW)/signoff \
-	  CHECK_WORK=build/checks_mo FOURSTATE_RTL=build/checks_mo/eue_top.f IR_BUILD=build || failed="$$failed own-checks"; \
+	  CHECK_WORK=build/checks_mo FOURSTATE_RTL=build/checks_mo/eue_top.f IR_BUILD=build \
+	  OWN_CHECKS="$(filter-out check-route-eue_tile,$(OWN_CHECKS))" || failed="$$failed own-checks"; \
+	$(CHECK_PYTHON) scripts/check_route_reports.py eue_tile --build $(MO_OWN_VIEW) --passes mo_groute \
+	  || failed="$$failed check-route-eue_tile"; \
 	$(MAKE) --no-print-directory check-spares-eue_tile SPARE_BUILD=$(MO_BUILD) SPARE_USED=$(MO_USED) \
 	  SPARE_FLAGS="--revision 0x03" CHECK_WORK=build/checks_mo || failed="$$failed check-spares-eue_tile"; \
 	$(MAKE) --no-print-directory check-spares-eue_top SPARE_BUILD=$(MO_BUILD) CHECK_WORK=build/checks_mo \

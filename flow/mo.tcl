@@ -282,7 +282,7 @@ if {$violations > 0} {
     -top_routing_layer $max_routing_layer -verbose 1 -first_nets $names
   set violations [count_violations $reports/route_drc.rpt]
 }
-puts "mo: $violations routing violations after detailed routing"
+puts "route: $violations routing violations after detailed routing"
 if {$violations > 0} {
   checkpoint 8_route_failed
   error "$violations routing violations are left"

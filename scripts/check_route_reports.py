@@ -148,6 +148,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--passes", nargs="+", default=list(PASSES), help="global-routing passes whose overflow summaries are read")
     parser.add_argument("--level-dir", help="folder with reports/, logs/ and 6_final.def instead of build/LEVEL")
     arguments = parser.parse_args()
     level = arguments.level
@@ -155,7 +156,7 @@ def main():
     reports = os.path.join(folder, "reports")
     layout = os.path.join(folder, "6_final.def")
     log_path = os.path.join(folder, "logs", "8_route.log")
-    summaries = [os.path.join(reports, f"{name}_overflow.rpt") for name in PASSES]
+    summaries = [os.path.join(reports, f"{name}_overflow.rpt") for name in arguments.passes]
     drc_path = os.path.join(reports, "route_drc.rpt")
 
     missing = [path for path in [layout, log_path, drc_path] + summaries if not os.path.exists(path)]
@@ -189,11 +190,11 @@ def main():
     # Read every report, failing on any line that is not understood
     try:
         tables, logged, log_access, finished = read_route_log(log_path)
-        tracks = {name: read_overflow_summary(path) for name, path in zip(PASSES, summaries)}
+        tracks = {name: read_overflow_summary(path) for name, path in zip(arguments.passes, summaries)}
         violations = read_violations(drc_path)
         boxes = []
         reference = os.path.join(folder, "7_cts.odb")
-        for name in PASSES:
+        for name in arguments.passes:
             path = os.path.join(reports, f"{name}_congestion.rpt")
             if not os.path.exists(path):
                 continue
@@ -238,8 +239,8 @@ def main():
             print(f"route: hold stage, {len(routed)} rounds routed, {sum(routed)} routing violations")
 
     # Hold the summaries to the log, so neither is stale
-    if len(tables) != len(PASSES):
-        report(False, f"route/{level}", f"the log has {len(tables)} final congestion reports, not {len(PASSES)}")
+    if len(tables) != len(arguments.passes):
+        report(False, f"route/{level}", f"the log has {len(tables)} final congestion reports, not {len(arguments.passes)}")
     for name in tracks:
         if logged.get(name) != tracks[name]:
             report(False, f"route/{level}/{name}", f"the summary {tracks[name]} differs from the log {logged.get(name)}")
@@ -247,7 +248,7 @@ def main():
         report(False, f"route/{level}", "the log does not show detailed routing to its end")
 
     # Overflow in macro channels
-    for name, table in zip(PASSES, tables):
+    for name, table in zip(arguments.passes, tables):
         print(f"route: {name} global route, {table['Total']} tracks over capacity in all, "
               f"{tracks[name]['channel']} in macro channels, {tracks[name]['macro']} beside macros")
     in_channels = [(entry, name) for entry in boxes for name, space in regions if touches(entry["box"], space)]
