@@ -193,3 +193,9 @@ own-checks-mo: mo-src
 	$(MAKE) --no-print-directory check-mo-top-def || failed="$$failed check-mo-top-def"; \
 	if [ -n "$$failed" ]; then echo "own checks of the metal-only change failed:$$failed"; exit 1; fi; \
 	echo "own checks of the metal-only change passed"
+
+# The used-spare table of the documents, from the changed tile's list
+MO_RUN ?= unnamed
+.PHONY: mo-spare-table
+mo-spare-table:
+	$(PYTHON) scripts/spare_table.py $(MO_TILE)/reports/mo_spares.csv doc/metal_only_spares.rst --run $(MO_RUN)
