@@ -37,6 +37,15 @@ SRAM gate's cells in the four-state run. There, flat timing must keep +10 ps
 of setup at the slow corner and +5 ps of hold at the fast corner
 (``FLAT_SETUP_MARGIN`` and ``FLAT_HOLD_MARGIN``, in ps, 0 elsewhere).
 
+``make own-checks-sp`` runs them on the spare-cell revision in ``build/sp``
+and adds the spare check at every level. ``make own-checks-mo`` runs them on
+the changed tile in the spare-cell top, seen through ``build/mo/own_view/``
+(the changed tile, the spare-cell aggregator and the spare-cell top's folder,
+whose layout the changed top keeps). There the tile's route check reads the
+one global routing of the changed nets, and the target adds the spare check
+of the changed tile with its used spares, the spare check of the top, the
+mask check and the comparison of the two tops' DEF files.
+
 Checks
 ------
 
@@ -89,6 +98,32 @@ Checks
        ``6_final.def``
      - each partition at most 0.6%, the top at most 2.4%, and the top with
        the worst partition at most 3%
+   * - ``check-spares-LEVEL``
+     - the level's ``6_final.def`` and ``6_final.v`` in ``SPARE_BUILD``
+       (``build/sp``), the cluster plan in the level's settings, and the
+       list of used spares (``SPARE_USED``)
+     - every cluster holds its planned kinds and one tie cell, every register
+       of the level lies within 20 um of a cluster, every input of an unused
+       spare is on a tie cell and every output of an unused gate is open,
+       every spare flop is on ``scan_en``, on the ungated clock and on a chain
+       from ``scan_in`` to ``scan_out``, the netlist agrees with the layout,
+       and in a tile the revision ties read the expected revision
+   * - ``mask-check``
+     - the GDS files of the spare-cell tile and the changed tile
+       (``MASK_BEFORE``, ``MASK_AFTER``), flattened
+     - every layer that differs is a via or metal layer from V1 up
+       (``MASK_ALLOW``), and at least one differs; each layer's count and
+       area of differing shapes is listed
+   * - ``check-mo-top-def``
+     - the spare-cell top's and the changed top's ``6_final.def``
+     - the two files have the same sha256
+   * - ``equivalence-sp``, ``equivalence-mo``
+     - the ECO revision's tile RTL and the placed spare-cell tile; the
+       changed RTL, its netlist on the spare kinds and the routed changed
+       tile
+     - both steps of each proof end with exit 0, with the unused spare flops
+       left unread in step B and the changed tile's three used spare flops
+       named after their registers (``build/mo/eue_tile/mo_registers.map``)
 
 Four-state simulation
 ---------------------
@@ -251,6 +286,15 @@ reports an unconstrained endpoint, so it needs the folder that
 fast corner with a hold margin of 500 ps and passes only when the margin
 fails it. ``power-table-bad`` gives the power table a run folder whose
 instance table is cut off mid-line (``tests/cases/bad_power_table``).
+``spare-check-bad`` runs the spare check on copies of the spare-cell tile
+with one spare removed and with one spare input left floating
+(``tests/cases/bad_spare_cells``). ``mask-check-bad`` runs the mask check on
+copies of the spare-cell tile's GDS with a cell moved by one site and with an
+M1 shape shifted, and on the GDS against itself where a change is expected
+(``tests/cases/bad_mask_layers``). ``mo-layers-bad`` runs the changed tile's
+DEF layer check on a copy with a moved cell and a new M1 wire
+(``tests/cases/bad_mo_layers``), and ``check-mo-top-def-bad`` compares the
+spare-cell top's DEF with a copy in which the aggregator has moved.
 
 The power table (``make power-table``, ``scripts/power_table.py``) is a
 reading, not a check: it splits each sign-off run's power by level, unit and

@@ -445,6 +445,109 @@ gates found two more cases (L6 and L7).
      - the levels' goals and the flat timing check on the low-power
        implementation
 
+Review of the spare-cell and metal-only plan
+--------------------------------------------
+
+The plan for the spare-cell revision and its first metal-only change was
+reviewed by reading before its work began (S1 to S5). Work on the layouts
+found four more cases (S6 to S9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ECO revision's bench fails revision 3. Its steps write
+       0xFFFF_FF00 to ``THRESHOLD`` and expect 0, ``set_threshold`` writes
+       random bits ``[31:8]``, and ``CAPS`` is expected at 0x0000_0210, so a
+       select in ``THRESHOLD[10:8]`` fails 7 of 8 writes and leaves the model
+       on feature 0.
+     - high
+     - The select takes spare slot 2, and the revision-3 bench (``mo/tb.patch``,
+       ``mo/tb/eue_tb_mo.svh``) was written from the specification before the
+       RTL change, apart from it. ``set_threshold`` now also requires
+       ``FEATURE`` unchanged after each write with random upper bits.
+     - the revision-3 bench on ``eue_tile_mo`` and ``eue_top_mo`` and in
+       ``make mo-test``; the same bench fails 5 runs on the ECO RTL
+   * - S2
+     - The kit has no multiplexer cell. A mix with MUX2 and an estimate of 49
+       of them does not map; with AOI22, OAI22 and inverters the selection
+       takes about 80 cells, with both select polarities at fanouts of 28,
+       14 and 7.
+     - medium
+     - No MUX2 in the mix. The change is synthesized onto the spare kinds
+       before the spares are placed, and the clusters by the write-back
+       stage and the configuration registers are sized from it.
+     - the spare check and the table of used spares (R26)
+   * - S3
+     - The two-step proof cannot pair flops made from spares. Step B pairs
+       registers by name and refuses unread registers, unused spare flops
+       have no partner, and a select register on the configuration clock
+       gate differs from a spare on the ungated clock.
+     - high
+     - The select register is written as spares build it (ungated clock,
+       load enable, synchronous reset). Step B takes a copy of the layout's
+       netlist in which the three used spare flops carry their registers'
+       names and the unused ones are left unread
+       (``scripts/unread_spares.py``).
+     - ``make equivalence-mo`` and ``make equivalence-sp``, exit 0
+   * - S4
+     - The top's ``[frozen]`` table is refused. ``eue_top_mo`` is the
+       spare-cell top's layout unchanged, and a start equal to the final
+       layout, or placement held against a netlist, is refused.
+     - medium
+     - Ports, netlist, clock tree and logic are held against the spare-cell
+       top's netlist, and ``make check-mo-top-def`` compares the two DEF
+       files by hash.
+     - the top's sign-off run and the hash comparison, with its bad copy
+   * - S5
+     - Open spare outputs force V1 changes. Cell pins are on M1 and signals
+       route from M2, so each used output needs a new V1 cut, and a mask list
+       from metal layers alone understates the change.
+     - medium
+     - Base layers and M1 are held, and every via and metal layer that the
+       change touches is listed from the two GDS files.
+     - the mask check and its bad copies
+   * - S6
+     - The sign-off command's ``[frozen]`` item for M1 counts each new or
+       removed VIA12 as a change of M1, although its M1 shape lies inside
+       the cell pin, so no metal-only change of these cells can pass
+       ``layers = ["M1"]``.
+     - medium
+     - The item stays in ``signoff/pending`` as a ``tool:`` row. The mask
+       check (M1 the same in the GDS) and the DEF layer check
+       (``scripts/check_mo_layers.py``, no M1 wire changed) stand in.
+     - the mask check and the layer check, each with its bad copy
+   * - S7
+     - Spare flops kept from hold repair can leave a scan step short of hold.
+       Spliced after the nearest chain flop, a spare flop passed its bit to a
+       flop behind a clock gate, whose clock comes later, and the step kept
+       2.1 ps of hold in the aggregator.
+     - low
+     - Each spare flop is spliced ahead of a chain flop on the ungated clock.
+     - the spare-cell levels' sign-off runs (R26)
+   * - S8
+     - Unused spare flops still drive hold buffers on their scan nets, so
+       leaving only the next ``SI`` pin unread leaves step B with an
+       undriven net.
+     - low
+     - The proof's copy bypasses every pin that reads an unused spare flop's
+       scan net.
+     - ``make equivalence-mo`` and ``make equivalence-sp``
+   * - S9
+     - Clusters sized to the change's own kinds move its gates. With 30
+       OAI22 and 20 NAND2 by the write-back stage, the select decode landed
+       on other spares, and the changed tile missed setup by 88 ps at SS.
+     - medium
+     - The clusters keep the sizes of the plan, and the mapping places NAND2
+       and OAI22 functions on AOI22 spares where that is exact.
+     - the changed tile's timing report and sign-off run (R26)
+
 Status of the covering runs
 ---------------------------
 
@@ -479,3 +582,17 @@ The locked testbench passes unchanged on the patched RTL with exact SRAM
 enable counts, a gate that rests low fails it (L6), and the flat timing check
 with the low-power margins passes. ``check-flat-margin-bad`` fails on a hold
 margin of 500 ps, as it must.
+
+For the spare-cell revision and its metal-only change (S1 to S9), the
+revision-3 bench passes on the revision-3 RTL in the simulator (``make
+mo-test``) and in the sign-off command's bench on ``eue_tile_mo`` and
+``eue_top_mo``, and five of its runs fail on the ECO RTL (S1). The spare check
+passes on the final layout of every spare-cell level, and fails on a copy
+with a spare removed and on one with a spare input floating (S2). The
+placed spare-cell tile is proved equal to the ECO revision's RTL and the
+changed tile to the changed RTL, both in two steps with unused spare flops
+left unread (S3, S8). The changed top's DEF equals the spare-cell top's by
+hash, and a copy with a moved partition fails the comparison (S4). The mask
+check lists V1 and M2 to M6 as the layers that the change touches and finds
+M1 and every base layer the same, and fails on a moved cell and on a shifted
+M1 shape (S5, S6). The runs that cover them are R26 and the release run R27.

@@ -322,3 +322,27 @@ gate is in its clock-gating check. The SRAM power of this implementation
 rests on the kit's SRAM model, which has no enable-dependent power, so the
 power saved at the SRAMs is an estimate.
 
+
+Spare cells and revision 3
+--------------------------
+
+The spare-cell revision is the ECO revision at 800 MHz with spare cells laid
+in at every level. Its ports, register map, cycle behaviour, outlines, pins
+and partition places are the ECO revision's, and ``CAPS`` still reads
+revision 2, so the chip's floorplan and constraints take either. Every
+level's netlist, layout, GDS, SPEF, Liberty and SDC differ. The spare flops
+are scan flops in the level's chains, so each partition's chains are longer
+by its spare flops (48 in a tile, 28 in the aggregator, 48 at the top), and
+the spare gates draw only leakage.
+
+Revision 3 is a change in the metal and via layers of the spare-cell tile
+alone. It adds ``FEATURE`` in slot 2 of the tile configuration window
+(0x108), whose bits ``[2:0]`` choose the feature that the threshold prunes
+on, and reports revision 3 in ``CAPS``. Software for revision 2 runs
+unchanged, since ``FEATURE`` resets to 0 and a write of ``THRESHOLD`` never
+changes it. Write ``FEATURE`` while no pass or drain runs, and again after a
+core reset, as for the threshold. The tile's LEF is unchanged; its GDS
+differs in V1 and M2 to M6 only, and its netlist, SPEF and Liberty follow.
+The top's own layout is the spare-cell top's, so only the top's GDS and
+Liberty change with the tile. The select's three flops are spare flops,
+already on the chains, so the chain lengths do not change.

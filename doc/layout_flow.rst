@@ -561,3 +561,63 @@ launched by the edge that opens it. The timer gives its D pin zero setup
 slack, and the setup repair reads those ends as missing the margin and works
 on them without gain. The gate's margin shows at the OR gate's clock-gating
 check.
+
+Spare-cell revision
+-------------------
+
+The spare-cell revision lays out every level of the ECO revision again at
+800 MHz, in ``build/sp``, from the RTL with the revision ties that
+``make sp-src`` writes into ``build/sp/src``. ``make grade-sp`` builds it to
+GDS and views, and ``make sp-TARGET`` runs any level target, such as
+``make sp-spare-eue_tile``. It goes through the grade rules with
+``GRADE=sp``, the 800 MHz period and the ECO revision's pins and outlines,
+and adds one stage, ``6_spare`` (``flow/spare.tcl``), between placement and
+the clock tree (``PLACED=6_spare``):
+
+1. Measure the level's own standard-cell area and registers, and plan 2% of
+   that area as spares.
+2. Place the named groups (``spare_groups``, the tile's ``wb`` and ``cfg``) on
+   the register of their anchor nearest its middle.
+3. Spread the usual clusters (``spare_cluster``) over the registers and add
+   clusters until every register is within ``spare_reach`` (18 um) of one.
+4. Create each cluster's cells with a tie cell that holds every input low,
+   and legalize the spares alone with every other cell locked.
+5. Connect each spare flop's clock to the ungated ``clk`` and its scan enable
+   to that of its neighbour, and splice it into the chain ahead of the
+   nearest chain flop on the ungated clock.
+6. Mark the spare gates, the tie cells, their nets and the revision ties so
+   that the repairs leave them alone. The clock tree stage marks the spare
+   flops once it has built the tree.
+
+``reports/spare_cells.rpt`` lists each cluster's place, cells and area, and
+the count of each cell. The levels' settings files hold the cluster plan:
+the tile's groups, the aggregator's smaller clusters (one cell of each kind,
+since it needs 28 clusters to reach its registers), and at the top 15% of M2
+held back, against a one-track overflow beside a cluster in the channel
+between the aggregator and the south-east tile.
+
+Metal-only change
+-----------------
+
+``make mo-eue_tile`` makes the change on the routed spare-cell tile in
+``build/mo/eue_tile``, and ``make mo-eue_top`` copies the spare-cell top's
+DEF and abstract into ``build/mo/eue_top``, merges its GDS with the changed
+tile in all four places and writes its timing views again with the changed
+tile's views. ``mo/README.rst`` describes the steps. The stage:
+
+1. Reads the spare-cell tile's final database and notes every cell's master,
+   place and orientation, fill included. No filler is removed.
+2. Starts an incremental global routing, applies the connections of
+   ``mo_patch.tcl``, removes the wires of each net whose pins changed and
+   ends the incremental routing.
+3. Routes the changed nets in detail, from M2 up, and routes again any net
+   that the router reports with a violation.
+4. Fails if any cell's master, place or orientation differs from the start,
+   and lists the nets routed again in ``reports/mo_nets.rpt``.
+
+``flow/mo_timing.tcl`` then reports setup and hold at both corners, for the
+tile and for the paths through the used spares, and fails the make if any is
+negative. A path that the change left short would be mended with a spare
+buffer or on upper layers, never with a new cell; none was needed.
+``scripts/check_mo_layers.py`` compares the two DEF files (cells, fill,
+pins, supplies and M1 wires the same) and writes ``reports/mo_layers.rpt``.

@@ -1118,6 +1118,21 @@ The select takes a spare slot rather than the free bits ``[31:8]`` of
 bits, and such a write would then change the select. For the same reason a
 write of ``THRESHOLD`` never changes ``FEATURE``.
 
+Revision 3 is made on the routed spare-cell tile in the metal and via layers
+alone: no cell is added, removed, moved or resized, and the base layers and
+M1 stay as they are. The RTL writes the select register as spares build it,
+on the ungated clock with a load enable and a synchronous reset. The changed
+RTL is synthesized onto the spare kinds, the patch is mapped onto named
+spares beside the write-back stage and the configuration registers, the
+load of revision bit 0 moves from its low tie cell to its high one, and only
+the changed nets are routed again. A path that the change leaves short of
+its period or its hold is mended in metal, with a spare buffer or on upper
+layers. The changed tile is proved equal to the changed RTL in two steps,
+with the three flops paired to their RTL names and the unused spares left
+unread, and the via and metal layers that the change touches are listed
+from the two GDS files. The top keeps the spare-cell top's layout, with the
+changed tile in all four places.
+
 Verification
 ------------
 

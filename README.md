@@ -209,6 +209,75 @@ whole runs. The top's mutants with the top-level testbench alone are 24 of
 The project's gate watches (`lp/tb`), run by the sign-off command as an extra
 bench outside the release bars, bring it to 27 of 30 and 17 of 20.
 
+## Spare cells and the metal-only change
+
+The spare-cell revision is the ECO revision at 800 MHz laid out again with
+spare cells at every level (`eue_tile_sp`, `eue_agg_sp`, `eue_top_sp`), on
+the ECO revision's outlines, pins and macro and partition places, with the
+same function (`CAPS` 0x0000_0210). About 2% of each level's own
+standard-cell area stands in clusters of inverters, buffers, NAND2, NOR2,
+AOI22, OAI22, AO22, XOR2 and scan flops with a tie cell, within 20 um of
+every register, placed in a stage of their own between placement and the
+clock tree (specification, section *Spare cells*). Each tile's `CAPS`
+revision field comes from a kept high and low tie cell for each bit. The ECO
+revision's figures are from run R21, the spare-cell revision's from run R26.
+
+| figure | tile, ECO | tile, spare cells | aggregator, ECO | aggregator, spare cells | top, ECO | top, spare cells |
+|---|---|---|---|---|---|---|
+| placed cells | 19,485 | 19,521 | 14,469 | 13,917 | 19,094 | 19,530 |
+| spare cells (clusters) | | 489 (23) | | 308 (28) | | 408 (24) |
+| spares by kind | | 86 AOI22, 83 INV, 52 NAND2, 52 NOR2, 48 SDFH, 46 BUFx2, 39 OAI22, 27 AO22, 25 XOR2, 8 BUFx4, 23 TIELO | | 56 INV, 28 each of SDFH, BUFx2, NAND2, NOR2, AOI22, OAI22, AO22, XOR2 and TIELO | | 72 INV, 48 each of SDFH, BUFx2, NAND2, NOR2 and AOI22, 24 each of OAI22, AO22, XOR2 and TIELO |
+| spare area | | 61.5 um2, 2.01% | | 37.6 um2, 2.06% | | 51.4 um2, 1.99% |
+| farthest register from a cluster (at most 20 um) | | 16.9 um | | 14.7 um | | 15.8 um |
+| cell area | 3,193.6 um2 | 3,228.2 um2 | 2,021.7 um2 | 2,005.2 um2 | 2,585.8 um2 | 2,646.5 um2 |
+| utilization (54 to 58%) | 56.4% | 56.7% | 56.1% | 56.0% | no target | no target |
+| setup at SS | +29.8 ps | +28.5 ps | +41.6 ps | +62.5 ps | +136.6 ps | +162.3 ps |
+| hold at FF | +7.3 ps | +4.0 ps | +9.7 ps | +4.1 ps | +10.1 ps | +9.4 ps |
+| `power_mw` (the top's with its partitions) | 28.917 mW | 28.975 mW | 26.078 mW | 26.158 mW | 162.943 mW | 163.338 mW |
+| clock power | 1.188 mW | 1.216 mW | 0.428 mW | 0.462 mW | 0.941 mW | 0.971 mW |
+| flops behind a clock gate | 73.9% | 73.2% | 86.3% | 85.4% | 73.8% | 72.7% |
+| IR drop | 0.39% | 0.39% | 0.28% | 0.47% | 1.96% | 1.96% |
+
+The spare-cell levels are synthesized and placed again from the ECO RTL with
+the revision ties, so their other cells differ from the ECO revision's, whose
+tile was an ECO of the base tile. The spare flops add 48, 28 and 48 sinks to
+the ungated clock trees. Across the hierarchy, flat timing reads +66.3 ps of
+setup at SS and +4.0 ps of hold at FF (the tile's own path to an SRAM data
+pin), the boundary clock spread is at most 29.0 ps of 40, and the top with
+its worst partition drops 2.43% of 3% (R26, own checks). The placed
+spare-cell tile is proved equal to the ECO revision's RTL in two steps, with
+its unused spare flops left unread (`make equivalence-sp`).
+
+The metal-only change is revision 3 of the tile: a feature select of pruning
+in slot 2 (`FEATURE`), `CAPS` 0x0000_0310 (specification, section
+*Metal-only change*). It is made on the routed spare-cell tile by rewiring
+spares alone (`eue_tile_mo`), and the top keeps the spare-cell top's layout
+with the changed tile in all four places (`eue_top_mo`, its DEF equal to the
+spare-cell top's by hash). `doc/metal_only_spares.rst` lists each used spare
+and its new function. Figures are from run R26.
+
+| figure | spare-cell tile | changed tile |
+|---|---|---|
+| spares used | | 101: 43 AOI22, 16 OAI22, 16 INV, 13 NOR2, 10 NAND2, 3 SDFH (35 of them make another kind's function, such as a NAND2 on an AOI22) |
+| clusters of the used spares | | 65 in `wb`, 33 in `cfg`, 3 in two usual clusters |
+| cells added, removed, moved or resized | | 0 |
+| nets routed again | | 196 (194 that the change touched, and two neighbours) |
+| masks touched | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6; M1 and every base layer unchanged |
+| setup at SS | +28.5 ps | +27.1 ps (+84.0 ps on paths through used spares, flow's report) |
+| hold at FF | +4.0 ps | +4.0 ps (+17.0 ps through used spares) |
+| `power_mw` | 28.975 mW | 29.164 mW |
+| proof against the changed RTL | | two steps, exit 0, with the three used spare flops paired to `u_params.feature[0..2]` and the 45 unused ones unread (`make equivalence-mo`) |
+
+The sign-off command's `[frozen]` table of `eue_tile_mo` holds base layers,
+outline, pins and pin order, which pass, and M1, which it fails with 184
+changes: it counts each new or removed VIA12 as a change of M1, although each
+via's M1 shape lies inside the cell pin that it lands on. No metal-only
+change of these cells can pass that item, since every rewired spare pin
+needs a new V1 cut. It is listed in `signoff/pending` as a `tool:` row, and
+the project's mask check, which compares the two GDS files layer by layer,
+stands in: M1 is the same. Both `eue_tile_mo` and `eue_top_mo` therefore end
+SIGNOFF OPEN.
+
 ## Open items
 
 `signoff/pending` holds the low-power implementation's setup goal at each of
@@ -334,6 +403,12 @@ Other targets:
 | `make lp-TARGET` | runs a level target of the low-power implementation, such as `make lp-place-eue_tile` |
 | `make lp-src lp-bench` | the low-power RTL in `build/lp/src`, and the locked testbench on it with the gate watches |
 | `make lp-function`, `make lp-watch-bad` | the sign-off command's function checks on the low-power RTL; the gate watches failing on broken copies |
+| `make grade-sp`, `make sp-TARGET` | lays out every level of the spare-cell revision in `build/sp`, or runs one level target, such as `make sp-spare-eue_tile` |
+| `make mo-eue_tile mo-eue_top` | the metal-only change on the routed spare-cell tile in `build/mo/eue_tile`, and the spare-cell top with the changed tile |
+| `make mo-src mo-test` | the revision-3 sources in `build/mo/src`, their model self-tests and the twelve bench runs |
+| `make equivalence-sp`, `make equivalence-mo` | the placed spare-cell tile against the ECO RTL, and the changed tile against the changed RTL, in two steps |
+| `make own-checks-sp`, `make own-checks-mo` | the own checks with the spare check, and for the change also the mask check and the top's DEF hash |
+| `make mo-spare-table MO_RUN=RUN` | writes `doc/metal_only_spares.rst` from the changed tile's list of used spares |
 | `make power-table` | splits the power of sign-off runs by level, unit and class of cell (`POWER_CONFIGS`, `POWER_RUNS`) |
 | `make signoff` | rebuilds both revisions, the grade and the low-power implementation to GDS, runs the sign-off command on all eleven configurations, compares the released databases with their hashes, then runs the own checks on every build and the placed-tile proofs of the grade and the low-power implementation |
 | `make release` | `make signoff` with the release bars; a configuration with rows in `signoff/pending`, or a top whose partition has one, runs without them |
@@ -375,5 +450,8 @@ files stay as they were frozen.
 | `doc/checks.rst` | the project's own checks |
 | `eco/README.rst` | the ECO revision's patches |
 | `lp/README.rst` | the low-power implementation's SRAM clock gate, its patch and its gate watches |
+| `sp/README.rst` | the spare-cell revision's revision ties |
+| `mo/README.rst` | the metal-only change's bench, model, RTL patch and layout stage |
+| `doc/metal_only_spares.rst` | each spare that the metal-only change uses, and its new function (generated) |
 | `runs/README.rst` | the table of runs, with a record of each run that decided something |
 | `tb/README.rst` | the testbench runs |
