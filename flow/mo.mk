@@ -184,9 +184,9 @@ own-checks-mo: mo-src
 	  OWN_CHECKS="$(filter-out check-route-eue_tile,$(OWN_CHECKS))" || failed="$$failed own-checks"; \
 	$(CHECK_PYTHON) scripts/check_route_reports.py eue_tile --build $(MO_OWN_VIEW) --passes mo_groute \
 	  || failed="$$failed check-route-eue_tile"; \
-	$(MAKE) --no-print-directory check-spares-eue_tile SPARE_BUILD=$(MO_BUILD) SPARE_USED=$(MO_USED) \
+	$(MAKE) --no-print-directory check-spares-eue_tile SPARE_BUILD=$(MO_OWN_VIEW) SPARE_USED=$(MO_USED) \
 	  SPARE_FLAGS="--revision 0x03" CHECK_WORK=build/checks_mo || failed="$$failed check-spares-eue_tile"; \
-	$(MAKE) --no-print-directory check-spares-eue_top SPARE_BUILD=$(MO_BUILD) CHECK_WORK=build/checks_mo \
+	$(MAKE) --no-print-directory check-spares-eue_top SPARE_BUILD=$(MO_OWN_VIEW) CHECK_WORK=build/checks_mo \
 	  || failed="$$failed check-spares-eue_top"; \
 	$(MAKE) --no-print-directory mask-check MASK_BEFORE=$(MO_TILE_BASE)/6_final.gds MASK_AFTER=$(MO_TILE)/6_final.gds \
 	  || failed="$$failed mask-check"; \
