@@ -332,7 +332,7 @@ and partition places are the ECO revision's, and ``CAPS`` still reads
 revision 2, so the chip's floorplan and constraints take either. Every
 level's netlist, layout, GDS, SPEF, Liberty and SDC differ. The spare flops
 are scan flops in the level's chains, so each partition's chains are longer
-by its spare flops (48 in a tile, 28 in the aggregator, 48 at the top), and
+by its spare flops (48 in a tile, 28 in the aggregator, 58 at the top), and
 the spare gates draw only leakage.
 
 Revision 3 is a change in the metal and via layers of the spare-cell tile

@@ -978,8 +978,11 @@ made in the metal and via layers alone, by rewiring spares that already stand
 in the rows.
 
 Spares take about 2% of each level's own standard-cell area, measured at
-placement before the spares go in. The tile's utilization rises by about
-0.6 points, so each partition stays within 56% +-2.
+placement before the spares go in, so the tile's utilization rises by about
+0.6 points and each partition stays within 56% +-2. Reach comes before area:
+where the registers need more clusters to have one within 20 um, the level
+takes them, as the top does (29 clusters, 2.38%), or holds smaller ones, as
+the aggregator does.
 
 .. list-table::
    :header-rows: 1
@@ -1000,10 +1003,10 @@ placement before the spares go in. The tile's utilization rises by about
      - 28
      - 28
    * - top, its own rows
-     - 2,583.6 um2
-     - 408 cells, 51.4 um2 (1.99%)
-     - 24
-     - 48
+     - 2,616.9 um2
+     - 493 cells, 62.2 um2 (2.38%)
+     - 29
+     - 58
 
 The mix follows what the kit's cells make of small logic changes. The kit has
 no multiplexer cell, so a selection is built from AOI22 and OAI22 gates and
@@ -1067,11 +1070,16 @@ clock tree is built, because the tree builder stops on a marked sink.
 
 A spare flop has its D tied low, its clock on the ungated core clock ``clk``
 and its scan enable on ``scan_en``, and it is spliced into the scan chain
-beside it, after the nearest chain flop on ``clk``. A register made from spares
-therefore keeps its scan and its clock, and takes its load enable and
-synchronous reset from spare gates. The spare flops add 48, 28 and 48 sinks to
-the ungated trees of the tile, the aggregator and the top, and lower the share
-of flops behind a clock gate accordingly.
+beside it, ahead of the nearest chain flop on the ungated ``clk``, so that its
+scan step needs no hold repair. A register made from spares therefore keeps
+its scan and its clock, and takes its load enable and synchronous reset from
+spare gates. The spare flops add 48, 28 and 58 sinks to the ungated trees of
+the tile, the aggregator and the top, about 1% of each level's registers, and
+lower the share of flops behind a clock gate from 73.9% to 73.2% in the tile,
+from 86.3% to 85.4% in the aggregator and from 73.8% to 72.5% at the top.
+The clock power at the typical corner reads 1.216, 0.462 and 0.971 mW against
+the ECO revision's 1.188, 0.428 and 0.941 mW, which also holds the new
+synthesis and layout of each level (run R26).
 
 Each tile's ``CAPS`` revision field (bits ``[15:8]``) comes from tie cells of
 its own, one ``TIEHIx1`` and one ``TIELOx1`` for each bit

@@ -54,8 +54,8 @@ Spare-cell layouts
      - +4.1 ps
      - 56.0%
    * - top
-     - 408 in 24 of 17 cells
-     - 51.4 um2, 1.99%
+     - 493 in 29 of 17 cells
+     - 62.2 um2, 2.38%
      - 15.8 um
      - +162.3 ps
      - +9.4 ps

@@ -225,9 +225,9 @@ revision's figures are from run R21, the spare-cell revision's from run R26.
 | figure | tile, ECO | tile, spare cells | aggregator, ECO | aggregator, spare cells | top, ECO | top, spare cells |
 |---|---|---|---|---|---|---|
 | placed cells | 19,485 | 19,521 | 14,469 | 13,917 | 19,094 | 19,530 |
-| spare cells (clusters) | | 489 (23) | | 308 (28) | | 408 (24) |
-| spares by kind | | 86 AOI22, 83 INV, 52 NAND2, 52 NOR2, 48 SDFH, 46 BUFx2, 39 OAI22, 27 AO22, 25 XOR2, 8 BUFx4, 23 TIELO | | 56 INV, 28 each of SDFH, BUFx2, NAND2, NOR2, AOI22, OAI22, AO22, XOR2 and TIELO | | 72 INV, 48 each of SDFH, BUFx2, NAND2, NOR2 and AOI22, 24 each of OAI22, AO22, XOR2 and TIELO |
-| spare area | | 61.5 um2, 2.01% | | 37.6 um2, 2.06% | | 51.4 um2, 1.99% |
+| spare cells (clusters) | | 489 (23) | | 308 (28) | | 493 (29) |
+| spares by kind | | 86 AOI22, 83 INV, 52 NAND2, 52 NOR2, 48 SDFH, 46 BUFx2, 39 OAI22, 27 AO22, 25 XOR2, 8 BUFx4, 23 TIELO | | 56 INV, 28 each of SDFH, BUFx2, NAND2, NOR2, AOI22, OAI22, AO22, XOR2 and TIELO | | 87 INV, 58 each of SDFH, BUFx2, NAND2, NOR2 and AOI22, 29 each of OAI22, AO22, XOR2 and TIELO |
+| spare area | | 61.5 um2, 2.01% | | 37.6 um2, 2.06% | | 62.2 um2, 2.38% |
 | farthest register from a cluster (at most 20 um) | | 16.9 um | | 14.7 um | | 15.8 um |
 | cell area | 3,193.6 um2 | 3,228.2 um2 | 2,021.7 um2 | 2,005.2 um2 | 2,585.8 um2 | 2,646.5 um2 |
 | utilization (54 to 58%) | 56.4% | 56.7% | 56.1% | 56.0% | no target | no target |
@@ -235,13 +235,15 @@ revision's figures are from run R21, the spare-cell revision's from run R26.
 | hold at FF | +7.3 ps | +4.0 ps | +9.7 ps | +4.1 ps | +10.1 ps | +9.4 ps |
 | `power_mw` (the top's with its partitions) | 28.917 mW | 28.975 mW | 26.078 mW | 26.158 mW | 162.943 mW | 163.338 mW |
 | clock power | 1.188 mW | 1.216 mW | 0.428 mW | 0.462 mW | 0.941 mW | 0.971 mW |
-| flops behind a clock gate | 73.9% | 73.2% | 86.3% | 85.4% | 73.8% | 72.7% |
+| flops behind a clock gate | 73.9% | 73.2% | 86.3% | 85.4% | 73.8% | 72.5% |
 | IR drop | 0.39% | 0.39% | 0.28% | 0.47% | 1.96% | 1.96% |
 
 The spare-cell levels are synthesized and placed again from the ECO RTL with
 the revision ties, so their other cells differ from the ECO revision's, whose
-tile was an ECO of the base tile. The spare flops add 48, 28 and 48 sinks to
-the ungated clock trees. Across the hierarchy, flat timing reads +66.3 ps of
+tile was an ECO of the base tile. The spare flops add 48, 28 and 58 sinks to
+the ungated clock trees. The top needs 29 clusters to reach every register
+of its own, many of which stand in the channels, so its spares take 2.38% of
+its own standard-cell area, above the 2% of the plan. Across the hierarchy, flat timing reads +66.3 ps of
 setup at SS and +4.0 ps of hold at FF (the tile's own path to an SRAM data
 pin), the boundary clock spread is at most 29.0 ps of 40, and the top with
 its worst partition drops 2.43% of 3% (R26, own checks). The placed
