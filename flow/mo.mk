@@ -199,3 +199,13 @@ MO_RUN ?= unnamed
 .PHONY: mo-spare-table
 mo-spare-table:
 	$(PYTHON) scripts/spare_table.py $(MO_TILE)/reports/mo_spares.csv doc/metal_only_spares.rst --run $(MO_RUN)
+
+# Pictures of the spare cells: the changed tile with the spares it uses in red,
+# and the spare-cell top, both without fill
+.PHONY: picture-spares
+picture-spares:
+	tail -n +2 $(MO_TILE)/reports/mo_spares.csv | cut -d, -f1 > $(MO_USED)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/picture_spares.py $(MO_TILE)/6_final.def $(MO_TILE)/reports/spares.png \
+	  --used $(MO_USED) --width 1000
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/picture_spares.py $(MO_TOP_BASE)/6_final.def $(MO_TOP_BASE)/reports/spares.png \
+	  --lef $(MO_TILE_BASE)/views/eue_tile.lef --lef $(MO_AGG_BASE)/views/eue_agg.lef --width 800
