@@ -94,3 +94,10 @@ mo-bench: mo-src
 	done < $(MO_BENCH)/runs.txt; exit $$status
 
 mo-test: mo-model-test mo-bench
+
+# Faults planted in copies of the revision-3 RTL: the select ignored by the
+# compare, the select kept through a core reset, a wider slot decode and a
+# read-back bit lost. The bench must fail on each.
+.PHONY: mo-faults
+mo-faults: mo-src
+	VERILATOR=$(VERILATOR) tests/cases/mo_faults/plant.sh $(MO_SRC) $(BUILD)/mo/faults

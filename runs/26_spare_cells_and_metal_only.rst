@@ -129,3 +129,18 @@ together, and the spare check at every level. The own checks of the changed
 tile were first run on a view whose top folder had no routing reports and
 whose tile had no second global routing. Both were changed (e087c59), and
 the release run R27 runs them again.
+
+Faults planted in the changed RTL
+---------------------------------
+
+No mutant of the sign-off command's draw falls in the select, so four faults
+were planted in copies of the revision-3 RTL (``make mo-faults``,
+``tests/cases/mo_faults/plant.sh``), and the bench fails on each:
+
+.. code-block:: text
+
+   mo-faults: select_ignored: +test=apb_errors +eco=window +mo=window fails: BENCH FAIL sums of a pass with a refused threshold write: 350 of 1024 sums differ
+   mo-faults: select_kept_in_reset: +test=reset_core +eco=reset_core +mo=reset_core fails: BENCH FAIL feature select after a core reset reads 0x00000002, expected 0x00000000
+   mo-faults: slot_decode: +test=apb_errors +eco=window +mo=window fails: BENCH FAIL feature select after a threshold write reads 0x00000007, expected 0x00000005
+   mo-faults: readback_bit: +test=apb_errors +eco=window +mo=window fails: BENCH FAIL feature select reads 0x00000004, expected 0x00000005
+   mo-faults: the bench fails on every planted fault, as it must

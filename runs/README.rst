@@ -361,6 +361,15 @@ that stage.
      - 0
      - 0
      - as R21 and R24
+   * - R26
+     - eue_tile_sp / eue_agg_sp / eue_top_sp; eue_tile_mo / eue_top_mo
+     - whole runs with --record: PASS at the three spare-cell levels; the changed tile OPEN on the frozen M1 item after its comparison netlist was fixed
+     - +28.5 / +62.5 / +162.3; +27.1 / +162.3
+     - 0
+     - +4.0 / +4.1 / +9.4; +4.0 / +9.4
+     - 0 after 15% of M2 held back at the top
+     - 0
+     - 56.7% / 56.0% / 2,646; 56.7% / 2,646
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

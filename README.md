@@ -283,7 +283,33 @@ SIGNOFF OPEN.
 ## Open items
 
 `signoff/pending` holds the low-power implementation's setup goal at each of
-its three levels, and nothing else. These items are open, worst first:
+its three levels and the changed tile's `[frozen]` M1 item, a `tool:` row, and
+nothing else. These items are open, worst first:
+
+- **Frozen M1 of the changed tile (`tool:` row).** The sign-off command's
+  `[frozen]` check of `eue_tile_mo` counts each VIA12 that the change adds or
+  removes as a change of M1 (184), although each via's M1 shape lies inside
+  the cell pin that it lands on, so no metal-only change of these cells can
+  pass `layers = ["M1"]`. The project's mask check stands in: it compares
+  the spare-cell and the changed tile's GDS layer by layer and finds M1 and
+  every base layer the same, and V1 and M2 to M6 changed; the DEF layer check
+  finds no M1 wire changed. `eue_tile_mo` and `eue_top_mo` end SIGNOFF OPEN,
+  not signed off.
+- **Thin hold in the spare-cell partitions.** Hold at FF is +4.0 ps in the
+  spare-cell tile and the changed tile and +4.1 ps in the spare-cell
+  aggregator, against +7.3 and +9.7 ps in the ECO revision, at SRAM data pins
+  and a readout link register; flat timing reads the same +4.0 ps. A hold
+  margin of 12 ps in place of 8 raised it after global routing but not after
+  detailed routing (R26), and was not kept.
+- **The change's logic has no mutant of its own.** The sign-off command's
+  draw of 30 mutants fell in inherited logic at the changed tile and top, so
+  the select, its register and its read-back are judged by the revision-3
+  bench's own cases and by four faults planted in copies of the changed RTL
+  (R26), not by the mutant count. The changed top catches 26 of 30 and 14 of
+  20 in control, at both bars (R26).
+- **Spares at the top above 2%.** The top needs 29 clusters to have one within
+  20 um of each of its own registers, many of which stand in the channels, so
+  its spares take 2.38% of its own standard-cell area.
 
 - **Low-power setup goal not met.** `setup_slack_ns` is 0 at every level of
   the low-power implementation, at the D pin of an SRAM gate latch, which
