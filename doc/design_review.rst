@@ -595,4 +595,8 @@ left unread (S3, S8). The changed top's DEF equals the spare-cell top's by
 hash, and a copy with a moved partition fails the comparison (S4). The mask
 check lists V1 and M2 to M6 as the layers that the change touches and finds
 M1 and every base layer the same, and fails on a moved cell and on a shifted
-M1 shape (S5, S6). The runs that cover them are R26 and the release run R27.
+M1 shape (S5, S6). Four faults planted in copies of the revision-3 RTL (the
+select ignored by the compare, the select kept through a core reset, a wider
+slot decode and a lost read-back bit) each fail at least one revision-3 step
+(``make mo-faults``). The runs that cover them are R26 and the release run
+R27.
