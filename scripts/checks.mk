@@ -31,7 +31,7 @@ own-checks:
 	echo "own checks passed"
 
 # The released netlists and final layouts: 800 MHz of release 1.1, the 900 MHz grade of release 1.2
-RELEASE_HASHES ?= flow/release_800.sha256 flow/release_900.sha256
+RELEASE_HASHES ?= flow/release_800.sha256 flow/release_900.sha256 flow/release_spare.sha256
 check-release:
 	sha256sum --check --strict $(RELEASE_HASHES)
 

@@ -13,7 +13,10 @@ can prune the messages of low-scoring edges (a threshold in slot 1 of the tile
 configuration window) and was made as a functional ECO on the routed tile. The
 ECO revision also comes in a 900 MHz grade, laid out again at every level on
 the same outlines, pins and macro places, and in a low-power implementation at
-800 MHz on those outlines, in which each SRAM's clock is gated by its access.
+800 MHz on those outlines, in which each SRAM's clock is gated by its access,
+and as a spare-cell revision laid out again with spare cells at every level,
+on whose tile the first metal-only change was made (revision 3, a feature
+select of pruning).
 
 ![Final layout of eue_top](doc/images/eue_top_final.png)
 
@@ -24,7 +27,10 @@ between them, and the node banks and the top's own cells in that region. The
 ECO revision's top is the same layout. The 900 MHz grade's top is in
 `doc/images/eue_top_900_final.png`, the low-power implementation's top, drawn
 from its final layout in R24, in `doc/images/eue_top_lp_final.png`, and pictures of the routed tile and
-aggregator are in `doc/floorplan.rst`.
+aggregator are in `doc/floorplan.rst`. The spare cells of the spare-cell top
+and of the changed tile, with the spares that the change uses in red, are
+drawn by `make picture-spares` from R27's final layouts in
+`doc/images/eue_top_sp_spares.png` and `doc/images/eue_tile_mo_spares.png`.
 
 ## Status
 
@@ -52,7 +58,7 @@ of the sign-off figures).
 The commits after 0de2c50 change documents, run records and pictures only.
 Excerpts of the eleven sign-off reports are in `runs/excerpts/*_R25.txt`.
 
-| configuration | what it judges | verdict (R25) |
+| configuration | what it judges | verdict (R27) |
 |---|---|---|
 | `eue_tile` | the base tile | SIGNOFF PASS, release |
 | `eue_agg` | the aggregator, the same in both 800 MHz revisions | SIGNOFF PASS, release |
@@ -65,6 +71,11 @@ Excerpts of the eleven sign-off reports are in `runs/excerpts/*_R25.txt`.
 | `eue_tile_lp` | the low-power ECO tile, outline and pins `[frozen]` against the ECO tile | SIGNOFF OPEN: the setup goal at the SRAM gate latches |
 | `eue_agg_lp` | the low-power aggregator, outline and pins `[frozen]` against the 800 MHz one | SIGNOFF OPEN: as the tile |
 | `eue_top_lp` | the low-power top with four low-power tiles and the low-power aggregator | SIGNOFF OPEN: as the tile, and its partitions open |
+| `eue_tile_sp` | the spare-cell tile, outline and pins `[frozen]` against the ECO tile | SIGNOFF PASS, release |
+| `eue_agg_sp` | the spare-cell aggregator, outline and pins `[frozen]` against the 800 MHz one | SIGNOFF PASS, release |
+| `eue_top_sp` | the spare-cell top with four spare-cell tiles and the spare-cell aggregator | SIGNOFF PASS, release |
+| `eue_tile_mo` | the changed tile, base layers, M1, outline and pins `[frozen]` against the spare-cell tile | SIGNOFF OPEN: the `[frozen]` M1 item, a `tool:` row |
+| `eue_top_mo` | the spare-cell top's layout with four changed tiles, `[frozen]` against its netlist | SIGNOFF OPEN: its partition open |
 
 | release | run | commit | content |
 |---|---|---|---|
@@ -72,6 +83,7 @@ Excerpts of the eleven sign-off reports are in `runs/excerpts/*_R25.txt`.
 | 1.1 | R19 | 9f70e88 | the top's input hold stage, the aggregator's unit testbench in sign-off |
 | 1.2 | R21 | 90cb3a3 | the 900 MHz grade, plain hand-off SDC, the 800 MHz databases unchanged |
 | 1.3 | R25 | 0de2c50 | the low-power implementation (OPEN on its setup goal), the released databases unchanged |
+| 1.4 | R27 | 894bc42 | the spare-cell revision, and the metal-only change (OPEN on a `tool:` row), the released databases unchanged |
 
 The RTL of the base revision is frozen at commit fb9f91b (run record R07).
 Every level has a routed database and a GDS at full size: 4 x 19,431 placed
@@ -81,16 +93,22 @@ none (at most 200 added or moved). Its routed, patched tile netlist is proved
 equal to the changed RTL in two steps (`make equivalence-eue_tile` with the
 ECO files; R12), and so is the placed base tile in every CI run and the
 grade's placed tile (`make equivalence-900`, R20) and the low-power
-implementation's (`make equivalence-lp`, R24, R25). `signoff/pending` holds
-the low-power implementation's setup goal at its three levels. The other open
-items below are margins and test weaknesses that no check fails on.
+implementation's (`make equivalence-lp`, R24, R25), the placed spare-cell
+tile against the ECO RTL (`make equivalence-sp`) and the routed changed tile
+against the changed RTL (`make equivalence-mo`, R26, R27), each with its
+unused spare flops left unread. The spare-cell revision has 19,521 placed
+cells in each tile, 13,917 in the aggregator and 19,530 in the top, 111,531
+in all, 2,757 of them spares. `signoff/pending` holds the low-power
+implementation's setup goal at its three levels and the changed tile's
+`[frozen]` M1 item. The other open items below are margins and test
+weaknesses that no check fails on.
 
 ## Targets against results at 800 MHz
 
 Figures are the sign-off command's from run R21 (commit 90cb3a3), a
 `make release` from a clean checkout, unless the run column says otherwise.
-Run R25 (commit 0de2c50) rebuilt these layouts byte for byte and gave the
-same figures.
+Runs R25 (commit 0de2c50) and R27 (commit 894bc42) rebuilt these layouts
+byte for byte and gave the same figures.
 Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps uncertainty; hold at FF
 with 10 ps. Where the ECO revision differs, its figure follows the base
 revision's after a slash.
@@ -393,7 +411,8 @@ nothing else. These items are open, worst first:
   every level, R19 those of the tile and the aggregator again, and R21 the
   netlists and final layouts of all five 800 MHz configurations of R19, and
   the grade's final layouts of R20. R25 reproduced all fifteen of those
-  files and the low-power implementation's layouts of R24. An
+  files and the low-power implementation's layouts of R24, and R27 all fifteen
+  again and the spare-cell and changed layouts of R26. An
   earlier release run (R15) synthesized the top before the partitions' views
   existed, which gave a different top that failed the
   boundary clock spread (42.6 ps); the top is now synthesized only after the
@@ -408,12 +427,15 @@ The test command, which CI runs on every landing, is:
 It runs the reference model's self-test, the aggregator's unit testbench, the
 testbench with its clock-gate and SRAM watches in Verilator, the ECO
 revision's model self-test and testbench, the low-power RTL's testbench with
-the project's gate watches, the design rules, testbench,
+the project's gate watches, revision 3's model self-tests and testbench, the
+design rules, testbench,
 coverage and mutants of the sign-off command on the RTL of every level, the
 tile's flow through placement and the equivalence proof of its placed netlist
 against the RTL, the early sign-off checks of every placed level, and the
-floorplan check. It took 13 min 53 s in the last rehearsal on a clean
-checkout with an empty home folder (commit 3ce6a8c).
+floorplan check. It took 19 min 21 s in the last rehearsal on a clean
+checkout with an empty home folder (commit e087c59), on a machine that the
+release run R27 shared; the rehearsal before it took 13 min 53 s alone
+(commit 3ce6a8c).
 
 Other targets:
 
@@ -438,13 +460,14 @@ Other targets:
 | `make own-checks-sp`, `make own-checks-mo` | the own checks with the spare check, and for the change also the mask check and the top's DEF hash |
 | `make mo-spare-table MO_RUN=RUN` | writes `doc/metal_only_spares.rst` from the changed tile's list of used spares |
 | `make power-table` | splits the power of sign-off runs by level, unit and class of cell (`POWER_CONFIGS`, `POWER_RUNS`) |
-| `make signoff` | rebuilds both revisions, the grade and the low-power implementation to GDS, runs the sign-off command on all eleven configurations, compares the released databases with their hashes, then runs the own checks on every build and the placed-tile proofs of the grade and the low-power implementation |
+| `make signoff` | rebuilds both revisions, the grade, the low-power implementation, the spare-cell revision and the metal-only change to GDS, runs the sign-off command on all sixteen configurations, compares the released databases with their hashes, then runs the own checks on every build and the tile proofs of the grade, the low-power implementation, the spare-cell revision and the change |
 | `make release` | `make signoff` with the release bars; a configuration with rows in `signoff/pending`, or a top whose partition has one, runs without them |
-| `make check-release` | compares the netlists and final layouts of the five 800 MHz configurations and the three grade configurations with `flow/release_800.sha256` and `flow/release_900.sha256` |
+| `make check-release` | compares the netlists and final layouts of the five 800 MHz configurations, the three grade configurations, and the spare-cell revision and the change with `flow/release_800.sha256`, `flow/release_900.sha256` and `flow/release_spare.sha256` (24 files) |
 | `make equivalence-900`, `make equivalence-lp` | proves the grade's or the low-power implementation's placed tile equal to its RTL, in two steps |
-| `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and plain SDC of every level of both revisions, the grade and the low-power implementation into `build/handoff/base`, `eco`, `g900` and `lp`, and checks each SDC in a timer session of its own (`make check-handoff-sdc`) |
+| `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and plain SDC of every level of both revisions, the grade, the low-power implementation, the spare-cell revision and the metal-only change into `build/handoff/base`, `eco`, `g900`, `lp`, `sp` and `mo`, and checks each SDC in a timer session of its own (`make check-handoff-sdc`) |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-900`, `make own-checks-lp` | the project's own checks of targets that the sign-off command does not measure |
 | `make own-checks-bad` | shows each own check failing on its bad input |
+| `make mo-faults` | plants four faults in copies of the revision-3 RTL and requires the bench to fail on each |
 | `make eco-src eco-test` | the ECO revision's patched sources in `build/eco/src`, and their model and testbench runs |
 | `make model` | the aggregator's protocol models (needs the Debian package `rumur`; outside CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
