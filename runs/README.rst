@@ -370,6 +370,15 @@ that stage.
      - 0 after 15% of M2 held back at the top
      - 0
      - 56.7% / 56.0% / 2,646; 56.7% / 2,646
+   * - R27
+     - all sixteen
+     - make release, PASS at eleven, OPEN at the three low-power ones and the two metal-only ones
+     - as R21, R24 and R26
+     - 0
+     - as R21, R24 and R26
+     - 0
+     - 0
+     - as R21, R24 and R26
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

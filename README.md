@@ -34,29 +34,35 @@ drawn by `make picture-spares` from R27's final layouts in
 
 ## Status
 
-Release 1.3 signs off both revisions at 800 MHz and the ECO revision's 900 MHz
-grade again, and adds the ECO revision's low-power implementation, which is
-not signed off: it meets its power, standard-cell power, hold and
-utilization goals at every level and ends SIGNOFF OPEN on its setup goal
-alone. Run R25, one `make release` from a clean checkout of commit 0de2c50
-with an empty build folder and an empty home folder, rebuilt every level of
-both revisions, the grade and the low-power implementation to GDS, gave
-SIGNOFF PASS with the release bars at the eight released configurations and
-SIGNOFF OPEN at the three low-power ones, which have a row in
-`signoff/pending` and so ran without the release bars. It found the
-netlists and final layouts of the five 800 MHz configurations and of the
-three grade configurations byte for byte those of releases 1.1 and 1.2
-(`make check-release`), and the low-power implementation's byte for byte
-those of R24. Every own check passed on both revisions, the grade and the
-low-power implementation, and the placed tiles of the grade and the
-low-power implementation were proved equal to their RTL. It took 1 h 54 min
-26 s of wall time, with 7.5 GiB of peak resident memory in one process and
-at most 25.2 GiB in use on the machine. `make handoff` then
-wrote the views of every build from R25's build (132 files), and every
-hand-off SDC passed its check in a fresh timer (48 sessions, within 0.54 ps
-of the sign-off figures).
-The commits after 0de2c50 change documents, run records and pictures only.
-Excerpts of the eleven sign-off reports are in `runs/excerpts/*_R25.txt`.
+Release 1.4 adds the spare-cell revision of the ECO revision at 800 MHz,
+signed off at every level, and the first metal-only change on its tile
+(revision 3, a feature select of pruning), which is not signed off: it ends
+SIGNOFF OPEN on one item that the sign-off command cannot pass for any
+metal-only change, listed as a `tool:` row (below). Both 800 MHz revisions,
+the 900 MHz grade and the low-power implementation are released as before.
+Run R27, one `make release` from a clean checkout of commit 894bc42 with an
+empty build folder and an empty home folder, rebuilt every level of both
+revisions, the grade, the low-power implementation, the spare-cell revision
+and the metal-only change to GDS, and gave SIGNOFF PASS with the release bars
+at the eleven released configurations, SIGNOFF OPEN at the three low-power
+ones (their setup goal) and at `eue_tile_mo` and `eue_top_mo` (the `[frozen]`
+M1 item), which have a row in `signoff/pending` and so ran without the
+release bars. It found the netlists and final layouts of the five 800 MHz
+configurations and the three grade configurations byte for byte those of
+releases 1.1 and 1.2 (`make check-release`, fifteen hashes), and the
+spare-cell and changed layouts byte for byte those of R26, whose hashes are
+now recorded in `flow/release_spare.sha256` for the next release. Every own
+check passed on all six builds, and the placed tiles of the grade, the
+low-power implementation and the spare-cell revision and the routed changed
+tile were proved equal to their RTL. It took 3 h 16 min 34 s of wall time, with
+7.5 GiB of peak resident memory in one process and at most 29.1 GiB in use on the
+machine. `make handoff` then wrote the views of every build from R27's build
+(198 files), and every hand-off SDC passed its check in a fresh timer
+(72 sessions, within 0.88 ps of the sign-off figures).
+The commits after 894bc42 add documents, run records, the hashes, the
+pictures and their script, and the planted-fault test of the revision-3
+bench (`make mo-faults`); none changes a built file. Excerpts of the sixteen sign-off reports are in
+`runs/excerpts/*_R27.txt`.
 
 | configuration | what it judges | verdict (R27) |
 |---|---|---|
@@ -238,7 +244,8 @@ AOI22, OAI22, AO22, XOR2 and scan flops with a tie cell, within 20 um of
 every register, placed in a stage of their own between placement and the
 clock tree (specification, section *Spare cells*). Each tile's `CAPS`
 revision field comes from a kept high and low tie cell for each bit. The ECO
-revision's figures are from run R21, the spare-cell revision's from run R26.
+revision's figures are from run R21, the spare-cell revision's from run R26,
+whose layouts the release run R27 rebuilt byte for byte with the same figures.
 
 | figure | tile, ECO | tile, spare cells | aggregator, ECO | aggregator, spare cells | top, ECO | top, spare cells |
 |---|---|---|---|---|---|---|
@@ -274,7 +281,7 @@ in slot 2 (`FEATURE`), `CAPS` 0x0000_0310 (specification, section
 spares alone (`eue_tile_mo`), and the top keeps the spare-cell top's layout
 with the changed tile in all four places (`eue_top_mo`, its DEF equal to the
 spare-cell top's by hash). `doc/metal_only_spares.rst` lists each used spare
-and its new function. Figures are from run R26.
+and its new function. Figures are from run R26, equal in R27.
 
 | figure | spare-cell tile | changed tile |
 |---|---|---|
