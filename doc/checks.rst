@@ -100,6 +100,17 @@ Checks
        ``6_final.def``
      - each partition at most 0.6%, the top at most 2.4%, and the top with
        the worst partition at most 3%
+   * - ``check-views``
+     - the slow, typical and fast Liberty views of the tile, the aggregator
+       and the top (``views/``), the copies of the partitions' views that
+       the top's clock tree is balanced against (``eue_top/balance/``), and
+       the SDC files that wrote the views
+     - for every output and clock tree path arc, the fast delay lies below
+       the typical and the typical below the slow, at the table's lowest and
+       highest value; no view's SDC holds ``set_driving_cell``. Each view is
+       written in a session with one corner loaded, since with several
+       loaded the fast view takes the slow delays and hides hold misses at
+       the top (``check-views-bad`` writes such a view)
    * - ``check-spares-LEVEL``
      - the level's ``6_final.def`` and ``6_final.v`` in ``SPARE_BUILD``
        (``build/sp``), the cluster plan in the level's settings, and the

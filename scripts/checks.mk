@@ -11,9 +11,10 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
 OWN_CHECKS := check-fourstate $(addprefix check-scan-shift-,$(CHECK_LEVELS)) check-slvt check-outline \
-  $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split
+  $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split check-views
 BAD_CHECKS := check-fourstate-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
-  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad check-flat-margin-bad equivalence-bad bench-watch-bad check-release-bad
+  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad check-flat-margin-bad equivalence-bad bench-watch-bad check-release-bad \
+  check-views-bad
 
 include scripts/bench.mk
 
@@ -61,6 +62,17 @@ $(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%:
 # Die outline and channels between partitions
 check-outline:
 	$(CHECK_PYTHON) scripts/check_outline.py --build $(CHECK_BUILD)
+
+# The partitions' and the top's timing views in corner order, each written without a driving cell
+VIEW_FOLDERS = $(CHECK_BUILD)/eue_tile/views $(CHECK_BUILD)/eue_agg/views $(CHECK_BUILD)/eue_top/views \
+  $(CHECK_BUILD)/eue_top/balance
+check-views:
+	$(CHECK_PYTHON) scripts/check_views.py $(VIEW_FOLDERS)
+
+check-views-bad:
+	@$(CHECK_PYTHON) tests/cases/bad_views/views_copy.py eue_tile $(CHECK_BUILD)/eue_tile/views $(CHECK_WORK)/bad_views
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_views.py $(CHECK_WORK)/bad_views,FAIL views/.*fast highest delay .* is not below the typical one)
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_views.py $(CHECK_WORK)/bad_views,holds set_driving_cell)
 
 # Overflow in macro channels and pin access at SRAM pins
 $(addprefix check-route-,$(CHECK_LEVELS)): check-route-%:
