@@ -100,4 +100,4 @@ mo-test: mo-model-test mo-bench
 # read-back bit lost. The bench must fail on each.
 .PHONY: mo-faults
 mo-faults: mo-src
-	VERILATOR=$(VERILATOR) tests/cases/mo_faults/plant.sh $(MO_SRC) $(BUILD)/mo/faults
+	VERILATOR=$(VERILATOR) mo/plant_faults.sh $(MO_SRC) $(BUILD)/mo/faults

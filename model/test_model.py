@@ -216,14 +216,12 @@ def test_reproduction(cases):
         generated = sorted(os.path.relpath(os.path.join(root, name), scratch)
                            for root, _, names in os.walk(scratch)
                            for name in names)
-        # Leave out the bad inputs of the own checks and the planted faults
-        # of the revision-3 RTL, which are not generated
+        # Leave out the bad inputs of the own checks, which are not generated
         stored = sorted(path for path in
                         (os.path.relpath(os.path.join(root, name), cases)
                          for root, _, names in os.walk(cases)
                          for name in names)
-                        if not path.startswith(("bad_", "mo_faults" + os.sep))
-                        and os.sep in path
+                        if not path.startswith("bad_") and os.sep in path
                         or path == "README.rst")
         check("case file list", stored, generated)
         for name in generated:

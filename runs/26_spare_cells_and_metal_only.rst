@@ -135,7 +135,7 @@ Faults planted in the changed RTL
 
 No mutant of the sign-off command's draw falls in the select, so four faults
 were planted in copies of the revision-3 RTL (``make mo-faults``,
-``tests/cases/mo_faults/plant.sh``), and the bench fails on each:
+``mo/plant_faults.sh``), and the bench fails on each:
 
 .. code-block:: text
 
