@@ -310,7 +310,10 @@ gets the slow corner's clock-to-output. The views are timed on the extracted
 wires and the built tree, from a copy of the constraints without
 ``set_driving_cell``. A driving cell on the clock port would otherwise be
 counted into every arc and shift the insertion delay that the top balances
-its tree against.
+its tree against. The own check ``check-views`` reads the three views of each
+level and the top's balance copies, and fails where a fast delay is not below
+the typical one, or the typical not below the slow, on any output or clock
+tree path arc, or where a view's SDC holds a driving cell (``doc/checks.rst``).
 
 Functional ECO
 --------------
