@@ -379,6 +379,15 @@ that stage.
      - 0
      - 0
      - as R21, R24 and R26
+   * - R28
+     - all sixteen
+     - make release from the landing commit, as R27; the view check added to the own checks
+     - as R27
+     - 0
+     - as R27
+     - 0
+     - 0
+     - as R27
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

@@ -40,31 +40,31 @@ signed off at every level, and the first metal-only change on its tile
 SIGNOFF OPEN on one item that the sign-off command cannot pass for any
 metal-only change, listed as a `tool:` row (below). Both 800 MHz revisions,
 the 900 MHz grade and the low-power implementation are released as before.
-Run R27, one `make release` from a clean checkout of commit 894bc42 with an
+Run R28, one `make release` from a clean checkout of commit 4f3caa7 with an
 empty build folder and an empty home folder, rebuilt every level of both
 revisions, the grade, the low-power implementation, the spare-cell revision
 and the metal-only change to GDS, and gave SIGNOFF PASS with the release bars
 at the eleven released configurations, SIGNOFF OPEN at the three low-power
 ones (their setup goal) and at `eue_tile_mo` and `eue_top_mo` (the `[frozen]`
 M1 item), which have a row in `signoff/pending` and so ran without the
-release bars. It found the netlists and final layouts of the five 800 MHz
-configurations and the three grade configurations byte for byte those of
-releases 1.1 and 1.2 (`make check-release`, fifteen hashes), and the
-spare-cell and changed layouts byte for byte those of R26, whose hashes are
-now recorded in `flow/release_spare.sha256` for the next release. Every own
-check passed on all six builds, and the placed tiles of the grade, the
-low-power implementation and the spare-cell revision and the routed changed
-tile were proved equal to their RTL. It took 3 h 16 min 34 s of wall time, with
-7.5 GiB of peak resident memory in one process and at most 29.1 GiB in use on the
-machine. `make handoff` then wrote the views of every build from R27's build
-(198 files), and every hand-off SDC passed its check in a fresh timer
-(72 sessions, within 0.88 ps of the sign-off figures).
-The commits after 894bc42 add documents, run records, the hashes, the
-pictures and their script, and the planted-fault test of the revision-3
-bench (`make mo-faults`); none changes a built file. Excerpts of the sixteen sign-off reports are in
-`runs/excerpts/*_R27.txt`.
+release bars. `make check-release` found all 24 recorded netlists and final
+layouts byte for byte those of releases 1.1 and 1.2 and of the first run of
+release 1.4, R27 (commit 894bc42), whose submission did not land because CI
+failed in the reference model's self-test (`runs/28_release_1_4_landing.rst`).
+Every own check passed on all six builds, among them a new check that every
+partition's timing view keeps its corners in order, and the placed tiles of
+the grade, the low-power implementation and the spare-cell revision and the
+routed changed tile were proved equal to their RTL. It took 3 h 34 min 41 s
+of wall time, with 7.7 GiB of peak resident memory in one process and at
+most 27.8 GiB in use on the machine. `make handoff` then wrote the views of
+every build from R28's build (198 files), and every hand-off SDC passed its
+check in a fresh timer (72 sessions, within 0.88 ps of the sign-off
+figures). R28's figures equal R27's, but for the spare-cell top's mutants (26
+of 30 against 27, at the bar, from another draw). The commits after 4f3caa7
+add documents and run records; none changes a built file. Excerpts of the
+sixteen sign-off reports are in `runs/excerpts/*_R28.txt`.
 
-| configuration | what it judges | verdict (R27) |
+| configuration | what it judges | verdict (R28) |
 |---|---|---|
 | `eue_tile` | the base tile | SIGNOFF PASS, release |
 | `eue_agg` | the aggregator, the same in both 800 MHz revisions | SIGNOFF PASS, release |
@@ -89,7 +89,7 @@ bench (`make mo-faults`); none changes a built file. Excerpts of the sixteen sig
 | 1.1 | R19 | 9f70e88 | the top's input hold stage, the aggregator's unit testbench in sign-off |
 | 1.2 | R21 | 90cb3a3 | the 900 MHz grade, plain hand-off SDC, the 800 MHz databases unchanged |
 | 1.3 | R25 | 0de2c50 | the low-power implementation (OPEN on its setup goal), the released databases unchanged |
-| 1.4 | R27 | 894bc42 | the spare-cell revision, and the metal-only change (OPEN on a `tool:` row), the released databases unchanged |
+| 1.4 | R28 | 4f3caa7 | the spare-cell revision, and the metal-only change (OPEN on a `tool:` row), the released databases unchanged (first run R27 on 894bc42, which did not land) |
 
 The RTL of the base revision is frozen at commit fb9f91b (run record R07).
 Every level has a routed database and a GDS at full size: 4 x 19,431 placed
@@ -101,7 +101,7 @@ ECO files; R12), and so is the placed base tile in every CI run and the
 grade's placed tile (`make equivalence-900`, R20) and the low-power
 implementation's (`make equivalence-lp`, R24, R25), the placed spare-cell
 tile against the ECO RTL (`make equivalence-sp`) and the routed changed tile
-against the changed RTL (`make equivalence-mo`, R26, R27), each with its
+against the changed RTL (`make equivalence-mo`, R26, R27, R28), each with its
 unused spare flops left unread. The spare-cell revision has 19,521 placed
 cells in each tile, 13,917 in the aggregator and 19,530 in the top, 111,531
 in all, 2,757 of them spares. `signoff/pending` holds the low-power
@@ -113,8 +113,8 @@ weaknesses that no check fails on.
 
 Figures are the sign-off command's from run R21 (commit 90cb3a3), a
 `make release` from a clean checkout, unless the run column says otherwise.
-Runs R25 (commit 0de2c50) and R27 (commit 894bc42) rebuilt these layouts
-byte for byte and gave the same figures.
+Runs R25 (commit 0de2c50), R27 (commit 894bc42) and R28 (commit 4f3caa7)
+rebuilt these layouts byte for byte and gave the same figures.
 Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps uncertainty; hold at FF
 with 10 ps. Where the ECO revision differs, its figure follows the base
 revision's after a slash.
@@ -245,7 +245,8 @@ every register, placed in a stage of their own between placement and the
 clock tree (specification, section *Spare cells*). Each tile's `CAPS`
 revision field comes from a kept high and low tie cell for each bit. The ECO
 revision's figures are from run R21, the spare-cell revision's from run R26,
-whose layouts the release run R27 rebuilt byte for byte with the same figures.
+whose layouts the release runs R27 and R28 rebuilt byte for byte with the same figures
+(but for the top's mutants in R28, 26 of 30 against 27).
 
 | figure | tile, ECO | tile, spare cells | aggregator, ECO | aggregator, spare cells | top, ECO | top, spare cells |
 |---|---|---|---|---|---|---|
@@ -281,7 +282,7 @@ in slot 2 (`FEATURE`), `CAPS` 0x0000_0310 (specification, section
 spares alone (`eue_tile_mo`), and the top keeps the spare-cell top's layout
 with the changed tile in all four places (`eue_top_mo`, its DEF equal to the
 spare-cell top's by hash). `doc/metal_only_spares.rst` lists each used spare
-and its new function. Figures are from run R26, equal in R27.
+and its new function. Figures are from run R26, equal in R27 and R28.
 
 | figure | spare-cell tile | changed tile |
 |---|---|---|
@@ -319,7 +320,8 @@ nothing else. These items are open, worst first:
   the spare-cell and the changed tile's GDS layer by layer and finds M1 and
   every base layer the same, and V1 and M2 to M6 changed; the DEF layer check
   finds no M1 wire changed. `eue_tile_mo` and `eue_top_mo` end SIGNOFF OPEN,
-  not signed off.
+  not signed off. The check was tried again with signoff 1.6d on R27's build
+  and in R28, and counted the same 184 changes.
 - **Thin hold in the spare-cell partitions.** Hold at FF is +4.0 ps in the
   spare-cell tile and the changed tile and +4.1 ps in the spare-cell
   aggregator, against +7.3 and +9.7 ps in the ECO revision, at SRAM data pins
@@ -331,7 +333,9 @@ nothing else. These items are open, worst first:
   the select, its register and its read-back are judged by the revision-3
   bench's own cases and by four faults planted in copies of the changed RTL
   (R26), not by the mutant count. The changed top catches 26 of 30 and 14 of
-  20 in control, at both bars (R26).
+  20 in control, at both bars (R26, R28), and the spare-cell top 26 of 30 in
+  R28 (27 in R27): the draw differs between runs, and R28's mutant 27 is an
+  input clock gate's enable stuck at 1 in the aggregator, power only.
 - **Spares at the top above 2%.** The top needs 29 clusters to have one within
   20 um of each of its own registers, many of which stand in the channels, so
   its spares take 2.38% of its own standard-cell area.
@@ -419,7 +423,7 @@ nothing else. These items are open, worst first:
   netlists and final layouts of all five 800 MHz configurations of R19, and
   the grade's final layouts of R20. R25 reproduced all fifteen of those
   files and the low-power implementation's layouts of R24, and R27 all fifteen
-  again and the spare-cell and changed layouts of R26. An
+  again and the spare-cell and changed layouts of R26, and R28 all 24 again. An
   earlier release run (R15) synthesized the top before the partitions' views
   existed, which gave a different top that failed the
   boundary clock spread (42.6 ps); the top is now synthesized only after the
@@ -439,10 +443,11 @@ design rules, testbench,
 coverage and mutants of the sign-off command on the RTL of every level, the
 tile's flow through placement and the equivalence proof of its placed netlist
 against the RTL, the early sign-off checks of every placed level, and the
-floorplan check. It took 19 min 21 s in the last rehearsal on a clean
-checkout with an empty home folder (commit e087c59), on a machine that the
-release run R27 shared; the rehearsal before it took 13 min 53 s alone
-(commit 3ce6a8c).
+floorplan check. It took 19 min 33 s in the last rehearsal on a clean
+checkout with an empty home folder (commit 4f3caa7), on a machine that the
+release run R28 shared; the rehearsal of 3ce6a8c took 13 min 53 s alone.
+CI failed on commit 4bd848b, whose generated case folder held a hand-edited
+README and the planted-fault script; both were set right before R28.
 
 Other targets:
 
@@ -474,6 +479,7 @@ Other targets:
 | `make handoff` | writes GDS, LEF, Liberty, netlist, SPEF and plain SDC of every level of both revisions, the grade, the low-power implementation, the spare-cell revision and the metal-only change into `build/handoff/base`, `eco`, `g900`, `lp`, `sp` and `mo`, and checks each SDC in a timer session of its own (`make check-handoff-sdc`) |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-900`, `make own-checks-lp` | the project's own checks of targets that the sign-off command does not measure |
 | `make own-checks-bad` | shows each own check failing on its bad input |
+| `make check-views` | checks that every partition's and top's timing view keeps fast below typical below slow on each arc and was written without a driving cell (one of the own checks; `check-views-bad` writes a fast view with the slow delays) |
 | `make mo-faults` | plants four faults in copies of the revision-3 RTL and requires the bench to fail on each |
 | `make eco-src eco-test` | the ECO revision's patched sources in `build/eco/src`, and their model and testbench runs |
 | `make model` | the aggregator's protocol models (needs the Debian package `rumur`; outside CI) |
