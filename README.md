@@ -445,7 +445,8 @@ tile's flow through placement and the equivalence proof of its placed netlist
 against the RTL, the early sign-off checks of every placed level, and the
 floorplan check. It took 19 min 33 s in the last rehearsal on a clean
 checkout with an empty home folder (commit 4f3caa7), on a machine that the
-release run R28 shared; the rehearsal of 3ce6a8c took 13 min 53 s alone.
+release run R28 shared, and 17 min 2 s alone on commit ec2db12, which adds
+only documents and run records to it.
 CI failed on commit 4bd848b, whose generated case folder held a hand-edited
 README and the planted-fault script; both were set right before R28.
 
