@@ -14,6 +14,7 @@ stamp=$( {
   "$GATESYN" --version
   echo "$SYNTH_VT $SYNTH_EFFORT $SYNTH_BOXES"
   if [ -n "$SYNTH_CLOCK_GATING" ]; then echo "clock gating $SYNTH_CLOCK_GATING"; fi
+  if [ -n "$SYNTH_DONT_USE" ]; then echo "dont use $SYNTH_DONT_USE"; fi
   sha256sum tools/synth.tcl "$file_list" $rtl_files $sdc $SYNTH_EXTRA_LIBS
 } | sha256sum | cut -d' ' -f1 )
 if [ -f "$out_dir/1_synth.v" ] && [ "$stamp" = "$(cat "$out_dir/1_synth.stamp" 2>/dev/null)" ]; then
@@ -33,7 +34,7 @@ cat $sdc > "$out_dir/1_synth.sdc"
 
 # Synthesize
 echo "synth: $level from $file_list"
-export SYNTH_THREADS SYNTH_VT SYNTH_VT_LEF SYNTH_EFFORT SYNTH_EXTRA_LIBS SYNTH_CLOCK_GATING FLOW_HOME
+export SYNTH_THREADS SYNTH_VT SYNTH_VT_LEF SYNTH_EFFORT SYNTH_EXTRA_LIBS SYNTH_CLOCK_GATING SYNTH_DONT_USE FLOW_HOME
 "$GATESYN" tools/synth.tcl "$level" "$file_list" "$out_dir/1_synth.sdc" "$out_dir" $SYNTH_BOXES 2>&1 \
   | tee "$out_dir/1_synth.log" || {
   echo "synth: $level failed, see $out_dir/1_synth.log"

@@ -26,7 +26,13 @@ foreach lib $::env(SYNTH_EXTRA_LIBS) {
 # Bar cells that the layout can't take
 # Flops without a scan twin are barred because the layout swaps DFFHQN for
 # SDFH by script. Clock gates come only from the wrapper's instances.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDF*}
+# The small xp and x1p gates are barred too, unless a build gives its own list
+# (SYNTH_DONT_USE), as the area recovery does.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDF*}
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set dont_use $::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # Read the technology and cell views for wire estimates
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef

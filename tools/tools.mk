@@ -18,6 +18,7 @@ SYNTH_VT_LEF := R L SL
 SYNTH_EFFORT := medium
 SYNTH_BOXES_eue_top := eue_tile eue_agg
 SYNTH_CLOCK_GATING :=
+SYNTH_DONT_USE :=
 
 # A speed grade's own settings
 ifneq ($(GRADE),)
@@ -56,7 +57,7 @@ $(BUILD)/%/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/$*
 	@$(if $(SYNTH_RTL_DIR),sed 's|^rtl/|$(SYNTH_RTL_DIR)/|' $(SYNTH_LIST_DIR)/$*.f > $(BUILD)/$*/$*.f)
 	@GATESYN=$(GATESYN) FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
-	  SYNTH_VT_LEF="$(SYNTH_VT_LEF)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BOXES="$(SYNTH_BOXES_$*)" SYNTH_CLOCK_GATING="$(SYNTH_CLOCK_GATING)" \
+	  SYNTH_VT_LEF="$(SYNTH_VT_LEF)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BOXES="$(SYNTH_BOXES_$*)" SYNTH_CLOCK_GATING="$(SYNTH_CLOCK_GATING)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_EXTRA_LIBS="$(SYNTH_LIBS_$*)" SYNTH_OUT=$(BUILD)/$* SYNTH_SDC="$(GRADE_SDC) constraints/$*_func.sdc" \
 	  SYNTH_FILE_LIST=$(call synth_file_list,$*) tools/synth.sh $*
 
