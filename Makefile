@@ -22,6 +22,7 @@ include flow/mo.mk
 include scripts/handoff.mk
 include scripts/power.mk
 include scripts/spare_checks.mk
+include scripts/area.mk
 
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
@@ -39,6 +40,7 @@ help:
 	@echo "make g900-TARGET   run a level target in the grade, such as g900-place-eue_tile"
 	@echo "make grade-lp      lay out every level of the low-power implementation in build/lp"
 	@echo "make lp-TARGET     run a level target of the low-power implementation, such as lp-place-eue_tile"
+	@echo "make area-table    tabulate the standard-cell area by class and unit, from final netlists"
 	@echo "make power-table   tabulate where the power goes, from the sign-off runs' reports"
 	@echo "make signoff       rebuild every level and run the sign-off and the own checks"
 	@echo "make release       make signoff with the release bars"
