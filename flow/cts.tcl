@@ -69,6 +69,7 @@ source [file join [file dirname [info script]] load.tcl]
 rename read_liberty {}
 rename read_liberty_once read_liberty
 read_db $build_dir/[expr {[info exists ::env(FLOW_PLACED)] ? $::env(FLOW_PLACED) : "6_place"}].odb
+tool_settings
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -97,7 +98,7 @@ foreach {name value} {
 read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 

@@ -348,8 +348,62 @@ proc copy_pins {def_file} {
     error "$def_file has no pins"
   }
   set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;}
+  set found [regexp -all -inline -- $pattern $pins]
+
+  # On a narrower or wider die of the same height, move the pins of the north and south
+  # faces in proportion to the width, onto the tracks of their layer, in their order
+  # and at least two tracks apart, and keep those of the east face on that face
+  if {[info exists ::pin_copy_scaled] && $::pin_copy_scaled} {
+    if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> sx1 sy1 sx2 sy2]} {
+      error "$def_file has no die area"
+    }
+    set die [$block getDieArea]
+    if {[$die yMax] - [$die yMin] != $sy2 - $sy1} {
+      error "$def_file has another height, so its pins can't be moved in proportion"
+    }
+    set scale [expr {double([$die xMax] - [$die xMin]) / ($sx2 - $sx1)}]
+    set moved {}
+    set faces {}
+    foreach {match name layer x1 y1 x2 y2 status x y orient} $found {
+      if {$y + $y1 <= $sy1 || $y + $y2 >= $sy2} {
+        dict lappend faces "$layer $y" [list $x $match $name $layer $x1 $y1 $x2 $y2 $status $y $orient]
+      } else {
+        if {$x + $x2 >= $sx2} {
+          set x [expr {$x + [$die xMax] - $sx2}]
+        }
+        lappend moved $match $name $layer $x1 $y1 $x2 $y2 $status $x $y $orient
+      }
+    }
+    dict for {face face_pins} $faces {
+      set layer [lindex $face 0]
+      set tracks [[$block findTrackGrid [$tech findLayer $layer]] getGridX]
+      set last ""
+      foreach pin [lsort -integer -index 0 $face_pins] {
+        lassign $pin x match name layer x1 y1 x2 y2 status y orient
+        set wanted [expr {$x * $scale}]
+        set index 0
+        while {$index < [llength $tracks] - 1 && [lindex $tracks $index] < $wanted} {
+          incr index
+        }
+        if {$index > 0 && $wanted - [lindex $tracks [expr {$index - 1}]] < [lindex $tracks $index] - $wanted} {
+          incr index -1
+        }
+        if {$last ne "" && $index < $last + 2} {
+          set index [expr {$last + 2}]
+        }
+        if {$index >= [llength $tracks]} {
+          error "pin $name falls off the $layer tracks of the die"
+        }
+        set last $index
+        lappend moved $match $name $layer $x1 $y1 $x2 $y2 $status [lindex $tracks $index] $y $orient
+      }
+    }
+    set found $moved
+    puts [format "pins: north and south pins moved in proportion to the width, by %.4f" $scale]
+  }
+
   set copied {}
-  foreach {match name layer x1 y1 x2 y2 status x y orient} [regexp -all -inline -- $pattern $pins] {
+  foreach {match name layer x1 y1 x2 y2 status x y orient} $found {
     if {[regexp {\+ USE (POWER|GROUND)} $match]} {
       continue
     }

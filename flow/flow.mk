@@ -17,7 +17,8 @@ func_sdc = $(GRADE_SDC) $(or $(SDC_$(1)),constraints/$(1)_func.sdc)
 grade_settings = $(if $(GRADE),flow/$(1)_$(GRADE).tcl)
 stage_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_BUILD_ROOT=$(BUILD) \
   FLOW_NETLIST=$(call netlist,$(1)) FLOW_SDC="$(call func_sdc,$(1))" PNR_THREADS=$(PNR_THREADS) \
-  $(if $(GRADE),FLOW_GRADE=$(GRADE)) $(if $(PIN_SOURCE_$(1)),FLOW_PIN_SOURCE=$(PIN_SOURCE_$(1)))
+  $(if $(GRADE),FLOW_GRADE=$(GRADE)) $(if $(PIN_SOURCE_$(1)),FLOW_PIN_SOURCE=$(PIN_SOURCE_$(1))) \
+  $(if $(PNR_TOOL_SETTINGS),FLOW_TOOL_SETTINGS=$(PNR_TOOL_SETTINGS))
 
 # Run a stage only when the hash of its inputs differs from its stamp
 # The thread count is left out of the hash, because the results do not depend on it.
@@ -37,7 +38,7 @@ define hashed_stage
 endef
 
 SHELL := /bin/bash
-FLOW_COMMON = flow/load.tcl tools/pnr.mk
+FLOW_COMMON = flow/load.tcl tools/pnr.mk $(PNR_TOOL_SETTINGS)
 
 # The top places the partitions from their final views
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \

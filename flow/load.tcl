@@ -13,6 +13,20 @@ if {[info exists ::env(FLOW_GRADE)]} {
   source $flow_dir/${level}_$::env(FLOW_GRADE).tcl
 }
 
+# Cells that placement and repair may not choose, unless the settings give their own list
+if {![info exists dont_use_cells]} {
+  set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# A build may add settings of the layout tool's own, from a file kept with the
+# tool's other files (FLOW_TOOL_SETTINGS). Each stage that repairs reads them
+# after it reads its database.
+proc tool_settings {} {
+  if {[info exists ::env(FLOW_TOOL_SETTINGS)] && $::env(FLOW_TOOL_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(FLOW_TOOL_SETTINGS)]
+  }
+}
+
 # Read the technology, the cells, the macros and the partitions' final views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -72,6 +86,17 @@ proc pad_input_ports {hold_target setup_floor wires} {
     set before $hold
     set count 0
     while {$hold < $hold_target && $count < 8} {
+      # Where the settings list pads by their fast-corner delay, take the longest
+      # that the miss still needs, else the one hold buffer
+      set pad $::hold_buffer
+      if {[info exists ::hold_pad_buffers]} {
+        foreach {cell delay} $::hold_pad_buffers {
+          set pad $cell
+          if {$delay <= $hold_target - $hold} {
+            break
+          }
+        }
+      }
       # Put the pad beside the port's only load where it has one, so that the pad
       # never drives the port's wire
       set bterm [$block findBTerm $name]
@@ -84,7 +109,7 @@ proc pad_input_ports {hold_target setup_floor wires} {
       set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
       set dbu [$block getDbUnitsPerMicron]
       set port_net [$bterm getNet]
-      set buffer [insert_buffer -buffer_cell $::hold_buffer -net [$port_net getName] \
+      set buffer [insert_buffer -buffer_cell $pad -net [$port_net getName] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name port_hold -net_name port_hold_net]
       estimate_parasitics -$wires

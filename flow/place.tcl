@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 read_db $build_dir/5_scan.odb
+tool_settings
 set block [ord::get_db_block]
 set faults {}
 
@@ -16,7 +17,7 @@ foreach line [split $sdc_messages \n] {
   }
 }
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Spread the cells, timing-driven where it converges

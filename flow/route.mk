@@ -9,7 +9,7 @@ SRAMS_eue_agg := fakeram_256x128
 SRAMS_eue_top := fakeram_256x64
 
 # Inputs that every stage after placement shares
-route_common = flow/load.tcl flow/$(1).tcl $(call grade_settings,$(1)) tools/pnr.mk flow/route.mk $(call func_sdc,$(1)) \
+route_common = flow/load.tcl flow/$(1).tcl $(call grade_settings,$(1)) tools/pnr.mk $(PNR_TOOL_SETTINGS) flow/route.mk $(call func_sdc,$(1)) \
   $(if $(filter eue_top,$(1)),$(FINAL_VIEWS))
 FINAL_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib))

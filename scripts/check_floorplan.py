@@ -18,6 +18,10 @@ TARGETS = {
                 "partition_chains": {"u_tile0": 0, "u_tile1": 4, "u_tile2": 8, "u_tile3": 12, "u_agg": 16},
                 "max_channel": 10.0},
 }
+# An implementation's own utilization targets, where they differ from the level's
+GRADE_UTILIZATION = {
+    "ar": {"eue_tile": (56.0, 0.5), "eue_agg": (56.0, 0.5)},
+}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FLOP_PATTERN = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 FOLLOW_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
@@ -258,7 +262,7 @@ def check_utilization(level, design, masters, target, growth):
     value, tolerance = target
     if growth is None:
         report(abs(utilization - value) <= tolerance, "utilization",
-               f"{utilization:.1f}% of the {core_area:.0f} um2 core in the final layout, target {value:.0f}% +-{tolerance:.0f}")
+               f"{utilization:.1f}% of the {core_area:.0f} um2 core in the final layout, target {value:g}% +-{tolerance:g}")
         return
 
     # Hold a placed design to the target with the growth that the clock tree, hold
@@ -266,7 +270,7 @@ def check_utilization(level, design, masters, target, growth):
     expected = 100.0 * (macros + cells * (1.0 + growth)) / core_area
     report(abs(expected - value) <= tolerance, "utilization",
            f"{utilization:.1f}% of the {core_area:.0f} um2 core placed, {expected:.1f}% with the growth of "
-           f"{100.0 * growth:.1f}% after placement, target {value:.0f}% +-{tolerance:.0f}")
+           f"{100.0 * growth:.1f}% after placement, target {value:g}% +-{tolerance:g}")
 
 
 def check_macros(settings, design, masters):
@@ -564,7 +568,9 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     settings_path = arguments.settings or os.path.join(root, "flow", f"{arguments.level}.tcl")
     def_path = arguments.def_file or os.path.join(arguments.build, arguments.level, "6_place.def")
-    target = TARGETS[arguments.level]
+    target = dict(TARGETS[arguments.level])
+    if arguments.grade in GRADE_UTILIZATION and arguments.level in GRADE_UTILIZATION[arguments.grade]:
+        target["utilization"] = GRADE_UTILIZATION[arguments.grade][arguments.level]
     settings = read_settings(settings_path)
     if arguments.grade:
         grade_path = os.path.join(root, "flow", f"{arguments.level}_{arguments.grade}.tcl")

@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file", help="top DEF to read instead")
     parser.add_argument("--lef", nargs="*", help="partition abstracts to read instead")
+    parser.add_argument("--aspect", nargs=2, type=float, metavar=("LOW", "HIGH"), default=ASPECT_RANGE,
+                        help="the die's aspect range, for an implementation that sets its own")
     arguments = parser.parse_args()
 
     # Read the final top layout and the partitions' final abstracts
@@ -116,8 +118,8 @@ def main():
     # Die aspect ratio
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = max(width, height) / min(width, height)
-    report(ASPECT_RANGE[0] <= ratio <= ASPECT_RANGE[1], "outline/aspect",
-           f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1 (range {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]})")
+    low, high = arguments.aspect
+    report(low <= ratio <= high, "outline/aspect", f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1 (range {low} to {high})")
 
     # Partition outlines
     boxes = {}

@@ -60,8 +60,10 @@ $(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%:
 	$(CHECK_PYTHON) scripts/check_slvt.py $* --build $(CHECK_BUILD)
 
 # Die outline and channels between partitions
+# OUTLINE_FLAGS lets an implementation give its own aspect range
+OUTLINE_FLAGS ?=
 check-outline:
-	$(CHECK_PYTHON) scripts/check_outline.py --build $(CHECK_BUILD)
+	$(CHECK_PYTHON) scripts/check_outline.py --build $(CHECK_BUILD) $(OUTLINE_FLAGS)
 
 # The partitions' and the top's timing views in corner order, each written without a driving cell
 VIEW_FOLDERS = $(CHECK_BUILD)/eue_tile/views $(CHECK_BUILD)/eue_agg/views $(CHECK_BUILD)/eue_top/views \
