@@ -40,6 +40,8 @@ help:
 	@echo "make g900-TARGET   run a level target in the grade, such as g900-place-eue_tile"
 	@echo "make grade-lp      lay out every level of the low-power implementation in build/lp"
 	@echo "make lp-TARGET     run a level target of the low-power implementation, such as lp-place-eue_tile"
+	@echo "make grade-ar      lay out every level of the area recovery in build/ar"
+	@echo "make ar-TARGET     run a level target of the area recovery, such as ar-place-eue_tile"
 	@echo "make area-table    tabulate the standard-cell area by class and unit, from final netlists"
 	@echo "make power-table   tabulate where the power goes, from the sign-off runs' reports"
 	@echo "make signoff       rebuild every level and run the sign-off and the own checks"
@@ -86,14 +88,18 @@ GRADE_CONFIGS := eue_tile_900 eue_agg_900 eue_top_900
 LP_CONFIGS := eue_tile_lp eue_agg_lp eue_top_lp
 SP_CONFIGS := eue_tile_sp eue_agg_sp eue_top_sp
 MO_CONFIGS := eue_tile_mo eue_top_mo
-SIGNOFF_CONFIGS := eue_tile eue_agg eue_top eue_tile_eco eue_top_eco $(GRADE_CONFIGS) $(LP_CONFIGS) $(SP_CONFIGS) \
-  $(MO_CONFIGS)
+AR_CONFIGS := eue_tile_ar eue_agg_ar eue_top_ar
+# Make starts the runs in this order, so the area recovery's three come early,
+# and its top's run does not stand alone at the end
+SIGNOFF_CONFIGS := eue_tile eue_agg $(AR_CONFIGS) eue_top eue_tile_eco eue_top_eco $(GRADE_CONFIGS) $(LP_CONFIGS) \
+  $(SP_CONFIGS) $(MO_CONFIGS)
 PARTITIONS_eue_top := eue_tile eue_agg
 PARTITIONS_eue_top_eco := eue_tile_eco eue_agg
 PARTITIONS_eue_top_900 := eue_tile_900 eue_agg_900
 PARTITIONS_eue_top_lp := eue_tile_lp eue_agg_lp
 PARTITIONS_eue_top_sp := eue_tile_sp eue_agg_sp
 PARTITIONS_eue_top_mo := eue_tile_mo eue_agg_sp
+PARTITIONS_eue_top_ar := eue_tile_ar eue_agg_ar
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 
@@ -110,6 +116,8 @@ signoff-run-eue_tile_sp signoff-run-eue_agg_sp: grade-sp
 signoff-run-eue_top_sp: grade-sp signoff-run-eue_tile_sp signoff-run-eue_agg_sp eco-eue_top
 signoff-run-eue_tile_mo: grade-sp mo-eue_tile mo-src
 signoff-run-eue_top_mo: grade-sp mo-eue_top signoff-run-eue_tile_mo signoff-run-eue_agg_sp
+signoff-run-eue_tile_ar signoff-run-eue_agg_ar: grade-ar
+signoff-run-eue_top_ar: grade-ar signoff-run-eue_tile_ar signoff-run-eue_agg_ar eco-eue_top
 
 # A level with rows in signoff/pending, or a top whose partition has one, runs
 # as a whole run without the release bars, since the command counts a
@@ -138,8 +146,8 @@ signoff-runs:
 signoff:
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) check-release || status=1; \
-	$(MAKE) -j 4 own-checks own-checks-eco own-checks-900 own-checks-lp own-checks-sp own-checks-mo || status=1; \
-	$(MAKE) equivalence-900 equivalence-lp equivalence-sp equivalence-mo || status=1; \
+	$(MAKE) -j 4 own-checks own-checks-eco own-checks-900 own-checks-lp own-checks-sp own-checks-mo own-checks-ar || status=1; \
+	$(MAKE) equivalence-900 equivalence-lp equivalence-sp equivalence-mo equivalence-ar || status=1; \
 	exit $${status:-0}
 
 # The release runs every check with its release bars, and nothing may be open

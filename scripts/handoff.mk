@@ -99,6 +99,12 @@ SP_BUILD := $(call grade_build,sp)
 $(eval $(call handoff_level,sp,eue_tile,$(SP_BUILD)/eue_tile,$(SP_BUILD)/eue_tile,eue_tile_sp,grade-sp))
 $(eval $(call handoff_level,sp,eue_agg,$(SP_BUILD)/eue_agg,$(SP_BUILD)/eue_agg,eue_agg_sp,grade-sp))
 $(eval $(call handoff_level,sp,eue_top,$(SP_BUILD)/eue_top,$(SP_BUILD)/eue_top,eue_top_sp,grade-sp))
+
+# The area recovery
+AR_BUILD := $(call grade_build,ar)
+$(eval $(call handoff_level,ar,eue_tile,$(AR_BUILD)/eue_tile,$(AR_BUILD)/eue_tile,eue_tile_ar,grade-ar))
+$(eval $(call handoff_level,ar,eue_agg,$(AR_BUILD)/eue_agg,$(AR_BUILD)/eue_agg,eue_agg_ar,grade-ar))
+$(eval $(call handoff_level,ar,eue_top,$(AR_BUILD)/eue_top,$(AR_BUILD)/eue_top,eue_top_ar,grade-ar))
 $(eval $(call handoff_level,mo,eue_tile,$(MO_TILE),$(MO_TILE),eue_tile_mo,mo-eue_tile))
 $(eval $(call handoff_level,mo,eue_agg,$(SP_BUILD)/eue_agg,$(SP_BUILD)/eue_agg,eue_agg_sp,grade-sp))
 $(eval $(call handoff_level,mo,eue_top,$(MO_TOP),$(MO_TOP),eue_top_mo,mo-eue_top))

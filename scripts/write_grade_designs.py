@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Speed grade design descriptions"""
+"""Design descriptions of a speed grade, or of another implementation of the ECO revision"""
 
 import argparse
 import importlib.util
@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("grade", help="grade name, such as 900")
     parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the grade")
+    parser.add_argument("--sdc-grade", help="the grade whose period file the design reads, if not its own, such as 800")
     args = parser.parse_args()
     eco = load_eco()
 
@@ -38,7 +39,7 @@ def main():
             if clock["port"] == "clk":
                 clock["period_ns"] = args.period_ns
                 clock["target_ns"] = args.period_ns
-        design["flow"]["sdc"] = ["constraints/grade_%s.sdc" % args.grade, "constraints/%s_func.sdc" % level]
+        design["flow"]["sdc"] = ["constraints/grade_%s.sdc" % (args.sdc_grade or args.grade), "constraints/%s_func.sdc" % level]
 
         path = "designs/%s_%s.json" % (level, args.grade)
         with open(os.path.join(REPOSITORY, path), "w", newline="\n") as stream:
