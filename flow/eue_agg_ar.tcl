@@ -7,8 +7,8 @@
 # whole sites.
 set outline_width 155.46
 # The clock tree, the hold buffers and the repairs after placement add cells that
-# the netlist does not hold: 1,928.1 um2 of cells and taps in the final layout on
-# this outline against 1,694.4 um2 placed.
+# the netlist does not hold: 1,928.1 um2 of cells and taps in the first final
+# layout on this outline against 1,694.4 um2 placed (R29).
 set growth_allowance [expr {1928.1 / 1694.4 - 1.0}]
 # The pins of the ECO revision's aggregator keep their face and order, moved in
 # proportion to the narrower width.
