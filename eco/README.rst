@@ -270,8 +270,9 @@ with the testbench as it stood beside them.
 
 The mutants drawn are those of the base revision, and so are the survivors.
 None lies in the logic that the ECO changes. Both levels miss the aim of 28 of
-30, and the top also 17 of 20 in control, as the base revision does; the
-survivors and their reasons are listed in the README.
+30, and the top also 17 of 20 in control, as the base revision does. The
+survivors and their reasons are listed in the open items (section *Mutant aim
+not reached*).
 Four faults planted in copies of the ECO RTL (a compare without equality, the
 reservation released only on a push, the threshold kept through the core
 reset, and a write of any slot taken as a threshold write) each fail at least

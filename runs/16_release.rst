@@ -91,7 +91,8 @@ Every own check passed on both revisions:
      - pass
 
 The worst flat hold of the ECO revision, +5.0 ps, is on the same top input
-path as the base revision's (R13). It is listed as open in the README.
+path as the base revision's (R13). It is listed as open (open items, section
+*Hold margin*).
 
 The run's log also holds lines of the own checks of an earlier, stopped run
 of the same folder, which kept writing into it for the first minutes and

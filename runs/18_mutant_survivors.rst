@@ -23,7 +23,8 @@ enables and gate resets). Tile 11 and 15 need a command or an edge count that
 the interface refuses. The others move only the cycle of ``pass_done``,
 ``nl_ready``, ``PASS_CYCLES`` or the first readout beat by one or two cycles,
 or the order of equal-weight adds, which the interface leaves open. The
-README's table of survivors gives each one's measured effect.
+table of survivors in the open items (section *Mutant aim not reached*) gives
+each one's measured effect.
 
 Three aggregator survivors break rules of the aggregator's own ports, which
 the top-level testbench cannot see: 27 (an input FIFO keeps ``msg_ready``

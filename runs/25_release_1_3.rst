@@ -117,12 +117,13 @@ did nothing else:
 800 MHz configurations those of release 1.1 and the grade's those of
 release 1.2, byte for byte (fifteen files). The low-power implementation's
 netlists and final layouts are byte for byte those of R24, whose figures the
-README gives. Every own check passed on the base revision,
-the ECO revision, the grade and the low-power implementation, flat timing of
-the low-power implementation with its margins included, the floorplan check
-passed on every level of the grade and the low-power implementation, and the
-placed tiles of the grade and of the low-power implementation were proved
-equal to their RTL in two steps (exit 0 each).
+implementation results give (section *Low-power implementation*). Every own
+check passed on the base revision, the ECO revision, the grade and the
+low-power implementation, flat timing of the low-power implementation with its
+margins included, the floorplan check passed on every level of the grade and
+the low-power implementation, and the placed tiles of the grade and of the
+low-power implementation were proved equal to their RTL in two steps (exit 0
+each).
 
 A first attempt at this release, on commit a86e637, failed the ``frozen``
 check of ``eue_top_900`` and ``eue_top_lp``:

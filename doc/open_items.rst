@@ -1,0 +1,252 @@
+Open items
+==========
+
+``signoff/pending`` holds the low-power implementation's setup goal at each of
+its three levels and the changed tile's ``[frozen]`` M1 item, a ``tool:`` row,
+and nothing else. The items below are open, worst first, and each gives the
+run that measured its figures.
+
+Frozen M1 of the changed tile
+-----------------------------
+
+This item is a ``tool:`` row of ``signoff/pending``. The sign-off command's
+``[frozen]`` check of ``eue_tile_mo`` counts each VIA12 that the change adds
+or removes as a change of M1 (184), although each via's M1 shape lies inside
+the cell pin that it lands on, so no metal-only change of these cells can pass
+``layers = ["M1"]``. The project's mask check stands in: it compares the
+spare-cell and the changed tile's GDS layer by layer and finds M1 and every
+base layer the same, and V1 and M2 to M6 changed; the DEF layer check finds no
+M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
+signed off. The check was tried again with signoff 1.6d on R27's build and in
+R28, and counted the same 184 changes.
+
+Thin hold in the spare-cell partitions
+--------------------------------------
+
+Hold at FF is +4.0 ps in the spare-cell tile and the changed tile and +4.1 ps
+in the spare-cell aggregator, against +7.3 and +9.7 ps in the ECO revision, at
+SRAM data pins and a readout link register; flat timing reads the same
++4.0 ps. A hold margin of 12 ps in place of 8 raised it after global routing
+but not after detailed routing (R26), and was not kept.
+
+The change's logic has no mutant of its own
+-------------------------------------------
+
+The sign-off command's draw of 30 mutants fell in inherited logic at the
+changed tile and top, so the select, its register and its read-back are judged
+by the revision-3 bench's own cases and by four faults planted in copies of
+the changed RTL (R26), not by the mutant count. The changed top catches 26 of
+30 and 14 of 20 in control, at both bars (R26, R28), and the spare-cell top 26
+of 30 in R28 (27 in R27): the draw differs between runs, and R28's mutant 27
+is an input clock gate's enable stuck at 1 in the aggregator, power only.
+
+Spares at the top above 2%
+--------------------------
+
+The top needs 29 clusters to have one within 20 um of each of its own
+registers, many of which stand in the channels, so its spares take 2.38% of
+its own standard-cell area.
+
+Low-power setup goal not met
+----------------------------
+
+``setup_slack_ns`` is 0 at every level of the low-power implementation, at the
+D pin of an SRAM gate latch, which borrows in every cycle. The goal of +10 ps
+stays as the project set it and is listed in ``signoff/pending``, so those
+three configurations end OPEN, not signed off. The gates keep +44 to +370 ps
+at their clock-gating checks, and flat timing, which counts a borrowing latch
+at the end of its borrowed path, reads +32.4 ps. The flow's setup repair also
+reads the latch ends as missing its margin and works on them without gain.
+
+Low-power top mutants
+---------------------
+
+By the top-level testbench alone the top of the low-power implementation
+catches 24 of 30 mutants, under the bar of 26. The project's gate watches
+bring it to 27 of 30 as an extra bench, which the sign-off command counts only
+outside the release bars. Two survivors of the top-level testbench are in the
+SRAM gate: its enable stuck at 1 (the SRAM clock runs every cycle, power only)
+and the macro's ``ce_in`` stuck at 1 (no clock edge reaches the macro while
+``ce`` is low).
+
+Low-power figures are estimates
+-------------------------------
+
+The kit's SRAM model has no enable-dependent power, so the SRAM share of every
+power figure, and the saving of the SRAM gates, rest on its per-transition
+clock energy.
+
+Mutant aim not reached
+----------------------
+
+The sign-off bars are met at every level, but the aim of 28 of 30 and 17 of 20
+is reached only at the aggregator, with its unit testbench as an extra bench,
+in runs without the release bars (28 and 18, R18). The release bars count the
+top-level testbench alone (27 and 17). A side-by-side simulation of the
+original and each mutated design, compared at every output of the mutated
+partition and every pin of the top in every cycle of the twelve runs (R18),
+found no survivor that changes a value that the interface states.
+``patience = 4`` changed no verdict (R18). The survivors and what each
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change
+     - what changes, and why no stated rule shows it
+   * - tile
+     - 2, 94
+     - requantization stage clock-gate enable stuck at 1
+     - power only: no tile output changes, since the stage registers take
+       extra values only while their valid bits are low and every reader
+       waits for ``result_valid``. The gate watch of ``make bench-watch``
+       catches it, but the sign-off command simulates the kit's clock-gate
+       cell from its own model
+   * - tile
+     - 26
+     - MAC group clock-gate enable stuck at 1
+     - power only, as above
+   * - tile, top
+     - 11, 24
+     - ``fill_idle`` ignores a waiting fill command
+     - a fill command waits in the tile only behind a tile-window read that
+       cannot yet return. START waits until the top's fill stages are empty,
+       a drain refuses START, and APB accesses are serial, so no command
+       waits when the ignored condition matters
+   * - tile
+     - 15
+     - bit 9 of ``edge_done`` stuck at 0
+     - ``edge_done`` passes 511 only at a tile's 512th write-back, the last
+       possible one, and only START clears it afterwards. A tile would need
+       more than 512 edges, which the 2,048 limit of ``EDGE_COUNT`` refuses
+   * - aggregator, top
+     - 18, 109
+     - a bank's ``write_valid`` inverted
+     - timing only: ``pass_done`` comes one cycle late (cycle 35,711 in
+       place of 35,710 in ``workload``), so ``nl_ready`` rises and each
+       readout starts one cycle late. Sums, order and readout rate are
+       unchanged, and the interface fixes no such latency
+   * - aggregator
+     - 25
+     - ``fire`` ignores bank 2
+     - timing only: ``pass_done``, ``nl_ready`` and the done bit of
+       ``STATUS`` come two cycles early, when the sum banks have already
+       taken every write (3,072 bank writes in ``workload``, as without the
+       mutant)
+   * - aggregator
+     - 27
+     - an input FIFO not reset
+     - ``msg_ready[1]`` stays high during a core reset, while the tiles are
+       in reset too and offer nothing. The unit testbench catches it
+   * - top ECO
+     - 27
+     - an input's clock-gate enable held
+     - power only. The top's base run set it aside as such, its ECO run did
+       not
+   * - aggregator, top
+     - 90, 17, 23
+     - arbiter pointers
+     - round-robin order only: sums do not depend on the order of adds, and
+       gather responses carry tags. In ``ordering``, 17 makes
+       ``PASS_CYCLES`` 0x2D in place of 0x2B, within the two cycles that the
+       interface allows
+   * - aggregator
+     - 99
+     - ``ready_seen`` held at 1 in the command accept
+     - after about half of the command handshakes, ``busy`` rises and every
+       ``msg_ready`` falls one edge early. The interface bounds the fall of
+       ``msg_ready`` only from below
+   * - aggregator
+     - 108
+     - an input FIFO's ``in_ready`` ignores ``hold``
+     - ``msg_ready[1]`` stays high during CLEAR and READOUT, when no tile
+       offers a message. The unit testbench catches it
+   * - top
+     - 94
+     - an input's ``ready_seen`` held at 1
+     - ``msg_ready`` never falls during a pass, since an input FIFO then
+       holds at most two entries (a message and the end marker)
+   * - top
+     - 103
+     - ``operand_ready`` forced in ``layer1_go``
+     - ``PASS_CYCLES`` is one cycle shorter (0x57 in place of 0x58 in
+       ``counts``). The operands are in place by the cycle in which layer 1
+       reads them, even with all four tiles on one node bank
+   * - top
+     - 106
+     - a layer-1 result clock gate ignores its reset
+     - power only: the registers behind that gate have no reset
+   * - top
+     - 107
+     - an input clock gate inverts its reset
+     - power only in operation. During a reset, ``msg_ready`` may stay high
+       while the tile is in reset too
+
+Hold margin
+-----------
+
+The smallest hold slack at FF of the 800 MHz levels is the tiles' own, +7.6 ps
+(+7.3 ps in the ECO tile), and flat timing across the hierarchy reads the same
+path at the same figure (R21). In the 900 MHz grade it is the aggregator's,
++5.0 ps, on a scan path inside it, and flat timing reads the same. The top's
+inputs are padded to 15 ps on the extracted wires by a stage of their own
+(R17). The boundary clock spread is at most 31.8 ps at 800 MHz and 25.5 ps at
+900 MHz of 40 ps.
+
+Hand-off constraints
+--------------------
+
+A hand-off SDC refers each clock's port delays to one register clock pin for
+both corners, where the sign-off run takes the register nearest the mean at
+each corner alone. The pin is chosen to match the arrivals that time the
+inputs, so an output path's own slack may differ from the sign-off run's by up
+to 4.6 ps (the 900 MHz aggregator; each log gives the figure), while the worst
+setup and hold of every file match within 1 ps. The check reads the kit's
+sequential-cell Liberty with the clock gates' conditional arc removed, as the
+sign-off command does, because with the kit's file as it is OpenSTA passes no
+rising clock through a gate in shift mode (``doc/integration.rst``).
+
+Equivalence
+-----------
+
+The proof of a layout netlist runs in two steps (R12). Its first step lets the
+RTL's unknown at an entry of the tile's three-entry fill FIFO that the read
+pointer never reaches take any value, and its second step does not check clock
+and reset paths for glitches, because the scan chains add readers that the
+synthesized netlist lacks.
+
+Clock-gate watches
+------------------
+
+The clock-gate watches run in the project's own builds of the testbench
+(``make bench-watch``, in CI), not in the sign-off command's benches, which
+simulate the kit's clock-gate cell from the command's own model. The SRAM
+enable watches run in every bench.
+
+ECO configuration
+-----------------
+
+The ``[frozen]`` table of ``eue_tile_eco`` lists the 13 base gates that the
+ECO removes by instance name. A change of the ECO patch must renew the list
+from ``build/eue_tile_eco/reports/eco_cells.rpt``.
+
+SRAM views
+----------
+
+The SRAMs have only a typical Liberty view, derated by 10% each way, so
+figures of paths at SRAM pins are estimates.
+
+Reproducibility
+---------------
+
+R16 reproduced the layouts of R11 byte for byte at every level, R19 those of
+the tile and the aggregator again, and R21 the netlists and final layouts of
+all five 800 MHz configurations of R19, and the grade's final layouts of R20.
+R25 reproduced all fifteen of those files and the low-power implementation's
+layouts of R24, and R27 all fifteen again and the spare-cell and changed
+layouts of R26, and R28 all 24 again. An earlier release run (R15) synthesized
+the top before the partitions' views existed, which gave a different top that
+failed the boundary clock spread (42.6 ps); the top is now synthesized only
+after the partitions' final layouts.
