@@ -26,6 +26,20 @@ eue_agg_900,setup_slack_ns,0.019942
 eue_agg_900,synth_cells,10077
 eue_agg_900,timed_endpoints,11398
 eue_agg_900,wire_length_um,153705
+eue_agg_ar,bench_edge_cycles,7.999
+eue_agg_ar,bench_edge_cycles_pruned,8
+eue_agg_ar,cell_area_um2,1789.08
+eue_agg_ar,core_area_um2,13371.3
+eue_agg_ar,die_area_um2,13681
+eue_agg_ar,excepted_endpoints,0
+eue_agg_ar,exceptions,2
+eue_agg_ar,hold_slack_ns,0.007573
+eue_agg_ar,period_ns,1.25
+eue_agg_ar,power_mw,26.0397
+eue_agg_ar,setup_slack_ns,0.043646
+eue_agg_ar,synth_cells,9253
+eue_agg_ar,timed_endpoints,11398
+eue_agg_ar,wire_length_um,139825
 eue_agg_lp,bench_edge_cycles,7.999
 eue_agg_lp,bench_edge_cycles_pruned,8
 eue_agg_lp,cell_area_um2,1965.17
@@ -82,6 +96,20 @@ eue_tile_900,setup_slack_ns,0.020123
 eue_tile_900,synth_cells,15827
 eue_tile_900,timed_endpoints,19892
 eue_tile_900,wire_length_um,109296
+eue_tile_ar,bench_edge_cycles,7.999
+eue_tile_ar,bench_edge_cycles_pruned,8
+eue_tile_ar,cell_area_um2,2993.94
+eue_tile_ar,core_area_um2,10521.8
+eue_tile_ar,die_area_um2,10781.4
+eue_tile_ar,excepted_endpoints,0
+eue_tile_ar,exceptions,2
+eue_tile_ar,hold_slack_ns,0.007353
+eue_tile_ar,period_ns,1.25
+eue_tile_ar,power_mw,28.483
+eue_tile_ar,setup_slack_ns,0.036032
+eue_tile_ar,synth_cells,16092
+eue_tile_ar,timed_endpoints,19892
+eue_tile_ar,wire_length_um,108821
 eue_tile_eco,bench_edge_cycles,7.999
 eue_tile_eco,bench_edge_cycles_pruned,8
 eue_tile_eco,cell_area_um2,3193.6
@@ -171,6 +199,21 @@ eue_top_900,setup_slack_ns,0.085825
 eue_top_900,synth_cells,11183
 eue_top_900,timed_endpoints,15738
 eue_top_900,wire_length_um,243276
+eue_top_ar,bench_edge_cycles,7.999
+eue_top_ar,bench_edge_cycles_pruned,8
+eue_top_ar,cell_area_um2,2071.96
+eue_top_ar,core_area_um2,77585.4
+eue_top_ar,die_area_um2,77585.4
+eue_top_ar,excepted_endpoints,372
+eue_top_ar,exceptions,20
+eue_top_ar,hold_slack_ns,0.010433
+eue_top_ar,max_delays_ns,11.25
+eue_top_ar,period_ns,1.25
+eue_top_ar,power_mw,160.828
+eue_top_ar,setup_slack_ns,0.114089
+eue_top_ar,synth_cells,10468
+eue_top_ar,timed_endpoints,15738
+eue_top_ar,wire_length_um,234509
 eue_top_eco,bench_edge_cycles,7.999
 eue_top_eco,bench_edge_cycles_pruned,8
 eue_top_eco,cell_area_um2,2585.81
