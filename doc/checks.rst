@@ -37,6 +37,12 @@ SRAM gate's cells in the four-state run. There, flat timing must keep +10 ps
 of setup at the slow corner and +5 ps of hold at the fast corner
 (``FLAT_SETUP_MARGIN`` and ``FLAT_HOLD_MARGIN``, in ps, 0 elsewhere).
 
+``make own-checks-ar`` runs them on the area recovery in ``build/ar``, with
+the ECO revision's RTL in the four-state run, +10 ps of setup and +3 ps of
+hold as the flat timing's margins, and the top's aspect held within 1.15 to
+1.25 (``OUTLINE_FLAGS``). Its floorplan check also reads the tile's and the
+aggregator's final layouts and holds each to 56% +-0.5 utilization.
+
 ``make own-checks-sp`` runs them on the spare-cell revision in ``build/sp``
 and adds the spare check at every level. ``make own-checks-mo`` runs them on
 the changed tile in the spare-cell top, seen through ``build/mo/own_view/``
@@ -71,8 +77,9 @@ Checks
      - at most 32% of the level's own standard cells are SLVT
    * - ``check-outline``
      - the top's ``6_final.def`` and the partitions' ``views/LEVEL.lef``
-     - die aspect ratio 1.1 to 1.3, every partition inside the die, every
-       channel between partitions more than 0 and at most 10 um
+     - die aspect ratio 1.1 to 1.3 (or the range that ``--aspect`` gives),
+       every partition inside the die, every channel between partitions more
+       than 0 and at most 10 um
    * - ``check-route-LEVEL``
      - the routing stage's reports and log, and ``6_final.def``
      - no overflow in a macro channel, no router violation or pin-access
@@ -312,7 +319,13 @@ spare-cell top's DEF with a copy in which the aggregator has moved.
 The power table (``make power-table``, ``scripts/power_table.py``) is a
 reading, not a check: it splits each sign-off run's power by level, unit and
 class of cell. It fails on a missing file, figure or unparsed line, as the
-checks do.
+checks do. The area table (``make area-table``, ``scripts/area_table.py``) is
+one too: it sums the standard cells of final netlists by class (registers,
+clock gates, clock tree buffers, hold buffers, repeaters, combinational,
+taps and tie cells) and by unit, and fails on a missing netlist, a cell that
+the kit's LEF files do not size, a cell of no known class or a module cut
+off. ``area-table-bad`` gives it a netlist with a cell from a library that
+it does not read (``tests/cases/bad_area_table``).
 
 Two more failure cases, which ``make own-checks-bad`` also runs, belong to
 checks that CI runs. ``make equivalence-bad`` turns one gate of the placed

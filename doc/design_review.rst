@@ -276,9 +276,10 @@ documents. The three findings below followed.
        stage, listed first in the flat report, which gives hold paths ahead
        of setup paths. The flat worst setup path at SS lies in each tile's
        requantizer, from ``u_requant.stage0_multiplier[11]`` to
-       ``stage1_high``: +29.8 ps at 800 MHz and +34.0 ps at 900 MHz. The
-       README now names it, and the grade was read by path class at
-       placement and after the tree (R20).
+       ``stage1_high``: +29.8 ps at 800 MHz and +34.0 ps at 900 MHz. It is
+       now named in the implementation results (section *800 MHz
+       revisions*), and the grade was read by path class at placement and
+       after the tree (R20).
      - R20 and R21, flat timing at both grades
 
 Review of the 900 MHz grade plan
@@ -548,6 +549,64 @@ found four more cases (S6 to S9).
        and OAI22 functions on AOI22 spares where that is exact.
      - the changed tile's timing report and sign-off run (R26)
 
+Review of the area-recovery plan
+--------------------------------
+
+The plan for an area-recovery implementation of the ECO revision at 800 MHz
+(``eue_tile_ar``, ``eue_agg_ar``, ``eue_top_ar``) was reviewed by reading
+against the statement of work, release 1.4, the floorplan's outline formula and
+the cell classes of the power table, before its work began. The narrower tile
+still holds its six macros, the aggregator's bank-pair gap goes from 12.4 to
+about 10.3 um, its message pins for ``u_tile1`` and ``u_tile3`` stay under
+those tiles' pins, the top region keeps about 136 um for the node banks, and
+the channels stay under 10 um. No failing case was found at the partition port
+budgets, hold at FF, the IR split, scan or throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The die goals disagreed with each other and with 56%. A tile at a first
+       goal of 10,760 um2 is 147.366 um wide, and the top, two tiles and a
+       snapped channel, is then 304.614 x 254.07 = 77,393 um2, over a first
+       goal of 77,300; 3,002 um2 of cells at 56.0% give a tile of 147.69 um
+       (10,785 um2), so the cell goal did not reach the die goals; the
+       aggregator's goal of 13,930 um2 was nine site columns loose.
+     - medium
+     - Die ceilings derived from the cell goals through the outline formula
+       at 56.0%: tile 10,790, aggregator 13,890, top 77,650 um2.
+     - the die-area goals of the three configurations
+   * - A2
+     - The outline was neither fixed nor held. With no die-area goal in the
+       limits, ``eue_top_ar`` at the old 313.362 x 254.07 um outline, or at
+       1.25:1, passes sign-off.
+     - medium
+     - Ceilings in the locked limits; each exact outline fixed from the area
+       table and the trial before the final layout, and held by a die-area
+       goal in the level's configuration; the top's aspect held within 1.15
+       to 1.25 by the project's outline check.
+     - the die-area goals and the outline check
+   * - A3
+     - An RTL patch for area contradicts the proof and the bench. Any area
+       patch of the tile fails the proof against the ECO revision's RTL; at
+       the aggregator and the top only the top-level bench judges a patch,
+       and mutants 108 (an input FIFO's ready ignores ``hold``) and 27 (an
+       input FIFO not reset) survive it, so a patch that drops that gating or
+       reset would pass while ``msg_ready`` stays high during CLEAR or a core
+       reset.
+     - high
+     - No RTL change in the area recovery: the ECO revision's RTL, unchanged,
+       proved against the placed tile.
+     - the two-step proof of the placed area-recovery tile (``make
+       equivalence-ar``), and the ``rtl`` and ``equiv`` checks of the three
+       configurations
+
 Status of the covering runs
 ---------------------------
 
@@ -600,3 +659,11 @@ select ignored by the compare, the select kept through a core reset, a wider
 slot decode and a lost read-back bit) each fail at least one revision-3 step
 (``make mo-faults``). The runs that cover them are R26 and the release run
 R27.
+
+For the area recovery (A1 to A3), the three configurations hold die-area goals
+of the tight window around each fixed outline (10,781.4, 13,681.0 and
+77,585.4 um2), under the locked ceilings, and pass them in their whole runs
+of R29 (A1, A2). The project's outline check holds the top at 1.202:1 within
+1.15 to 1.25 (A2). The RTL is the ECO revision's, unchanged; ``make
+equivalence-ar`` proves the placed tile equal to it in two steps, and the
+``rtl`` and ``equiv`` checks of the three configurations pass (A3).

@@ -10,7 +10,8 @@ the tile configuration window) and was made as a functional ECO on the routed
 tile.
 
 The ECO revision also comes in three further implementations, each on the
-same outlines, pins and macro places. The 900 MHz grade is laid out again at
+same outlines, pins and macro places, and in an area recovery on smaller
+outlines. The 900 MHz grade is laid out again at
 every level. The low-power implementation runs at 800 MHz, and each SRAM's
 clock in it is gated by its access. The spare-cell revision is laid out again
 with spare cells at every level, and the first metal-only change was made on
@@ -517,4 +518,185 @@ final layouts.
 Area recovery
 -------------
 
-Figures follow with the release that carries it.
+The area recovery is the ECO revision at 800 MHz laid out again for die area
+(``eue_tile_ar``, ``eue_agg_ar``, ``eue_top_ar``), from the ECO revision's RTL
+unchanged, on outlines fixed from its trial (specification, section *Area
+recovery*). The ECO revision's figures are from run R21, which R28 rebuilt byte
+for byte; the area recovery's are from the whole runs of run R29 on the
+layouts that the settings of commit 122585c give, which no release has yet
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - tile, ECO
+     - tile, area recovery
+     - aggregator, ECO
+     - aggregator, area recovery
+     - top, ECO
+     - top, area recovery
+   * - ``cell_area_um2``
+     - 6% less: 3,002 / 1,900 / 2,430
+     - 3,193.6
+     - 2,993.9 (-6.3%)
+     - 2,021.7
+     - 1,789.1 (-11.5%)
+     - 2,585.8
+     - 2,072.0 (-19.9%)
+   * - die (um)
+     - ceiling 10,790 / 13,890 / 77,650 um2
+     - 151.794 x 73
+     - 147.69 x 73
+     - 160.326 x 88
+     - 155.466 x 88
+     - 313.362 x 254.07
+     - 305.370 x 254.07 (1.20:1)
+   * - die area (um2)
+     -
+     - 11,081.0
+     - 10,781.4 (-2.7%)
+     - 14,108.7
+     - 13,681.0 (-3.0%)
+     - 79,615.9
+     - 77,585.4 (-2.6%)
+   * - utilization (own check)
+     - 55.5 to 56.5%
+     - 56.4%
+     - 56.06%
+     - 56.1%
+     - 56.09%
+     - 80.3% (no target)
+     - 79.7% (no target)
+   * - placed cells
+     -
+     - 19,485
+     - 19,541
+     - 14,469
+     - 13,430
+     - 19,094
+     - 14,590
+   * - setup at SS
+     - +10 ps
+     - +29.8 ps
+     - +36.0 ps
+     - +41.6 ps
+     - +43.6 ps
+     - +136.6 ps
+     - +114.1 ps
+   * - hold at FF
+     - +3 ps
+     - +7.3 ps
+     - +7.4 ps
+     - +9.7 ps
+     - +7.6 ps
+     - +10.1 ps
+     - +10.4 ps
+   * - ``power_mw`` (typical)
+     - the ECO revision's at most
+     - 28.917 mW
+     - 28.483 mW
+     - 26.078 mW
+     - 26.040 mW
+     - 162.943 mW
+     - 160.828 mW
+   * - clock tree power
+     -
+     - 1.188 mW
+     - 0.957 mW
+     - 0.428 mW
+     - 0.386 mW
+     - 0.941 mW
+     - 0.691 mW
+   * - IR drop
+     - 0.6% a partition
+     - 0.39%
+     - 0.42%
+     - 0.28%
+     - 0.29%
+     - 1.96%
+     - 2.06%
+   * - mutants, of 30 and of 20 in control
+     - 26, 14
+     - 26, 19
+     - 26, 19
+     - 27, 17 (28, 18 with its unit bench)
+     - 27, 17 by the top-level bench (28, 18 with its unit bench)
+     - 26, 15
+     - 26, 15
+   * - coverage, lines and branches
+     - 90%
+     - 100%, 99.5%
+     - 100%, 99.5%
+     - 100%, 98.6%
+     - 100%, 100%
+     - 98.1%, 97.1%
+     - 98.1%, 97.1%
+
+The placed cells of the whole block are 4 x 19,541 + 13,430 + 14,590 =
+106,184 (111,503 in the ECO revision). The tile has more cells than the ECO
+revision's in less area, since the small gates take the place of larger
+ones. @OWNCHECKS@
+
+Area by class
+~~~~~~~~~~~~~
+
+``make area-table`` on both revisions' final netlists (um2, ECO revision then
+area recovery):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - tile
+     - aggregator
+     - top (own cells)
+   * - registers
+     - 1,720.9 / 1,720.7
+     - 914.2 / 914.2
+     - 1,182.9 / 1,182.9
+   * - clock gates
+     - 5.8 / 5.8
+     - 3.4 / 3.4
+     - 5.3 / 5.2
+   * - clock tree buffers
+     - 70.1 / 52.5
+     - 42.3 / 30.0
+     - 61.7 / 45.0
+   * - hold buffers
+     - 135.2 / 110.4
+     - 258.2 / 162.2
+     - 82.2 / 76.6
+   * - repeaters
+     - 87.0 / 99.9
+     - 105.0 / 128.1
+     - 502.4 / 178.1
+   * - combinational
+     - 1,173.7 / 1,003.6
+     - 697.2 / 549.8
+     - 751.3 / 584.1
+   * - taps and tie cells
+     - 77.8 / 76.3
+     - 99.7 / 95.0
+     - 121.3 / 118.8
+
+The combinational logic gave most at the tile (the small gates), the hold
+buffers and the combinational logic at the aggregator, and the repeaters at
+the top, where the repairs added no buffers against coupling.
+
+Tried and not kept (R29): synthesis at high effort and with the goal of area
+(the same netlist as medium effort); xp gates at high effort (13.5 um2 less
+by synthesis's count, for a worse estimate); 20% of M2 held back in the
+aggregator (two tracks of overflow); bank pairs that kept only the gap or
+stood off the 0.432 um grid (overflow, and M4 line ends 38 nm from bank 1's
+pin vias); the trial aggregator of 157.842 um (55.2% utilization); the top
+with the noise cures (2,441.9 um2 of own cells, over its goal).
+
+.. image:: images/eue_top_ar_final.png
+   :alt: Final layout of the area recovery's top
+
+The area recovery's top, drawn by ``flow/picture.tcl`` from R29's final layout
+at 780 pixels, the scale of the ECO revision's top in the README (800 pixels
+for 313.362 um): four tiles of 147.69 um, the aggregator of 155.466 um and the
+top region of 139.904 um in the band.

@@ -599,6 +599,65 @@ since it needs 28 clusters to reach its registers), and at the top 15% of M2
 held back, against a one-track overflow beside a cluster in the channel
 between the aggregator and the south-east tile.
 
+Area recovery
+-------------
+
+The area recovery lays out every level of the ECO revision again at 800 MHz,
+in ``build/ar``, from the ECO revision's RTL unchanged (``build/eco/src``), on
+smaller outlines. ``make grade-ar`` builds it to GDS and views, and ``make
+ar-TARGET`` runs any level target, such as ``make ar-place-eue_tile``. It goes
+through the grade rules with ``GRADE=ar`` and the 800 MHz period, copies each
+partition's pins from the ECO revision's final layout, and takes these
+settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setting
+     - reason
+   * - all
+     - synthesis and the repairs may choose the small ``xp`` and ``x1p``
+       gates (``SYNTH_DONT_USE`` in the tools' settings, ``dont_use_cells``
+       here)
+     - combinational logic was 36% of the tile's cells, with inverting
+       functions built from larger gates (R29)
+   * - all
+     - the layout tool's own settings file (``tool_settings`` in
+       ``flow/load.tcl``; ``tools/README.rst`` names the settings): slack
+       beyond the setup margin given back as smaller cells, and no buffers
+       against coupling
+     - at the top the repair after global routing inserted 1 buffer in
+       place of 2,009 (R29)
+   * - all
+     - ``hold_pad_buffers``: each input pin is padded with the longest hold
+       buffer that the miss still needs, by its fast-corner delay, from
+       ``HB4xp67`` down to ``HB1xp67``
+     - an ``HB4xp67`` gives 1.5 times an ``HB1xp67``'s delay for each um2
+   * - all
+     - ``BUFx6f`` leaf buffers
+     - as in the low-power implementation
+   * - tile, aggregator
+     - ``outline_width`` fixed from the trial, and ``growth_allowance``
+       measured on it; ``pin_copy_scaled``: the copied pins of the north and
+       south faces move in proportion to the width, onto their layer's tracks,
+       in their order and at least two tracks apart, and east-face pins stay
+       on that face
+     - the outline is this implementation's freeze; the ECO revision's
+       aggregator had pins beyond the narrower die
+   * - aggregator
+     - bank pairs 1.728 um (west) and 1.296 um (east) left of the ECO
+       revision's places, whole multiples of 0.432 um; 25% of M2 and 15% of
+       M4 held back
+     - M2 and M4 overflowed by a track at the head of the east channel with
+       the pair gap at 9.8 um, and M4 by one with 20% held back; at places off
+       the 0.432 um grid the router left 33 M4 line ends 38 nm from bank 1's
+       pin vias (R29)
+
+The stages keep their other settings, and a build without these settings
+behaves as before: the default list of barred cells, no tool settings file,
+the one hold buffer for every pad and an unchanged pin copy.
+
 Metal-only change
 -----------------
 

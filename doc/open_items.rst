@@ -20,6 +20,16 @@ M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build and in
 R28, and counted the same 184 changes.
 
+Area recovery not yet in a release
+----------------------------------
+
+The area recovery passes every check in whole runs of its three
+configurations on the development build (R29), and its own checks and tile
+proof pass there, but no ``make release`` from a clean checkout has yet
+rebuilt it: release 1.4 (R28) is the last release, the new netlists and final
+layouts have no recorded hashes yet, and the wall time of a release with
+nineteen configurations is not measured. Release 1.5 is to carry it.
+
 Thin hold in the spare-cell partitions
 --------------------------------------
 
@@ -46,6 +56,42 @@ Spares at the top above 2%
 The top needs 29 clusters to have one within 20 um of each of its own
 registers, many of which stand in the channels, so its spares take 2.38% of
 its own standard-cell area.
+
+No noise cures in the area recovery
+-----------------------------------
+
+The area recovery's repairs add no buffers against the coupling of
+neighbouring wires (the layout tool's noise cures). At its top the repair
+after global routing then inserted 1 buffer in place of 2,009, most of them on
+nets over the partitions. No limit of the specification asks for those
+buffers, and the sign-off command judges slew and load against the Liberty and
+SDC limits and times without coupling, so crosstalk on the long top-level
+wires is not analysed anywhere; the top keeps +114.1 ps of setup and
++10.4 ps of hold (R29).
+
+Thin margins of the area recovery
+---------------------------------
+
+The tile's cell area is 2,993.9 um2 against its goal of 3,002 (8.1 um2, 0.27%),
+and the aggregator's power 26.040 mW against 26.078 mW (0.15%); a change that
+adds a few cells or a little switching would miss them. The tile's outline is
+147.69 um, the widest within the die ceiling: the outline formula at exactly
+56.0% gives 147.852 um and 10,793 um2, 3 um2 over it, so the tile stands at
+56.06% (R29).
+
+Sampled design-rule windows
+---------------------------
+
+The sign-off command's design-rule check runs its deck on a draw of each
+die's windows (162 of 806 at the top, 36 of 144 in the aggregator), and a
+partition's SRAM shapes count as its own shapes only in the top's run. The
+area recovery's first aggregator had 33 M4 line ends 38 nm from the pin vias
+of one bank, under the kit's 40 nm; its own run did not draw those windows,
+and the top's run found 6 of them (R29). A query of every partition's GDS
+(KLayout, M4 line ends under 40 nm outside the cells) then found none in the
+base, ECO, grade, low-power, spare-cell and area-recovery tiles and
+aggregators, but no check of the project holds that, and other rules are
+judged only in the drawn windows.
 
 Low-power setup goal not met
 ----------------------------

@@ -41,6 +41,16 @@ one, runs without the release bars and is not signed off.
        row), the released databases unchanged (first run R27 on 894bc42,
        which did not land)
 
+The next release, 1.5, is to carry the area recovery (``eue_tile_ar``,
+``eue_agg_ar``, ``eue_top_ar``) with nineteen configurations. Its layouts pass
+in whole runs of R29, not yet in a release run. ``make signoff`` starts the
+area recovery's three runs right after the base partitions', so that its top's
+run does not stand alone at the end. R28 took 3 h 35 min with three runs side
+by side at five jobs each (15 threads on the machine's 15 cores, 27.8 GiB at
+most); the three new runs took 22, 19 and 24 minutes of wall time in R29 at 5,
+5 and 14 jobs, which at three side by side adds about 22 minutes, about 4 h in
+all, within the 4 h 30 min aimed at. The release run itself will measure it.
+
 Release 1.4
 -----------
 

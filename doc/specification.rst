@@ -698,7 +698,7 @@ the macro area, over 0.56. The document *Wavellite-EUE floorplan* gives the arit
 
    * - level
      - plan estimate
-     - outline at RTL freeze (um)
+     - outline at RTL freeze, or at the area recovery's freeze (um)
      - die area (um2)
      - final utilization
    * - ``eue_tile``
@@ -715,6 +715,21 @@ the macro area, over 0.56. The document *Wavellite-EUE floorplan* gives the arit
      - 300 x 254 um
      - 313.362 x 254.07
      - 79,615.9
+     - no target
+   * - ``eue_tile_ar``
+     - 3,002 um2 of cells, at most 10,790 um2
+     - 147.69 x 73 (area recovery's freeze)
+     - 10,781.4
+     - 56.1%
+   * - ``eue_agg_ar``
+     - 1,900 um2 of cells, at most 13,890 um2
+     - 155.466 x 88 (area recovery's freeze)
+     - 13,681.0
+     - 56.1%
+   * - ``eue_top_ar``
+     - at most 77,650 um2
+     - 305.370 x 254.07 (1.20:1)
+     - 77,585.4
      - no target
 
 The die width is two tiles and one channel (151.794 + 9.774 + 151.794 =
@@ -1140,6 +1155,194 @@ with the three flops paired to their RTL names and the unused spares left
 unread, and the via and metal layers that the change touches are listed
 from the two GDS files. The top keeps the spare-cell top's layout, with the
 changed tile in all four places.
+
+Area recovery
+-------------
+
+The ECO revision at 800 MHz is implemented again for die area, as
+``eue_tile_ar``, ``eue_agg_ar`` and ``eue_top_ar``. Its RTL is the ECO
+revision's, unchanged, and so are its function, ports, register map, cycle
+behaviour, pin faces and pin order, macro arrangement and partition
+arrangement; ``CAPS`` reads 0x0000_0210. The partitions stay at 56%
+utilization, which is set for die cost, so only less standard-cell area can
+make an outline smaller. A partition's height is set by its macros (73 and
+88 um), so its width shrinks. The top is two tile widths and a channel wide,
+at the same height, so its die follows the tile's width, and the aggregator's
+width only moves the boundary between it and the top region in the band.
+
+Goals
+~~~~~
+
+Cell area is the sign-off figure ``cell_area_um2``, the standard cells less
+the tap cells. The goals are 6% below the ECO revision's figures of run R21,
+and the die ceilings follow from them through the outline formula of
+*Floorplan* at 56.0%. Every other 800 MHz limit stands: flat setup of +10 ps
+and hold of +3 ps across the hierarchy, SLVT at most 32% of cells, IR drop
+within 0.6% in each partition and 3% together, boundary clock spread within
+40 ps, no global-route overflow in a macro channel, no SRAM pin-access error,
+scan through every chain, the four-state run, the throughput goal and the
+mutant and coverage bars. The partitions' input hold window of -55 ps stays,
+since it covers the measured clock spread, OCV and the hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - aggregator
+     - top
+   * - ``cell_area_um2``, ECO revision (R21)
+     - 3,193.6
+     - 2,021.7
+     - 2,585.8 (own cells)
+   * - ``cell_area_um2``, at most
+     - 3,002
+     - 1,900
+     - 2,430
+   * - die area, at most (um2)
+     - 10,790
+     - 13,890
+     - 77,650
+   * - utilization (own check)
+     - 55.5 to 56.5%
+     - 55.5 to 56.5%
+     - no target
+   * - ``setup_slack_ns`` at SS, at least
+     - +0.010
+     - +0.010
+     - +0.010
+   * - ``hold_slack_ns`` at FF, at least
+     - +0.003
+     - +0.003
+     - +0.003
+   * - ``power_mw``, at most (the ECO revision's, R21)
+     - 28.917
+     - 26.078
+     - 162.943
+
+Each configuration holds these as goals, with the die area in the tight
+window of the 800 MHz files once the outline is fixed, and holds every pin's
+order on its face against the ECO revision's final layout
+(``[frozen]`` ``pin_order``). The project's outline check holds the top's
+aspect within 1.15 to 1.25 and every channel at 10 um or less.
+
+Area table
+~~~~~~~~~~
+
+``make area-table`` (``scripts/area_table.py``) reads a level's final netlist
+and the kit's cell sizes, and sums the standard cells by class and by unit.
+On the ECO revision's final layouts (R21's, rebuilt byte for byte by R28) it
+gives, in um2 and as a share of all standard cells with the taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - tile
+     - aggregator
+     - top (own cells)
+   * - registers
+     - 1,720.9 (52.6%)
+     - 914.2 (43.1%)
+     - 1,182.9 (43.7%)
+   * - clock gates
+     - 5.8 (0.2%)
+     - 3.4 (0.2%)
+     - 5.3 (0.2%)
+   * - clock tree buffers
+     - 70.1 (2.1%)
+     - 42.3 (2.0%)
+     - 61.7 (2.3%)
+   * - hold buffers
+     - 135.2 (4.1%)
+     - 258.2 (12.2%)
+     - 82.2 (3.0%)
+   * - repeaters
+     - 87.0 (2.7%)
+     - 105.0 (5.0%)
+     - 502.4 (18.6%)
+   * - combinational
+     - 1,173.7 (35.9%)
+     - 697.2 (32.9%)
+     - 751.3 (27.8%)
+   * - taps and tie cells
+     - 77.8 (2.4%)
+     - 99.7 (4.7%)
+     - 121.3 (4.5%)
+   * - standard cells without taps
+     - 3,193.6
+     - 2,021.7
+     - 2,585.8
+
+The 6% (192, 122 and 156 um2) must come from these classes:
+
+- Registers give nothing. Their count is fixed by the RTL and the scan plan,
+  and 4,694 of the tile's 4,720 scan flops are already the smallest one,
+  ``SDFHx1``.
+- Combinational logic gives most. Synthesis and the layout's repairs were
+  barred from the small ``xp`` and ``x1p`` gates, so an inverting function
+  took a larger gate or a gate and an inverter (``OAI22x1`` is 0.146 um2,
+  ``OAI22xp33`` 0.087 um2). Off the critical paths, repairs that give the
+  slack beyond the setup margin back as smaller cells take more.
+- Hold buffers give a share, most in the aggregator, where 2,227 of its 4,041
+  are chains at the input pins for the -55 ps window. An ``HB4xp67`` gives
+  37.8 ps at the fast corner for 0.102 um2, an ``HB1xp67`` 14.8 ps for
+  0.058 um2: 1.5 times the delay for each um2, so the pads take the longest
+  buffer that the miss still needs.
+- Repeaters give most at the top, where they are 18.6% of its cells: 2,055
+  buffers after global routing cure nets over the partitions against their
+  neighbours' coupling, which no limit of this specification asks for, and
+  3,970 come from timing-driven placement and setup repair, on a top that
+  ends with 137 ps of setup slack.
+- Clock tree buffers give a little with 6x leaf buffers in place of 12x, as
+  in the low-power implementation.
+- Clock gates come from the RTL, and taps and tie cells from the rows and the
+  tap distance, which shrink with the outline.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Each level takes the ECO revision's settings with these changes, each judged
+on the trial's placed and globally routed layout (run R29):
+
+- Synthesis and the repairs may choose the small ``xp`` and ``x1p`` gates.
+- Timing-driven placement and setup repair give slack beyond the setup margin
+  back as smaller cells, and the repairs add no buffers against coupling.
+- The input pins are padded with the longest hold buffer that the miss still
+  needs, from ``HB4xp67`` down to ``HB1xp67``.
+- The clock tree's leaves drive from 6x buffers.
+- Each partition's pins keep their face and order, and move along their face
+  in proportion to the narrower width, onto the tracks of their layer.
+- In the aggregator each bank pair stands nearer its end of the row, the west
+  pair 1.728 um and the east pair 1.296 um left of the ECO revision's places,
+  so that 12.76 um stay between the pairs; with the gap at 9.8 um, M2 and M4
+  overflowed by a track at the head of the east channel beside bank 0. Each
+  shift is a whole multiple of 0.432 um, so every bank's pins meet the site
+  grid and the M4 and M5 tracks as in the ECO revision; at other places the
+  router left M4 line ends 38 nm from a bank's pin vias, under the 40 nm of
+  the kit's rule. The aggregator holds back 25% of M2 and 15% of M4 for
+  detailed routing, in place of 30% and 20%.
+
+No RTL change is made, so the placed tile is proved equal to the ECO
+revision's RTL in two steps, as the other implementations' tiles are, and the
+locked testbench judges the same RTL.
+
+Outlines
+~~~~~~~~
+
+Each outline is fixed from the level's trial, as this implementation's
+freeze, before its final layout:
+
+- The tile: 3,069.1 um2 of cells and taps and 2,829.0 um2 of SRAMs fill
+  56.06% of a core of 2,713 sites (146.502 um) on 266 rows in a die of
+  147.69 x 73 um (10,781.4 um2). The outline formula at exactly 56.0% gives
+  147.852 um, a die of 10,793.2 um2 over the ceiling, so the tile keeps the
+  widest whole-site outline within it.
+- The aggregator: 1,869.4 um2 of cells and taps and 5,617.9 um2 of SRAMs at
+  56.0% need a core of 13,370 um2, 2,857 sites (154.278 um) on 321 rows, a
+  die of 155.466 x 88 um (13,681.0 um2). Its final layout fills 56.09%.
+- The top: two tiles and a snapped channel, 305.370 x 254.07 um
+  (77,585.4 um2, 1.20:1), with channels of 9.99 um.
 
 Verification
 ------------

@@ -12,16 +12,15 @@ all. Beside the base revision stands the ECO revision, which can prune the
 messages of low-scoring edges and was made as a functional ECO on the routed
 tile. The ECO revision also comes in a 900 MHz grade, a low-power
 implementation and a spare-cell revision, on whose tile a metal-only change
-was made (revision 3).
+was made (revision 3), and in an area recovery on smaller outlines.
 
 <img src="doc/images/eue_top_final.png" width="400" alt="Final layout of eue_top">
 
-The picture, drawn by `flow/picture.tcl` at 800 pixels, shows the final
-layout of the 800 MHz top in run R21, which the ECO revision's top shares: the
-four tiles in two rows (their abstracts), the aggregator east of the top's own
-region in the band between them, and the node banks and the top's own cells in
-that region. The other tops are drawn in `doc/implementations.rst`, the
-partitions in `doc/floorplan.rst`.
+The picture (`flow/picture.tcl`, 800 pixels) shows the final layout of the
+800 MHz top in run R21, which the ECO revision's top shares: the four tiles in
+two rows, and the top region and the aggregator in the band between them. The
+other tops are in `doc/implementations.rst`, the partitions in
+`doc/floorplan.rst`.
 
 ## Status
 
@@ -34,7 +33,12 @@ signed off. They end SIGNOFF OPEN on their rows in `signoff/pending`. The
 R28 rebuilt those layouts byte for byte with the same figures. Each release's
 run, wall time and hash comparison are in `doc/releases.rst`.
 
-| configuration | level | verdict (R28) |
+The area recovery (`eue_*_ar`), the ECO revision's RTL with 6.3%, 11.5% and
+19.9% less cell area at tile, aggregator and top and a 2.6% smaller die,
+passes in whole runs of R29 (settings of commit 122585c) but is not yet in a
+release.
+
+| configuration | level | verdict (R28 unless named) |
 |---|---|---|
 | `eue_tile` | base tile | SIGNOFF PASS, release |
 | `eue_agg` | aggregator of both 800 MHz revisions | SIGNOFF PASS, release |
@@ -52,6 +56,9 @@ run, wall time and hash comparison are in `doc/releases.rst`.
 | `eue_top_sp` | spare-cell top | SIGNOFF PASS, release |
 | `eue_tile_mo` | changed tile | SIGNOFF OPEN: the `[frozen]` M1 item, a `tool:` row |
 | `eue_top_mo` | spare-cell top with four changed tiles | SIGNOFF OPEN: its partition open |
+| `eue_tile_ar` | area-recovery tile | SIGNOFF PASS (R29, not yet released) |
+| `eue_agg_ar` | area-recovery aggregator | SIGNOFF PASS (R29, not yet released) |
+| `eue_top_ar` | area-recovery top | SIGNOFF PASS (R29, not yet released) |
 
 ## Targets against results at 800 MHz
 
@@ -82,18 +89,21 @@ after a slash.
 | coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% / 98.1%, 97.1% |
 | cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 19,094; 111,287 in all / 111,503 |
 
-The worst paths, and the figures of the 900 MHz grade, the low-power
-implementation and the spare-cell revision beside the ECO revision's, are in
-`doc/implementations.rst`.
+The worst paths, and the figures of the other implementations beside the ECO
+revision's, are in `doc/implementations.rst`.
 
 ## Open items
 
 Each item is described in full in `doc/open_items.rst`, worst first:
 
 - [Frozen M1 of the changed tile](doc/open_items.rst#frozen-m1-of-the-changed-tile), a `tool:` row (184 VIA12 counted as M1)
+- [Area recovery not yet in a release](doc/open_items.rst#area-recovery-not-yet-in-a-release) (R29 whole runs)
 - [Thin hold in the spare-cell partitions](doc/open_items.rst#thin-hold-in-the-spare-cell-partitions) (+4.0 ps)
 - [The change's logic has no mutant of its own](doc/open_items.rst#the-change-s-logic-has-no-mutant-of-its-own)
 - [Spares at the top above 2%](doc/open_items.rst#spares-at-the-top-above-2) (2.38%)
+- [No noise cures in the area recovery](doc/open_items.rst#no-noise-cures-in-the-area-recovery), crosstalk not analysed
+- [Thin margins of the area recovery](doc/open_items.rst#thin-margins-of-the-area-recovery) (tile cell area 0.27%, aggregator power 0.15%)
+- [Sampled design-rule windows](doc/open_items.rst#sampled-design-rule-windows)
 - [Low-power setup goal not met](doc/open_items.rst#low-power-setup-goal-not-met) (0 ps against +10 ps)
 - [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (24 of 30 under a bar of 26)
 - [Low-power figures are estimates](doc/open_items.rst#low-power-figures-are-estimates)
@@ -112,10 +122,10 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-The main targets are `make synth-LEVEL`, `place-LEVEL`, `gds-LEVEL`,
-`eco-eue_tile`, `grade-900`, `grade-lp`, `grade-sp`, `mo-eue_tile`,
-`own-checks`, `signoff`, `release`, `check-release` and `handoff`.
-`doc/usage.rst` describes every target.
+Main targets: `synth-LEVEL`, `place-LEVEL`, `gds-LEVEL`, `eco-eue_tile`,
+`grade-900`, `grade-lp`, `grade-sp`, `mo-eue_tile`, `grade-ar`, `area-table`,
+`own-checks`, `signoff`, `release`, `check-release` and `handoff`, each
+described in `doc/usage.rst`.
 
 ## What you need
 
@@ -132,21 +142,19 @@ The main targets are `make synth-LEVEL`, `place-LEVEL`, `gds-LEVEL`,
 ## Documents
 
 - `doc/specification.rst`: the specification, with its floorplan, clocking,
-  the functional ECO, the 900 MHz grade and the low-power implementation
+  the functional ECO, the 900 MHz grade, the low-power implementation, the
+  spare cells and the area recovery
 - `doc/interface.rst`: every port and register of both revisions
 - `doc/implementations.rst`: the results of every implementation side by side
-- `doc/releases.rst`: every release with its run, commit, wall time and hash
-  comparison
+- `doc/releases.rst`: every release with its run, commit and wall time
 - `doc/open_items.rst`: the open items in full
 - `doc/usage.rst`: the make targets
-- `doc/design_review.rst`: the review findings and the test or run covering
-  each
+- `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
 - `doc/floorplan.rst`, `doc/layout_flow.rst`, `doc/checks.rst`: the floorplan,
   the layout stages and the project's own checks
 - `doc/metal_only_spares.rst`: each spare that the metal-only change uses
-- `eco/`, `lp/`, `sp/`, `mo/`: each revision's patches and stages, described
-  in its `README.rst`
+- `eco/`, `lp/`, `sp/`, `mo/`: each revision's patches and stages
 - `runs/README.rst`: the table of runs, with a record of each run that
   decided something
 - `tb/README.rst`: the testbench runs
