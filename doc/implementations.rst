@@ -637,7 +637,12 @@ rebuilt.
 The placed cells of the whole block are 4 x 19,541 + 13,430 + 14,590 =
 106,184 (111,503 in the ECO revision). The tile has more cells than the ECO
 revision's in less area, since the small gates take the place of larger
-ones. @OWNCHECKS@
+ones. The own checks pass but for the boundary clock spread, 48.5 ps at the
+slow corner between ``u_tile3`` and the aggregator against 40 ps, listed in
+``signoff/pending`` (open items, section *Boundary clock spread of the area
+recovery*); the other pairs are within 38.1 ps, flat timing reads +53.0 ps of
+setup and +7.4 ps of hold, the IR split 2.488% together, SLVT 5.8 / 0.2 /
+0.5% of cells (R29).
 
 Area by class
 ~~~~~~~~~~~~~

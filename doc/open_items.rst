@@ -2,8 +2,8 @@ Open items
 ==========
 
 ``signoff/pending`` holds the low-power implementation's setup goal at each of
-its three levels and the changed tile's ``[frozen]`` M1 item, a ``tool:`` row,
-and nothing else. The items below are open, worst first, and each gives the
+its three levels, the changed tile's ``[frozen]`` M1 item, a ``tool:`` row, and
+the area recovery's boundary clock spread, and nothing else. The items below are open, worst first, and each gives the
 run that measured its figures.
 
 Frozen M1 of the changed tile
@@ -19,6 +19,25 @@ base layer the same, and V1 and M2 to M6 changed; the DEF layer check finds no
 M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build and in
 R28, and counted the same 184 changes.
+
+Boundary clock spread of the area recovery
+------------------------------------------
+
+The project's boundary clock spread check fails in the area recovery at one
+pair: 48.5 ps at the slow corner between ``u_tile3``'s message link registers
+(298.1 ps) and the aggregator's input FIFO ready registers (346.6 ps), against
+the specification's 40 ps (R29); every other pair is within 38.1 ps. The
+aggregator's 6x leaf buffers widen its own register range from 22.9 to
+28.6 ps, and the top's trim delayed the aggregator by one buffer but not
+``u_tile3``, which it judged 9.4 ps early against the top's registers alone.
+The row ``check-clock-skew-ar`` in ``signoff/pending`` holds it, so the area
+recovery is not signed off although the sign-off command passes its three
+configurations. One fix was tried and not kept: a skew bound of 20 ps in the aggregator's
+tree spread its registers over 33.1 ps at the top's tree stage, wider than
+before, and added 28 um2 of cells (R29). 12x leaves in the aggregator would
+cost about 0.04 mW, which its power goal cannot take (26.040 of 26.078 mW), so
+the next attempt is a trim at the top that counts the aggregator's registers
+at each tile.
 
 Area recovery not yet in a release
 ----------------------------------

@@ -388,6 +388,15 @@ that stage.
      - 0
      - 0
      - as R27
+   * - R29
+     - eue_tile_ar / eue_agg_ar / eue_top_ar
+     - area table, trials to detailed routing, outlines fixed, whole runs with --record: PASS at all three after the aggregator's banks moved onto the ECO revision's track grid; own checks pass but the boundary clock spread (48.5 ps at u_tile3 / u_agg, pending)
+     - +36.0 / +43.6 / +114.1
+     - 0
+     - +7.4 / +7.6 / +10.4
+     - 0 after 25% of M2 and 15% of M4 held back in the aggregator
+     - 0 (6 M4 line-end markers at the top before the banks moved)
+     - 56.06% / 56.09% / 77,585
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

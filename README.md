@@ -17,7 +17,7 @@ was made (revision 3), and in an area recovery on smaller outlines.
 <img src="doc/images/eue_top_final.png" width="400" alt="Final layout of eue_top">
 
 The picture (`flow/picture.tcl`, 800 pixels) shows the final layout of the
-800 MHz top in run R21, which the ECO revision's top shares: the four tiles in
+800 MHz top of R21, which the ECO revision's top shares: the four tiles in
 two rows, and the top region and the aggregator in the band between them. The
 other tops are in `doc/implementations.rst`, the partitions in
 `doc/floorplan.rst`.
@@ -35,8 +35,9 @@ run, wall time and hash comparison are in `doc/releases.rst`.
 
 The area recovery (`eue_*_ar`), the ECO revision's RTL with 6.3%, 11.5% and
 19.9% less cell area at tile, aggregator and top and a 2.6% smaller die,
-passes in whole runs of R29 (settings of commit 122585c) but is not yet in a
-release.
+passes the sign-off command in whole runs of R29 (settings of commit 122585c),
+but is not signed off: the own check of boundary clock spread reads 48.5 ps
+against 40 ps (`signoff/pending`), and no release has built it.
 
 | configuration | level | verdict (R28 unless named) |
 |---|---|---|
@@ -58,7 +59,7 @@ release.
 | `eue_top_mo` | spare-cell top with four changed tiles | SIGNOFF OPEN: its partition open |
 | `eue_tile_ar` | area-recovery tile | SIGNOFF PASS (R29, not yet released) |
 | `eue_agg_ar` | area-recovery aggregator | SIGNOFF PASS (R29, not yet released) |
-| `eue_top_ar` | area-recovery top | SIGNOFF PASS (R29, not yet released) |
+| `eue_top_ar` | area-recovery top | SIGNOFF PASS (R29, not yet released); own spread check fails |
 
 ## Targets against results at 800 MHz
 
@@ -94,27 +95,28 @@ revision's, are in `doc/implementations.rst`.
 
 ## Open items
 
-Each item is described in full in `doc/open_items.rst`, worst first:
+In full in `doc/open_items.rst`, worst first:
 
-- [Frozen M1 of the changed tile](doc/open_items.rst#frozen-m1-of-the-changed-tile), a `tool:` row (184 VIA12 counted as M1)
-- [Area recovery not yet in a release](doc/open_items.rst#area-recovery-not-yet-in-a-release) (R29 whole runs)
+- [Frozen M1 of the changed tile](doc/open_items.rst#frozen-m1-of-the-changed-tile), a `tool:` row (184 VIA12 read as M1)
+- [Boundary clock spread of the area recovery](doc/open_items.rst#boundary-clock-spread-of-the-area-recovery) (48.5 ps, limit 40)
+- [Area recovery not yet in a release](doc/open_items.rst#area-recovery-not-yet-in-a-release)
 - [Thin hold in the spare-cell partitions](doc/open_items.rst#thin-hold-in-the-spare-cell-partitions) (+4.0 ps)
 - [The change's logic has no mutant of its own](doc/open_items.rst#the-change-s-logic-has-no-mutant-of-its-own)
 - [Spares at the top above 2%](doc/open_items.rst#spares-at-the-top-above-2) (2.38%)
 - [No noise cures in the area recovery](doc/open_items.rst#no-noise-cures-in-the-area-recovery), crosstalk not analysed
-- [Thin margins of the area recovery](doc/open_items.rst#thin-margins-of-the-area-recovery) (tile cell area 0.27%, aggregator power 0.15%)
+- [Thin margins of the area recovery](doc/open_items.rst#thin-margins-of-the-area-recovery)
 - [Sampled design-rule windows](doc/open_items.rst#sampled-design-rule-windows)
 - [Low-power setup goal not met](doc/open_items.rst#low-power-setup-goal-not-met) (0 ps against +10 ps)
 - [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (24 of 30 under a bar of 26)
 - [Low-power figures are estimates](doc/open_items.rst#low-power-figures-are-estimates)
-- [Mutant aim not reached](doc/open_items.rst#mutant-aim-not-reached), with the survivors
+- [Mutant aim not reached](doc/open_items.rst#mutant-aim-not-reached)
 - [Hold margin](doc/open_items.rst#hold-margin) (+7.3 ps in the ECO tile, +5.0 ps at 900 MHz)
-- [Hand-off constraints](doc/open_items.rst#hand-off-constraints) (an output path's slack differs by up to 4.6 ps)
+- [Hand-off constraints](doc/open_items.rst#hand-off-constraints) (output paths up to 4.6 ps off)
 - [Equivalence](doc/open_items.rst#equivalence), proved in two steps with two relaxations
-- [Clock-gate watches](doc/open_items.rst#clock-gate-watches) outside the sign-off benches
-- [ECO configuration](doc/open_items.rst#eco-configuration) lists 13 removed gates by name
-- [SRAM views](doc/open_items.rst#sram-views), typical only, so SRAM path figures are estimates
-- [Reproducibility](doc/open_items.rst#reproducibility) of the layouts from release to release
+- [Clock-gate watches](doc/open_items.rst#clock-gate-watches) outside sign-off
+- [ECO configuration](doc/open_items.rst#eco-configuration), 13 removed gates by name
+- [SRAM views](doc/open_items.rst#sram-views), typical only
+- [Reproducibility](doc/open_items.rst#reproducibility) of layouts between releases
 
 ## Using the repository
 
@@ -147,7 +149,6 @@ described in `doc/usage.rst`.
 - `doc/interface.rst`: every port and register of both revisions
 - `doc/implementations.rst`: the results of every implementation side by side
 - `doc/releases.rst`: every release with its run, commit and wall time
-- `doc/open_items.rst`: the open items in full
 - `doc/usage.rst`: the make targets
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
