@@ -32,12 +32,14 @@ aggregator's 6x leaf buffers widen its own register range from 22.9 to
 ``u_tile3``, which it judged 9.4 ps early against the top's registers alone.
 The row ``check-clock-skew-ar`` in ``signoff/pending`` holds it, so the area
 recovery is not signed off although the sign-off command passes its three
-configurations. One fix was tried and not kept: a skew bound of 20 ps in the aggregator's
-tree spread its registers over 33.1 ps at the top's tree stage, wider than
-before, and added 28 um2 of cells (R29). 12x leaves in the aggregator would
-cost about 0.04 mW, which its power goal cannot take (26.040 of 26.078 mW), so
-the next attempt is a trim at the top that counts the aggregator's registers
-at each tile.
+configurations. Two fixes were tried and not kept (R29): a skew bound of 20 ps in the
+aggregator's tree spread its registers over 33.1 ps at the top's tree stage,
+wider than before, and added 28 um2 of cells; and the top's trim taking the
+aggregator first left the tiles' trims as they were, since the middle of the
+registers across each tile is set by the top's own. 12x leaves in the
+aggregator would cost about 0.04 mW, which its power goal cannot take (26.040
+of 26.078 mW). The next attempt is a trim that weighs each boundary by its
+own pairs, such as ``u_tile3`` against the aggregator's message FIFOs.
 
 Area recovery not yet in a release
 ----------------------------------

@@ -223,6 +223,10 @@ kept: the aggregator's tree held to 20 ps of skew in place of 30. At the top's
 tree stage its registers then spread from 219.4 to 252.5 ps (33.1 ps, wider
 than before), its cells grew by 28 um2 (1,817.1 um2), and the trim moved its
 buffer from the aggregator to ``u_tile3``; the layouts went back to the
-committed settings, whose hashes are listed above.
+committed settings, whose hashes are listed above. A second was tried and
+not kept: the top's trim taking the aggregator first, so that each tile counts
+the trimmed aggregator. The tiles' trims came out as before (``u_tile3`` 9.4 ps
+early, no buffer), since the middle of the registers across each tile is set
+by the top's own registers, and the top's layout routed as before.
 The 12x leaf buffers in the aggregator would cost about 0.04 mW of clock
 power, which its power goal (26.078 mW, 26.040 mW now) cannot take.
