@@ -230,3 +230,7 @@ early, no buffer), since the middle of the registers across each tile is set
 by the top's own registers, and the top's layout routed as before.
 The 12x leaf buffers in the aggregator would cost about 0.04 mW of clock
 power, which its power goal (26.078 mW, 26.040 mW now) cannot take.
+
+CI, rehearsed on a clean checkout of commit 2c990ca with an empty build folder
+and an empty home folder, passed in 16 min 9 s; it runs no check of the area
+recovery.
