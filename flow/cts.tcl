@@ -288,6 +288,16 @@ if {[dict size $balance_targets] > 0} {
     foreach placement $placements {
       set instance [lindex $placement 0]
       set clock_pin [[$block findInst $instance] findITerm clk]
+
+      # A level's settings may give an instance the offset by which its port
+      # registers arrive later in the flat timing of the routed design than this
+      # estimate reads them (balance_offsets, in ps); none is the default.
+      set target [dict get $balance_targets $partition slow]
+      if {[info exists ::balance_offsets] && [dict exists $::balance_offsets $instance]} {
+        set target [expr {$target + [dict get $::balance_offsets $instance]}]
+        puts [format "cts: %s port registers read %.1f ps later, by the level's offset" \
+          $instance [dict get $::balance_offsets $instance]]
+      }
       set untrimmed {}
       foreach other $instances {
         if {![dict exists $trimmed_targets $other]} {

@@ -201,19 +201,19 @@ eue_top_900,timed_endpoints,15738
 eue_top_900,wire_length_um,243276
 eue_top_ar,bench_edge_cycles,7.999
 eue_top_ar,bench_edge_cycles_pruned,8
-eue_top_ar,cell_area_um2,2071.96
+eue_top_ar,cell_area_um2,2071.06
 eue_top_ar,core_area_um2,77585.4
 eue_top_ar,die_area_um2,77585.4
 eue_top_ar,excepted_endpoints,372
 eue_top_ar,exceptions,20
-eue_top_ar,hold_slack_ns,0.010433
+eue_top_ar,hold_slack_ns,0.010239
 eue_top_ar,max_delays_ns,11.25
 eue_top_ar,period_ns,1.25
-eue_top_ar,power_mw,160.828
-eue_top_ar,setup_slack_ns,0.114089
+eue_top_ar,power_mw,160.826
+eue_top_ar,setup_slack_ns,0.115266
 eue_top_ar,synth_cells,10468
 eue_top_ar,timed_endpoints,15738
-eue_top_ar,wire_length_um,234509
+eue_top_ar,wire_length_um,234515
 eue_top_eco,bench_edge_cycles,7.999
 eue_top_eco,bench_edge_cycles_pruned,8
 eue_top_eco,cell_area_um2,2585.81
