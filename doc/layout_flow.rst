@@ -116,7 +116,10 @@ every register across its boundaries. Where the partition comes early,
 each brings the two closer. The log tells the offset before and after
 (``cts: u_agg port registers 24.9 ps before the registers across its boundary,
 7.4 ps after 1 buffers``). A partition that comes late is only reported. Flat
-timing across the levels is the final check of the spread.
+timing across the levels is the final check of the spread. A level's settings
+may give an instance an offset in ps (``balance_offsets``), by which its port
+registers count later than the estimate reads them; only the area recovery's
+top sets one (section *Area recovery*).
 
 The partitions are trimmed in the order of ``partitions`` in the level's
 settings, the tiles first. A partition that is already trimmed counts across
@@ -653,10 +656,18 @@ settings:
        the pair gap at 9.8 um, and M4 by one with 20% held back; at places off
        the 0.432 um grid the router left 33 M4 line ends 38 nm from bank 1's
        pin vias (R29)
+   * - top
+     - ``balance_offsets``: the clock trim counts the aggregator's port
+       registers 25.6 ps later than its placement estimate reads them
+     - the estimate read them 2.7 ps early after the trim, and the flat
+       timing of the routed design 22.9 ps late, so the trim's buffer put
+       the aggregator 48.5 ps from ``u_tile3`` at the slow corner (R29);
+       without the buffer the widest boundary is 31.5 ps (R30)
 
 The stages keep their other settings, and a build without these settings
 behaves as before: the default list of barred cells, no tool settings file,
-the one hold buffer for every pad and an unchanged pin copy.
+the one hold buffer for every pad, an unchanged pin copy and no trim
+offset.
 
 Metal-only change
 -----------------

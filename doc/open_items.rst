@@ -2,9 +2,9 @@ Open items
 ==========
 
 ``signoff/pending`` holds the low-power implementation's setup goal at each of
-its three levels, the changed tile's ``[frozen]`` M1 item, a ``tool:`` row, and
-the area recovery's boundary clock spread, and nothing else. The items below are open, worst first, and each gives the
-run that measured its figures.
+its three levels and the changed tile's ``[frozen]`` M1 item, a ``tool:`` row,
+and nothing else. The items below are open, worst first, and each gives the run
+that measured its figures.
 
 Frozen M1 of the changed tile
 -----------------------------
@@ -20,26 +20,23 @@ M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build and in
 R28, and counted the same 184 changes.
 
-Boundary clock spread of the area recovery
-------------------------------------------
+Measured clock trim offset of the area recovery
+-----------------------------------------------
 
-The project's boundary clock spread check fails in the area recovery at one
-pair: 48.5 ps at the slow corner between ``u_tile3``'s message link registers
-(298.1 ps) and the aggregator's input FIFO ready registers (346.6 ps), against
-the specification's 40 ps (R29); every other pair is within 38.1 ps. The
-aggregator's 6x leaf buffers widen its own register range from 22.9 to
-28.6 ps, and the top's trim delayed the aggregator by one buffer but not
-``u_tile3``, which it judged 9.4 ps early against the top's registers alone.
-The row ``check-clock-skew-ar`` in ``signoff/pending`` holds it, so the area
-recovery is not signed off although the sign-off command passes its three
-configurations. Two fixes were tried and not kept (R29): a skew bound of 20 ps in the
-aggregator's tree spread its registers over 33.1 ps at the top's tree stage,
-wider than before, and added 28 um2 of cells; and the top's trim taking the
-aggregator first left the tiles' trims as they were, since the middle of the
-registers across each tile is set by the top's own. 12x leaves in the
-aggregator would cost about 0.04 mW, which its power goal cannot take (26.040
-of 26.078 mW). The next attempt is a trim that weighs each boundary by its
-own pairs, such as ``u_tile3`` against the aggregator's message FIFOs.
+The area recovery's boundary clock spread read 48.5 ps in R29, against the
+specification's 40 ps, and was closed in R30 (worst 31.5 ps, ``top / u_agg``
+at the slow corner) by the third fix tried: the top's partition clock trim
+counts the aggregator's port registers 25.6 ps later than its placement
+estimate reads them, the disagreement between that estimate and the flat
+timing of R29's routed design (two fixes before it were tried and not kept,
+R29). The offset is a figure measured on R29's layouts, set in the area
+recovery's top settings. A change of the aggregator's or the top's layout can
+move the disagreement, and no stage measures it again: only the spread check,
+which reads the flat timing after sign-off, would show a miss. The estimate's
+error was traced in part (the aggregator's short clock branch at the top gains
+less from routing than the tiles' long ones, 10.4 against 16.6 to 18.9 ps); the
+rest, in how the partitions' registers arrive in the flat timing against their
+views' insertion figures, is not separated.
 
 Area recovery not yet in a release
 ----------------------------------

@@ -204,7 +204,7 @@ slow corner and hold +7.4 ps at the fast corner, margins +10 and +3 ps), the IR
 split (2.064% + 0.424% = 2.488%) and the views (836 arcs in corner order). The
 floorplan check passed on each placed level and held the final tile and
 aggregator at 56.1% (56% +-0.5). The boundary clock spread failed at one pair
-of the 40:
+of the 36:
 
 .. code-block:: text
 

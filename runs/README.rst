@@ -397,6 +397,15 @@ that stage.
      - 0 after 25% of M2 and 15% of M4 held back in the aggregator
      - 0 (6 M4 line-end markers at the top before the banks moved)
      - 56.06% / 56.09% / 77,585
+   * - R30
+     - eue_top_ar
+     - the top's partition clock trim with the aggregator's measured offset (25.6 ps), top again from its floorplan, whole run with --record: PASS; boundary clock spread within 31.5 ps (was 48.5), the pending row removed
+     - +115.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 77,585
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
