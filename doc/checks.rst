@@ -96,12 +96,14 @@ Checks
        every mode and corner
    * - ``check-release``
      - the netlists and final layouts of the five 800 MHz configurations,
-       of the three 900 MHz grade configurations, and of the spare-cell
-       revision and the metal-only change
+       of the three 900 MHz grade configurations, of the spare-cell
+       revision and the metal-only change, and of the area recovery
      - each file's sha256 equals the one in ``flow/release_800.sha256``,
        taken from a rebuild of release 1.1, in ``flow/release_900.sha256``,
-       taken from release 1.2's build (R21), or in
-       ``flow/release_spare.sha256``, taken from release 1.4's build (R27)
+       taken from release 1.2's build (R21), in
+       ``flow/release_spare.sha256``, taken from release 1.4's build (R27),
+       or in ``flow/release_area.sha256``, taken from release 1.5's build
+       (R31)
    * - ``check-ir-split``
      - each level's ``report.json`` of a whole sign-off run of the current
        ``6_final.def``

@@ -101,9 +101,10 @@ The other targets are:
        them
    * - ``make check-release``
      - compares the netlists and final layouts of the five 800 MHz
-       configurations, the three grade configurations, and the spare-cell
-       revision and the change with ``flow/release_800.sha256``,
-       ``flow/release_900.sha256`` and ``flow/release_spare.sha256`` (24
+       configurations, the three grade configurations, the spare-cell
+       revision and the change, and the area recovery with
+       ``flow/release_800.sha256``, ``flow/release_900.sha256``,
+       ``flow/release_spare.sha256`` and ``flow/release_area.sha256`` (30
        files)
    * - ``make equivalence-900``, ``make equivalence-lp``
      - proves the grade's or the low-power implementation's placed tile equal
