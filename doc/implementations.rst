@@ -521,10 +521,10 @@ Area recovery
 The area recovery is the ECO revision at 800 MHz laid out again for die area
 (``eue_tile_ar``, ``eue_agg_ar``, ``eue_top_ar``), from the ECO revision's RTL
 unchanged, on outlines fixed from its trial (specification, section *Area
-recovery*). The ECO revision's figures are from run R21, which R28 rebuilt byte
-for byte; the area recovery's are from the whole runs of run R29 on the
-layouts that the settings of commit 122585c give, which no release has yet
-rebuilt.
+recovery*). The ECO revision's figures are from run R21, which R28 and R31 rebuilt
+byte for byte; the area recovery's are from release 1.5's run R31 (commit
+37475c2), whose tile and aggregator equal R29's byte for byte, and whose top
+equals R30's, laid out again with the aggregator's clock trim offset.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +544,7 @@ rebuilt.
      - 2,021.7
      - 1,789.1 (-11.5%)
      - 2,585.8
-     - 2,072.0 (-19.9%)
+     - 2,071.1 (-19.9%)
    * - die (um)
      - ceiling 10,790 / 13,890 / 77,650 um2
      - 151.794 x 73
@@ -576,7 +576,7 @@ rebuilt.
      - 14,469
      - 13,430
      - 19,094
-     - 14,590
+     - 14,575
    * - setup at SS
      - +10 ps
      - +29.8 ps
@@ -584,7 +584,7 @@ rebuilt.
      - +41.6 ps
      - +43.6 ps
      - +136.6 ps
-     - +114.1 ps
+     - +115.3 ps
    * - hold at FF
      - +3 ps
      - +7.3 ps
@@ -592,7 +592,7 @@ rebuilt.
      - +9.7 ps
      - +7.6 ps
      - +10.1 ps
-     - +10.4 ps
+     - +10.2 ps
    * - ``power_mw`` (typical)
      - the ECO revision's at most
      - 28.917 mW
@@ -600,7 +600,7 @@ rebuilt.
      - 26.078 mW
      - 26.040 mW
      - 162.943 mW
-     - 160.828 mW
+     - 160.826 mW
    * - clock tree power
      -
      - 1.188 mW
@@ -608,7 +608,7 @@ rebuilt.
      - 0.428 mW
      - 0.386 mW
      - 0.941 mW
-     - 0.691 mW
+     - 0.690 mW
    * - IR drop
      - 0.6% a partition
      - 0.39%
@@ -634,20 +634,19 @@ rebuilt.
      - 98.1%, 97.1%
      - 98.1%, 97.1%
 
-The placed cells of the whole block are 4 x 19,541 + 13,430 + 14,590 =
-106,184 (111,503 in the ECO revision). The tile has more cells than the ECO
+The placed cells of the whole block are 4 x 19,541 + 13,430 + 14,575 =
+106,169 (111,503 in the ECO revision). The tile has more cells than the ECO
 revision's in less area, since the small gates take the place of larger
-ones. The own checks pass but for the boundary clock spread, 48.5 ps at the
-slow corner between ``u_tile3`` and the aggregator against 40 ps, listed in
-``signoff/pending`` (open items, section *Boundary clock spread of the area
-recovery*); the other pairs are within 38.1 ps, flat timing reads +53.0 ps of
-setup and +7.4 ps of hold, the IR split 2.488% together, SLVT 5.8 / 0.2 /
-0.5% of cells (R29).
+ones. The own checks pass (R31): the boundary clock spread within 31.5 ps
+(``top / u_agg`` at the slow corner, limit 40 ps; 48.5 ps in R29 before the
+top's clock trim offset of R30), flat timing +53.0 ps of setup and +7.4 ps of
+hold, the IR split 2.488% together, SLVT 5.8 / 0.2 / 0.5% of cells.
 
 Area by class
 ~~~~~~~~~~~~~
 
-``make area-table`` on both revisions' final netlists (um2, ECO revision then
+``make area-table`` on the ECO revision's final netlists and
+``scripts/area_table.py`` on the area recovery's of R31 (um2, ECO revision then
 area recovery):
 
 .. list-table::
@@ -668,15 +667,15 @@ area recovery):
    * - clock tree buffers
      - 70.1 / 52.5
      - 42.3 / 30.0
-     - 61.7 / 45.0
+     - 61.7 / 44.9
    * - hold buffers
      - 135.2 / 110.4
      - 258.2 / 162.2
-     - 82.2 / 76.6
+     - 82.2 / 75.9
    * - repeaters
      - 87.0 / 99.9
      - 105.0 / 128.1
-     - 502.4 / 178.1
+     - 502.4 / 178.0
    * - combinational
      - 1,173.7 / 1,003.6
      - 697.2 / 549.8
@@ -696,12 +695,16 @@ by synthesis's count, for a worse estimate); 20% of M2 held back in the
 aggregator (two tracks of overflow); bank pairs that kept only the gap or
 stood off the 0.432 um grid (overflow, and M4 line ends 38 nm from bank 1's
 pin vias); the trial aggregator of 157.842 um (55.2% utilization); the top
-with the noise cures (2,441.9 um2 of own cells, over its goal).
+with the noise cures (2,441.9 um2 of own cells, over its goal). For the
+boundary clock spread (R29): a skew bound of 20 ps in the aggregator's tree
+(33.1 ps of register range, +28 um2) and the top's trim taking the aggregator
+first (the same trims); the third fix, the trim offset, was kept (R30).
 
 .. image:: images/eue_top_ar_final.png
    :alt: Final layout of the area recovery's top
 
-The area recovery's top, drawn by ``flow/picture.tcl`` from R29's final layout
+The area recovery's top, drawn by ``flow/picture.tcl`` from the final layout
+of R30, which R31 rebuilt byte for byte,
 at 780 pixels, the scale of the ECO revision's top in the README (800 pixels
 for 313.362 um): four tiles of 147.69 um, the aggregator of 155.466 um and the
 top region of 139.904 um in the band.

@@ -17,36 +17,8 @@ the cell pin that it lands on, so no metal-only change of these cells can pass
 spare-cell and the changed tile's GDS layer by layer and finds M1 and every
 base layer the same, and V1 and M2 to M6 changed; the DEF layer check finds no
 M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
-signed off. The check was tried again with signoff 1.6d on R27's build and in
-R28, and counted the same 184 changes.
-
-Measured clock trim offset of the area recovery
------------------------------------------------
-
-The area recovery's boundary clock spread read 48.5 ps in R29, against the
-specification's 40 ps, and was closed in R30 (worst 31.5 ps, ``top / u_agg``
-at the slow corner) by the third fix tried: the top's partition clock trim
-counts the aggregator's port registers 25.6 ps later than its placement
-estimate reads them, the disagreement between that estimate and the flat
-timing of R29's routed design (two fixes before it were tried and not kept,
-R29). The offset is a figure measured on R29's layouts, set in the area
-recovery's top settings. A change of the aggregator's or the top's layout can
-move the disagreement, and no stage measures it again: only the spread check,
-which reads the flat timing after sign-off, would show a miss. The estimate's
-error was traced in part (the aggregator's short clock branch at the top gains
-less from routing than the tiles' long ones, 10.4 against 16.6 to 18.9 ps); the
-rest, in how the partitions' registers arrive in the flat timing against their
-views' insertion figures, is not separated.
-
-Area recovery not yet in a release
-----------------------------------
-
-The area recovery passes every check in whole runs of its three
-configurations on the development build (R29), and its own checks and tile
-proof pass there, but no ``make release`` from a clean checkout has yet
-rebuilt it: release 1.4 (R28) is the last release, the new netlists and final
-layouts have no recorded hashes yet, and the wall time of a release with
-nineteen configurations is not measured. Release 1.5 is to carry it.
+signed off. The check was tried again with signoff 1.6d on R27's build, in
+R28 and in R31, and counted the same 184 changes each time.
 
 Thin hold in the spare-cell partitions
 --------------------------------------
@@ -84,8 +56,8 @@ after global routing then inserted 1 buffer in place of 2,009, most of them on
 nets over the partitions. No limit of the specification asks for those
 buffers, and the sign-off command judges slew and load against the Liberty and
 SDC limits and times without coupling, so crosstalk on the long top-level
-wires is not analysed anywhere; the top keeps +114.1 ps of setup and
-+10.4 ps of hold (R29).
+wires is not analysed anywhere; the top keeps +115.3 ps of setup and
++10.2 ps of hold (R31).
 
 Thin margins of the area recovery
 ---------------------------------
@@ -95,7 +67,25 @@ and the aggregator's power 26.040 mW against 26.078 mW (0.15%); a change that
 adds a few cells or a little switching would miss them. The tile's outline is
 147.69 um, the widest within the die ceiling: the outline formula at exactly
 56.0% gives 147.852 um and 10,793 um2, 3 um2 over it, so the tile stands at
-56.06% (R29).
+56.06% (R29, R31).
+
+Measured clock trim offset of the area recovery
+-----------------------------------------------
+
+The area recovery's boundary clock spread read 48.5 ps in R29, against the
+specification's 40 ps, and was closed in R30 (worst 31.5 ps, ``top / u_agg``
+at the slow corner) by the third fix tried: the top's partition clock trim
+counts the aggregator's port registers 25.6 ps later than its placement
+estimate reads them, the disagreement between that estimate and the flat
+timing of R29's routed design (two fixes before it were tried and not kept,
+R29). The offset is a figure measured on R29's layouts, set in the area
+recovery's top settings. A change of the aggregator's or the top's layout can
+move the disagreement, and no stage measures it again: only the spread check,
+which reads the flat timing after sign-off, would show a miss. The estimate's
+error was traced in part (the aggregator's short clock branch at the top gains
+less from routing than the tiles' long ones, 10.4 against 16.6 to 18.9 ps); the
+rest, in how the partitions' registers arrive in the flat timing against their
+views' insertion figures, is not separated.
 
 Sampled design-rule windows
 ---------------------------

@@ -24,22 +24,20 @@ other tops are in `doc/implementations.rst`, the partitions in
 
 ## Status
 
-Release 1.4 is commit 4f3caa7. Run R28, one `make release` from a clean
-checkout, gave SIGNOFF PASS with the release bars at the eleven released
-configurations: both 800 MHz revisions, the 900 MHz grade and the spare-cell
-revision. The low-power implementation and the metal-only change are not
-signed off. They end SIGNOFF OPEN on their rows in `signoff/pending`. The
-800 MHz figures below come from run R21 (commit 90cb3a3), and R25, R27 and
-R28 rebuilt those layouts byte for byte with the same figures. Each release's
-run, wall time and hash comparison are in `doc/releases.rst`.
+Release 1.5 is commit 37475c2. Run R31, one `make release` from a clean
+checkout, gave SIGNOFF PASS with the release bars at the fourteen released
+configurations: both 800 MHz revisions, the 900 MHz grade, the spare-cell
+revision and the area recovery. The low-power implementation and the
+metal-only change are not signed off. They end SIGNOFF OPEN on their rows in
+`signoff/pending`. The 800 MHz figures below come from run R21 (commit
+90cb3a3), and every release since rebuilt those layouts byte for byte. Each
+release's run, wall time and hash comparison are in `doc/releases.rst`.
 
-The area recovery (`eue_*_ar`), the ECO revision's RTL with 6.3%, 11.5% and
-19.9% less cell area at tile, aggregator and top and a 2.6% smaller die,
-passes the sign-off command in whole runs of R29 (settings of commit 122585c),
-but is not signed off: the own check of boundary clock spread reads 48.5 ps
-against 40 ps (`signoff/pending`), and no release has built it.
+The area recovery (`eue_*_ar`) is the ECO revision's RTL with 6.3%, 11.5% and
+19.9% less cell area at tile, aggregator and top and a 2.6% smaller die
+(R29 to R31, `doc/implementations.rst`).
 
-| configuration | level | verdict (R28 unless named) |
+| configuration | level | verdict (R31) |
 |---|---|---|
 | `eue_tile` | base tile | SIGNOFF PASS, release |
 | `eue_agg` | aggregator of both 800 MHz revisions | SIGNOFF PASS, release |
@@ -57,9 +55,9 @@ against 40 ps (`signoff/pending`), and no release has built it.
 | `eue_top_sp` | spare-cell top | SIGNOFF PASS, release |
 | `eue_tile_mo` | changed tile | SIGNOFF OPEN: the `[frozen]` M1 item, a `tool:` row |
 | `eue_top_mo` | spare-cell top with four changed tiles | SIGNOFF OPEN: its partition open |
-| `eue_tile_ar` | area-recovery tile | SIGNOFF PASS (R29, not yet released) |
-| `eue_agg_ar` | area-recovery aggregator | SIGNOFF PASS (R29, not yet released) |
-| `eue_top_ar` | area-recovery top | SIGNOFF PASS (R29, not yet released); own spread check fails |
+| `eue_tile_ar` | area-recovery tile | SIGNOFF PASS, release |
+| `eue_agg_ar` | area-recovery aggregator | SIGNOFF PASS, release |
+| `eue_top_ar` | area-recovery top | SIGNOFF PASS, release |
 
 ## Targets against results at 800 MHz
 
@@ -98,13 +96,12 @@ revision's, are in `doc/implementations.rst`.
 In full in `doc/open_items.rst`, worst first:
 
 - [Frozen M1 of the changed tile](doc/open_items.rst#frozen-m1-of-the-changed-tile), a `tool:` row (184 VIA12 read as M1)
-- [Boundary clock spread of the area recovery](doc/open_items.rst#boundary-clock-spread-of-the-area-recovery) (48.5 ps, limit 40)
-- [Area recovery not yet in a release](doc/open_items.rst#area-recovery-not-yet-in-a-release)
 - [Thin hold in the spare-cell partitions](doc/open_items.rst#thin-hold-in-the-spare-cell-partitions) (+4.0 ps)
 - [The change's logic has no mutant of its own](doc/open_items.rst#the-change-s-logic-has-no-mutant-of-its-own)
 - [Spares at the top above 2%](doc/open_items.rst#spares-at-the-top-above-2) (2.38%)
 - [No noise cures in the area recovery](doc/open_items.rst#no-noise-cures-in-the-area-recovery), crosstalk not analysed
 - [Thin margins of the area recovery](doc/open_items.rst#thin-margins-of-the-area-recovery)
+- [Measured clock trim offset of the area recovery](doc/open_items.rst#measured-clock-trim-offset-of-the-area-recovery)
 - [Sampled design-rule windows](doc/open_items.rst#sampled-design-rule-windows)
 - [Low-power setup goal not met](doc/open_items.rst#low-power-setup-goal-not-met) (0 ps against +10 ps)
 - [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (24 of 30 under a bar of 26)
