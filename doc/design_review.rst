@@ -663,7 +663,7 @@ R27.
 For the area recovery (A1 to A3), the three configurations hold die-area goals
 of the tight window around each fixed outline (10,781.4, 13,681.0 and
 77,585.4 um2), under the locked ceilings, and pass them in their whole runs
-of R29 (A1, A2). The project's outline check holds the top at 1.202:1 within
+of R29 and of the release run R31 (A1, A2). The project's outline check holds the top at 1.202:1 within
 1.15 to 1.25 (A2). The RTL is the ECO revision's, unchanged; ``make
 equivalence-ar`` proves the placed tile equal to it in two steps, and the
 ``rtl`` and ``equiv`` checks of the three configurations pass (A3).

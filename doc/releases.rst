@@ -40,16 +40,40 @@ one, runs without the release bars and is not signed off.
      - the spare-cell revision, and the metal-only change (OPEN on a ``tool:``
        row), the released databases unchanged (first run R27 on 894bc42,
        which did not land)
+   * - 1.5
+     - R31
+     - 37475c2
+     - the area recovery, the released databases unchanged
 
-The next release, 1.5, is to carry the area recovery (``eue_tile_ar``,
-``eue_agg_ar``, ``eue_top_ar``) with nineteen configurations. Its layouts pass
-in whole runs of R29, not yet in a release run. ``make signoff`` starts the
-area recovery's three runs right after the base partitions', so that its top's
-run does not stand alone at the end. R28 took 3 h 35 min with three runs side
-by side at five jobs each (15 threads on the machine's 15 cores, 27.8 GiB at
-most); the three new runs took 22, 19 and 24 minutes of wall time in R29 at 5,
-5 and 14 jobs, which at three side by side adds about 22 minutes, about 4 h in
-all, within the 4 h 30 min aimed at. The release run itself will measure it.
+Release 1.5
+-----------
+
+Release 1.5 adds the area recovery of the ECO revision at 800 MHz
+(``eue_tile_ar``, ``eue_agg_ar``, ``eue_top_ar``), signed off at every level:
+6.3%, 11.5% and 19.9% less cell area at tile, aggregator and top, on outlines
+fixed from its trial (a 2.6% smaller die). Every configuration of release 1.4
+is released as before.
+
+Run R31, one ``make release`` from a clean checkout of commit 37475c2 with an
+empty build folder and an empty home folder, rebuilt every level of every
+configuration to GDS and gave SIGNOFF PASS with the release bars at the
+fourteen released configurations, and SIGNOFF OPEN at the three low-power
+ones (their setup goal) and at ``eue_tile_mo`` and ``eue_top_mo`` (the
+``[frozen]`` M1 item), which have a row in ``signoff/pending`` and so ran
+without the release bars. ``make check-release`` found all 24 recorded
+netlists and final layouts byte for byte those of releases 1.1, 1.2 and 1.4.
+
+Every own check passed on all seven builds, the area recovery's boundary
+clock spread within 31.5 ps, and the placed tiles of the grade, the low-power
+implementation, the spare-cell revision and the area recovery and the routed
+changed tile were proved equal to their RTL. It took 4 h 24 min 20 s of wall
+time with three sign-off runs side by side
+at five jobs each (15 threads on the machine's 15 cores), within the 4 h 30 min
+aimed at but not well inside it, with 7.8 GiB of peak resident memory in one process and at most
+26.6 GiB in use on the machine.
+``make handoff`` then wrote the views of every build from R31's build (231
+files), and every hand-off SDC passed its check in a fresh timer (84
+sessions, within 0.884 ps of the sign-off figures).
 
 Release 1.4
 -----------

@@ -12,10 +12,10 @@ the project's gate watches, revision 3's model self-tests and testbench, the
 design rules, testbench, coverage and mutants of the sign-off command on the
 RTL of every level, the tile's flow through placement and the equivalence
 proof of its placed netlist against the RTL, the early sign-off checks of
-every placed level, and the floorplan check. It took 19 min 33 s in the last
-rehearsal on a clean checkout with an empty home folder (commit 4f3caa7), on a
-machine that the release run R28 shared, and 17 min 2 s alone on commit
-ec2db12, which adds only documents and run records to it. CI failed on commit
+every placed level, and the floorplan check. It took 16 min 42 s in a
+rehearsal on a clean checkout with an empty home folder (commit 32666b1), on a
+machine that the release run R31 shared, 19 min 33 s on commit 4f3caa7 beside
+R28, and 17 min 2 s alone on commit ec2db12. CI failed on commit
 4bd848b, whose generated case folder held a hand-edited README and the
 planted-fault script; both were set right before R28.
 

@@ -406,6 +406,15 @@ that stage.
      - 0
      - 0
      - 77,585
+   * - R31
+     - all nineteen
+     - make release (release 1.5), PASS at fourteen, OPEN at the three low-power ones and the two metal-only ones; every own check passed; 4 h 24 min 20 s
+     - as R21, R24, R26, R29 and R30
+     - 0
+     - as R21, R24, R26, R29 and R30
+     - 0
+     - 0
+     - as R21, R24, R26, R29 and R30
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
