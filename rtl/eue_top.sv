@@ -44,6 +44,7 @@ module eue_top (
   logic         response_error;
   logic         core_alive;
   logic         access_valid;
+  logic         access_cancel;
   logic [9:0]   access_address;
   logic         access_write;
   logic [31:0]  access_wdata;
@@ -171,6 +172,7 @@ module eue_top (
     .response_error  (response_error),
     .core_alive      (core_alive),
     .access_valid    (access_valid),
+    .access_cancel   (access_cancel),
     .access_address  (access_address),
     .access_write    (access_write),
     .access_wdata    (access_wdata),
@@ -184,6 +186,7 @@ module eue_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .access_valid      (access_valid),
+    .access_cancel     (access_cancel),
     .access_address    (access_address),
     .access_write      (access_write),
     .access_wdata      (access_wdata),

@@ -16,6 +16,7 @@ module eue_top_bridge (
   output logic [9:0]  access_address,
   output logic        access_write,
   output logic [31:0] access_wdata,
+  output logic        access_cancel,
   input  logic        access_done,
   input  logic [31:0] access_rdata,
   input  logic        access_error
@@ -44,6 +45,12 @@ module eue_top_bridge (
 
   assign request_rise = (state == IDLE) & request_sync & ~request_seen;
   assign finish = (state == BUSY) & access_done;
+
+  // Tell the control logic that the request of the running access has
+  // fallen, which only an APB reset does before the acknowledge. An access
+  // that still waits for a pass, a drain or the loader then ends without
+  // effect, so the next request is taken a few cycles after the reset.
+  assign access_cancel = (state == BUSY) & (dropped | ~request_sync);
 
   // Run one access per rising request
   // A request seen high when the reset ends is not taken as new, since the

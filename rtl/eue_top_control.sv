@@ -4,6 +4,7 @@ module eue_top_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        access_valid,
+  input  logic        access_cancel,
   input  logic [9:0]  access_address,
   input  logic        access_write,
   input  logic [31:0] access_wdata,
@@ -202,15 +203,24 @@ module eue_top_control (
           end
         end
       end
+      // HOLD and CONFIG_WAIT end an access whose request has fallen, without
+      // effect. Once its broadcast has begun, an access runs to its end,
+      // which takes a few cycles, since no pass or drain runs then.
       HOLD: begin
-        if (load_idle && (&fill_idle)) begin
+        if (access_cancel) begin
+          access_done = 1'b1;
+          state_next = IDLE;
+        end else if (load_idle && (&fill_idle)) begin
           access_done = 1'b1;
           execute = 1'b1;
           state_next = IDLE;
         end
       end
       CONFIG_WAIT: begin
-        if (!pass_running && !drain_running) begin
+        if (access_cancel) begin
+          access_done = 1'b1;
+          state_next = IDLE;
+        end else if (!pass_running && !drain_running) begin
           broadcast_begin = 4'b0001;
           state_next = BROADCAST;
         end

@@ -2027,9 +2027,14 @@ package eue_tb_env_pkg;
       pulse_apb_reset(APB_RESET_CYCLES);
 
       // Start an access in the first cycle after the reset
+      // The reset ends the held read, so the pass still runs when it is served.
       apb_access(1'b0, ADDR_STATUS, 32'd0);
       if (apb_error !== 1'b0 || $isunknown(apb_rdata)) begin
         fail($sformatf("STATUS read after an APB reset ended with pslverr %b and data 0x%08h", apb_error, apb_rdata));
+      end
+      if (apb_wait_cycles > APB_WAIT_AFTER_RESET || apb_rdata[STATUS_PASS] !== 1'b1) begin
+        fail($sformatf("STATUS read after an APB reset that ended a read held by a pass took %0d wait states and read 0x%08h",
+                       apb_wait_cycles, apb_rdata));
       end
       reg_write(ADDR_NODE_COUNT, 32'd1024);
       wait_idle("pass after a reset of a held read");
@@ -2038,6 +2043,41 @@ package eue_tb_env_pkg;
       expect_from_model(count);
       drain_and_check(count, "states after a reset of a held read");
       readout_and_check(MAX_NODES, "sums after a reset of a held read");
+
+      // Reset the APB domain while a tile-window read waits for a held drain
+      note("APB reset during a tile-window read held by a drain");
+      ed_abort = 1'b0;
+      ed_hold = 1'b0;
+      fork
+        collect_drain(count);
+        begin
+          send_command(OP_DRAIN, 0);
+          ed_hold = 1'b1;
+          bus.apb_psel = 1'b1;
+          bus.apb_penable = 1'b0;
+          bus.apb_pwrite = 1'b0;
+          bus.apb_paddr = ADDR_TILE_WINDOW;
+          apb_tick();
+          bus.apb_penable = 1'b1;
+          repeat (12) begin
+            apb_tick();
+            if (bus.apb_pready === 1'b1) begin
+              fail("tile-window read answered while the drain runs");
+            end
+          end
+          bus.apb_psel = 1'b0;
+          bus.apb_penable = 1'b0;
+          pulse_apb_reset(APB_RESET_CYCLES);
+          apb_access(1'b0, ADDR_STATUS, 32'd0);
+          if (apb_error !== 1'b0 || apb_wait_cycles > APB_WAIT_AFTER_RESET || apb_rdata[STATUS_DRAIN] !== 1'b1) begin
+            fail($sformatf("STATUS read after an APB reset that ended a read held by a drain ended with pslverr %b after %0d wait states and read 0x%08h",
+                           apb_error, apb_wait_cycles, apb_rdata));
+          end
+          ed_hold = 1'b0;
+        end
+      join
+      wait_idle("drain after a reset of a held read");
+      compare_drain(count, "states after a reset of a read held by a drain");
 
       // APB reset in each pclk cycle of a START access
       count = 12;

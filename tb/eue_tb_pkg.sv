@@ -37,6 +37,7 @@ package eue_tb_pkg;
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int APB_RESET_CYCLES  = 4;
+  localparam int APB_WAIT_AFTER_RESET = 16;
 
   // Clock gates and SRAMs at rest
   localparam int CLOCK_GATES = 121;
