@@ -27,7 +27,7 @@ include scripts/area.mk
 # Keep every stage's output, since later stages and checks read them
 .SECONDARY:
 
-.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci equivalence-placed signoff signoff-runs
+.PHONY: help ci cases model-test signoff-function signoff-early check-floorplan flow-ci equivalence-placed equivalence-top equivalence-tops signoff signoff-runs
 
 help:
 	@echo "make ci            checks run on every landing"
@@ -46,6 +46,7 @@ help:
 	@echo "make power-table   tabulate where the power goes, from the sign-off runs' reports"
 	@echo "make signoff       rebuild every level and run the sign-off and the own checks"
 	@echo "make release       make signoff with the release bars"
+	@echo "make equivalence-tops  prove every routed top equal to its RTL"
 	@echo "make handoff       write and check the hand-off views of every level in build/handoff"
 
 # Reference model and its cases
@@ -67,6 +68,13 @@ flow-ci: place-eue_tile
 # The placed tile's netlist against the RTL, through the synthesized netlist
 equivalence-placed: place-eue_tile
 	$(MAKE) equivalence-eue_tile EQ_NETLIST=6_place
+
+# Every routed top against its RTL, through its netlist. The ECO revision's
+# top is the base top's layout, and the changed top the spare-cell top's.
+equivalence-top: gds-eue_top
+	$(MAKE) equivalence-eue_top EQ_NETLIST=6_final
+
+equivalence-tops: equivalence-top $(addprefix equivalence-top-,900 lp sp ar)
 
 # Constraints and taps of every level on its placed layout
 signoff-early: place-eue_tile place-eue_agg place-eue_top
@@ -141,13 +149,14 @@ signoff-runs:
 
 # Every level of both revisions, the grade and the low-power implementation to
 # GDS, the sign-off runs, the comparison of the released databases with their
-# hashes, then the own checks and the equivalence of the grade's and the
-# low-power implementation's placed tiles with their RTL
+# hashes, then the own checks, the proofs of the other implementations' tiles
+# and the proofs of every routed top
 signoff:
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) check-release || status=1; \
 	$(MAKE) -j 4 own-checks own-checks-eco own-checks-900 own-checks-lp own-checks-sp own-checks-mo own-checks-ar || status=1; \
 	$(MAKE) equivalence-900 equivalence-lp equivalence-sp equivalence-mo equivalence-ar || status=1; \
+	$(MAKE) equivalence-tops || status=1; \
 	exit $${status:-0}
 
 # The release runs every check with its release bars, and nothing may be open

@@ -85,6 +85,10 @@ own-checks-$(1): $(GRADE_SRC_$(1))
 equivalence-$(1): $(GRADE_SRC_$(1)) $(GRADE_EQ_RTL_$(1))
 	$$(call grade_make,$(1)) equivalence-eue_tile EQ_NETLIST=$(or $(GRADE_PLACED_$(1)),6_place) \
 	  EQ_RTL_LIST=$(or $(GRADE_EQ_RTL_$(1)),$(call grade_build,$(1))/eue_tile/eue_tile.f)
+
+# The routed top against its own patched RTL, through its netlist
+equivalence-top-$(1): $(GRADE_SRC_$(1))
+	$$(call grade_make,$(1)) equivalence-eue_top EQ_NETLIST=6_final EQ_RTL_LIST=$(call grade_build,$(1))/eue_top/eue_top.f
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_checks,$(grade))))
-.PHONY: $(addprefix own-checks-,$(GRADES)) $(addprefix equivalence-,$(GRADES))
+.PHONY: $(addprefix own-checks-,$(GRADES)) $(addprefix equivalence-,$(GRADES)) $(addprefix equivalence-top-,$(GRADES))
