@@ -305,13 +305,18 @@ Counters
 up to and including the last edge-state write-back of any tile. A pass of 0
 edges reads 0.
 ``STALL_CYCLES`` counts the cycles of the pass in which at least one tile had
-an edge ready for its array and could not start or continue it. Both hold
-their value after the pass and are cleared by the next START.
+an edge ready for its array and could not start or continue it. Read during
+a pass, each gives the count so far. Both hold their value after the pass and
+are cleared by the next START.
 
 When ``STALL_CYCLES`` reads zero and each tile holds at least two edges, a
-pass over a graph and a pass over the same graph twice over differ by 8 cycles
-an edge in ``PASS_CYCLES``, to within one or two cycles, because the start and
-the end of a pass depend on gather contention.
+pass over a graph and a pass over the same graph twice over differ in
+``PASS_CYCLES`` by 32 cycles for each edge that the fullest tile gains (8
+cycles an edge when the edge count is a multiple of four), to within six
+cycles. The first edge of each tile waits for its two gathers, and each of
+them can wait up to three cycles for the other tiles at its node bank. Because
+the bank arbiters keep their state from one pass to the next, two passes over
+one graph can also differ by up to six cycles.
 
 Tile configuration window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -593,12 +598,14 @@ cases, and the end marker follows the last edge whether or not that edge's
 message was sent. A threshold of 0 therefore sends every message, as the base
 revision does, and a threshold of 128 or more sends none. Pruning changes no
 edge state, and a pass without stalls takes the same ``PASS_CYCLES`` at any
-threshold.
+threshold, to within the cycles by which two passes over one graph can differ
+(see Counters).
 
 Revision 3 compares feature ``f`` of the new state (``msg_data[8f+7:8f]``,
 0 to 127), where ``f`` is ``FEATURE``, with the threshold by the same rule.
 With ``FEATURE`` at 0 this is the ECO revision's rule, and a pass without
-stalls takes the same ``PASS_CYCLES`` at any select and threshold.
+stalls takes the same ``PASS_CYCLES`` at any select and threshold, to within
+the same cycles.
 
 Aggregator partition ports (``eue_agg``)
 ----------------------------------------

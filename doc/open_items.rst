@@ -204,7 +204,7 @@ changes:
      - arbiter pointers
      - round-robin order only: sums do not depend on the order of adds, and
        gather responses carry tags. In ``ordering``, 17 makes
-       ``PASS_CYCLES`` 0x2D in place of 0x2B, within the two cycles that the
+       ``PASS_CYCLES`` 0x2D in place of 0x2B, within the six cycles that the
        interface allows
    * - aggregator
      - 99

@@ -1124,7 +1124,9 @@ below the threshold is not sent, and its edge state is still written. Only the
 feature that enters the compare changes. The threshold still gates only the
 push into the message FIFO, every write-back still releases its reservation,
 and the end marker still follows each tile's last edge, so a pass takes the
-same cycles at any select and threshold.
+same cycles at any select and threshold, to within the cycles by which two
+passes over one graph can differ (see the *Counters* section of the
+interface).
 
 ``FEATURE`` keeps bits ``[2:0]`` of a write, ignores bits ``[31:3]`` and reads
 them as 0. It behaves as ``THRESHOLD`` does. A write reaches all four tiles
