@@ -251,17 +251,20 @@ while the core domain is in reset.
      - 512 words, see Weights and biases
 
 An access to any other address ends with ``apb_pslverr`` and changes nothing.
-A write of ``EDGE_COUNT`` above 2,048 or of ``NODE_COUNT`` above 1,024 ends
-with ``apb_pslverr`` and changes nothing.
+A write of ``EDGE_COUNT`` whose 32-bit value is above 2,048, or of
+``NODE_COUNT`` whose 32-bit value is above 1,024, ends with ``apb_pslverr`` and
+changes nothing (0x1000_0003 is refused by both).
 A read of ``COMMAND`` returns 0 without an error. A read of the weight window
 ends with ``apb_pslverr`` and returns 0.
 
 Commands
 ~~~~~~~~
 
-A write of ``COMMAND`` starts one operation. It ends with ``apb_pslverr`` and
-starts nothing while any of the four running bits of ``STATUS`` is set, when
-the operation code is not 1 to 4, or for START with iteration 3.
+A write of ``COMMAND`` starts one operation. Bit 3 and bits ``[31:6]`` are
+ignored, and so is the iteration of CLEAR, READOUT and DRAIN. The write ends
+with ``apb_pslverr`` and starts nothing while any of the four running bits of
+``STATUS`` is set, when the operation code is not 1 to 4, or for START with
+iteration 3.
 
 START
   Copies ``EDGE_COUNT`` and the iteration into the core's pass registers,
@@ -289,7 +292,7 @@ Writes during a pass
 While a pass or a drain runs, writes of ``EDGE_COUNT``, the tile window and
 the weight window end with ``apb_pslverr`` and change nothing. While a readout
 runs, writes of ``NODE_COUNT`` do the same. A write of a read-only register
-ends with ``apb_pslverr`` and changes nothing.
+outside the tile window ends with ``apb_pslverr`` and changes nothing.
 
 All reads are allowed at any time. A read of the tile window during a pass or
 a drain is held with wait states until the pass or drain ends, because the
@@ -390,7 +393,8 @@ Because a macro word is 64 bits wide and has no write mask, the tile holds an
 even word and writes both halves of the macro word when the odd word (``w``
 odd) arrives. You must write each even word before its odd word. An odd word
 written without a new even word is stored with the even word last written to
-any row. All four tiles receive every weight write.
+any row. The core reset keeps the held even word. All four tiles receive every
+weight write.
 
 For iteration ``i`` (0 to 2):
 
@@ -413,7 +417,8 @@ For iteration ``i`` (0 to 2):
      - unused
 
 Weights are signed INT8 and biases signed INT32. M1 and M2 are unsigned 16-bit
-multipliers and S1 and S2 shifts of 0 to 31.
+multipliers and S1 and S2 shifts of 0 to 31. Other bits of the four words of
+row 96 + 8i + 6 are ignored, and the unused rows may hold any value.
 
 Edge update
 -----------
