@@ -32,13 +32,14 @@ cycle in which the sender sees it. No beat is in flight behind a falling
 port register and one behind it, so that the logic feeding it sees a
 registered ``ready`` of its own.
 
-No port accepts a transfer while the logic behind it is in reset. A reset pin
+No port accepts a transfer while the logic behind it is in reset. ``rst_n``
 passes a two-stage synchronizer and one register before it reaches the logic,
-so every ``ready`` and ``valid`` output of the top is low from the fourth
-rising edge of its clock after the reset pin falls, and stays low until the
-logic leaves reset, three or four edges after the pin rises. ``apb_pready`` is
-low from the third ``pclk`` edge after ``presetn`` falls. A transfer offered
-before that edge is taken or refused as in normal operation.
+so every ``ready`` and ``valid`` output on ``clk`` is low from the fourth rising
+edge of ``clk`` after ``rst_n`` falls, and stays low until the logic leaves
+reset, three or four edges after the pin rises. ``presetn`` passes only its
+two-stage synchronizer, so ``apb_pready`` is low from the third ``pclk`` edge
+after ``presetn`` falls. A transfer offered before these edges is taken or
+refused as in normal operation.
 
 Top-level ports
 ---------------
@@ -734,7 +735,12 @@ core's registers hold their reset values (``EDGE_COUNT``, ``NODE_COUNT`` and
 ``ID`` and ``BRIDGE`` answer, and every other access ends with
 ``apb_pslverr`` until ``BRIDGE`` bit 0 is set again. An access that was waiting
 for the core domain when the reset came ends with ``apb_pslverr``, and may or
-may not have taken effect, so software repeats it after the reset. The core
+may not have taken effect, so software repeats it after the reset. The
+exception is an access that the core domain answered before its logic entered
+reset, at the fourth ``clk`` edge after ``rst_n`` falls. It can end normally,
+with its read data. A weight write answered in the last ``clk`` cycle before
+that edge can end normally without reaching the tiles, so repeat a weight
+write that was in progress when the reset came, whatever its outcome. The core
 side of the crossing leaves reset waiting for the request to be low, so a
 request raised before the reset is never carried out afterwards.
 

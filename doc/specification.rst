@@ -413,8 +413,9 @@ waiting for the core ends with an error:
    * - total
      - 29, rounded up to 32
 
-The APB reset covers its own two-stage synchronizer and one register stage,
-plus one ``pclk`` cycle in which the core side sees the request fall and drops
+The APB reset passes only its own two-stage synchronizer, so the APB logic
+takes it at the third ``pclk`` edge. Its length covers those three edges and
+one more ``pclk`` cycle, in which the core side sees the request fall and drops
 its acknowledge (3 ``clk`` cycles), so 4 ``pclk`` cycles in all.
 
 Neither reset clears a memory (node states, edges, weights, sums).
@@ -425,10 +426,12 @@ core domain is low from the first edge at which the synchronized reset is
 active until it ends. The APB domain keeps working: ``ID`` and ``BRIDGE``
 answer, and every other access ends with ``apb_pslverr`` until ``BRIDGE`` bit
 0 is set again. An access that was waiting for the core domain when the reset
-came ends with ``apb_pslverr``. The core side of the crossing leaves reset
-waiting for the request to be low, so a request from before the reset is never
-carried out afterwards. Because a weight write that was waiting may already
-have reached the macros, repeat it after the reset.
+came ends with ``apb_pslverr``, unless the core domain answered it before its
+logic entered reset (see the *Resets* section of the interface). The core side
+of the crossing leaves reset waiting for the request to be low, so a request
+from before the reset is never carried out afterwards. A weight write that was
+in progress when the reset came may or may not have reached the macros,
+whatever its outcome, so repeat it after the reset.
 
 An APB reset alone leaves the core domain as it is, so a running pass goes on
 to its end. An access that was in its handshake when the reset came has taken
