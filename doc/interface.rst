@@ -693,8 +693,9 @@ command holds each ``msg_ready`` low from the edge after the one that accepts
 it until it ends, and first lets
 the input FIFOs and the bank pipelines empty. CLEAR then writes zero to all 256
 rows of each bank, so it takes at least 257 cycles. READOUT streams the sums
-of nodes 0 to ``cmd_count`` - 1 in order on ``ro_*``, one sum every two cycles
-at most, because reads are issued only against space in the output stage.
+of nodes 0 to ``cmd_count`` - 1 in order on ``ro_*``, two sums every three
+cycles at most, because reads are issued only against space in the output
+stage.
 ``busy`` falls and ``cmd_ready`` rises two edges after the last ``ro`` beat is
 taken. The top sends neither command while a pass runs.
 
