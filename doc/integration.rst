@@ -78,9 +78,10 @@ clocks.
 Each reset may be applied alone. A core reset stops any operation in the core
 domain while the APB registers ``ID`` and ``BRIDGE`` keep answering. An APB
 reset leaves a running pass to finish. No memory is cleared by a reset, so the
-weights and edges survive it. ``clk`` must run during ``rst_n``, and ``pclk``
-during both resets, because an access waiting for the core domain ends only
-once the APB domain has seen the core reset. Outside the resets either clock
+weights and edges survive it. Both clocks must run while either reset is
+asserted. An access waiting for the core domain ends only once the APB domain
+has seen the core reset, and the core side ends an access cut off by an APB
+reset only once it has seen the request fall. Outside the resets either clock
 may stop. The other domain goes on, and an access to the core domain waits
 until ``clk`` runs.
 

@@ -747,8 +747,11 @@ request raised before the reset is never carried out afterwards.
 
 An APB reset alone leaves the core domain untouched, so a running pass goes on
 to its end. An access may start in the first ``pclk`` cycle after ``presetn``
-rises, and is served once the APB domain leaves reset. An access that was in its handshake when the reset came has either
-taken effect once in the core domain or not at all.
+rises, and is served once the APB domain leaves reset. An access that was in
+its handshake when the reset came has either taken effect once in the core
+domain or not at all. An APB reset ends, without effect, a tile-window read
+that a pass or a drain holds, and a START, DRAIN or ``EDGE_COUNT`` write held
+while edges are in flight, so the next access does not wait for them.
 
 Scan
 ----

@@ -369,6 +369,12 @@ cross without synchronizers. An access to the core domain therefore takes a
 few ``pclk`` cycles of wait states, and software must not rely on their
 number.
 
+Only an APB reset drops the request before the acknowledge. The core side then
+gives no acknowledge. An access that still waits for a pass, a drain or edges
+in flight ends at once without effect, and one whose broadcast to the tiles
+has begun finishes in a few ``clk`` cycles, since no pass or drain runs then.
+Either way the core side is free before the APB reset ends.
+
 Resets
 ------
 
