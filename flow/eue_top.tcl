@@ -15,7 +15,11 @@ set partition_channel 10.0
 
 # Macros
 set macro_face middle
-set macro_halo 1.0
+# Global routing overflowed by one M2 track at the south-west corner of node
+# bank 2, where the top's own logic crowds below the macro, whatever share of
+# M2 was held back, since the gcell's capacity stayed the same. A halo of 2 um
+# keeps that logic off the macro's edges.
+set macro_halo 2.0
 set macro_pairs {
   {fakeram_256x64 0.27 6.0}
   {fakeram_256x64 0.73 6.0}

@@ -7,13 +7,6 @@ set scan_exempt {DHLx1_ASAP7_75t_*}
 # needs every gate open.
 set open_gates_in_shift 1
 
-# Macros
-# Global routing overflowed by one M2 track at the south-west corner of node
-# bank 2, where the top's own logic crowds below the macro, with 20%, 15% and
-# 10% of M2 held back, since the gcell's capacity stayed the same. A halo of
-# 2 um keeps that logic off the macro's edges, and the top then routed clean.
-set macro_halo 2.0
-
 # Clock tree
 # Each SRAM clock comes from its own gate, which the tree feeds beside a leaf.
 set sram_gate_pin A
