@@ -110,6 +110,9 @@ PARTITIONS_eue_top_mo := eue_tile_mo eue_agg_sp
 PARTITIONS_eue_top_ar := eue_tile_ar eue_agg_ar
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
+# Configurations whose runs write their figures to the record, after a change
+# that moves them, such as SIGNOFF_RECORD="eue_top eue_top_eco"
+SIGNOFF_RECORD ?=
 
 signoff-run-eue_tile: gds-eue_tile views-eue_tile
 signoff-run-eue_agg: gds-eue_agg views-eue_agg
@@ -139,7 +142,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	    flags="$${flags//--release/}"; echo "signoff: $$listed has pending rows, so $* runs without the release bars"; \
 	  fi; \
 	done; \
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags > build/signoff/$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $$flags $(if $(filter $*,$(SIGNOFF_RECORD)),--record) > build/signoff/$*.log 2>&1; \
 	status=$$?; tail -n 1 build/signoff/$*.log; exit $$status
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) release own-checks-eco eco-view
