@@ -1393,8 +1393,9 @@ expected values.
        the APB crossing, and an access in the first cycle after it ends
    * - ``reset_apb``
      - ``presetn`` alone at its minimum length in each cycle of an access's
-       handshake and during a pass, and an access in the first cycle after it
-       ends
+       handshake, during a pass, and during a tile-window read held by a pass
+       or by a stalled drain, and an access in the first cycle after it ends,
+       served within 16 wait states
    * - ``reset_both``
      - both resets at their minimum length from a random start state, then a
        pass
