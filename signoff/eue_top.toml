@@ -78,3 +78,11 @@ reason = "held while the request or the acknowledge is high, and loaded on the o
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the byte-address bits 1 and 0 are ignored"
+
+# The clock-gate watch of lp/tb judges every clock gate with the kit's cell,
+# which the bench's own gate model cannot, on runs with rest, resets and scan
+[[extra_bench]]
+top = "eue_tb"
+files = ["tb/eue_tb_pkg.sv", "tb/eue_tb_if.sv", "tb/eue_tb_env_pkg.sv", "tb/eue_tb.sv", "lp/tb/eue_gate_watch.sv", "tests/watch/eue_gate_watch_bind.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_both", "+test=scan_start"]

@@ -115,3 +115,12 @@ min = 0.003
 figure = "die_area_um2"
 min = 77584
 max = 77586
+
+# The clock-gate watch of lp/tb judges every clock gate with the kit's cell,
+# which the bench's own gate model cannot, on runs with rest, resets and scan
+[[extra_bench]]
+top = "eue_tb"
+files = ["build/eco/src/tb/eue_tb_pkg.sv", "build/eco/src/tb/eue_tb_if.sv", "build/eco/src/tb/eue_tb_env_pkg.sv", "build/eco/src/tb/eue_tb.sv", "lp/tb/eue_gate_watch.sv", "tests/watch/eue_gate_watch_bind.sv"]
+inc = ["build/eco/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +eco=workload +cases=build/eco/src/tests/cases", "+test=reset_core +eco=reset_core", "+test=reset_both", "+test=scan_start"]

@@ -86,3 +86,12 @@ reason = "every register is a 32-bit word, so the byte-address bits 1 and 0 are 
 [frozen]
 start = "build/eue_top/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
+
+# The clock-gate watch of lp/tb judges every clock gate with the kit's cell,
+# which the bench's own gate model cannot, on runs with rest, resets and scan
+[[extra_bench]]
+top = "eue_tb"
+files = ["build/eco/src/tb/eue_tb_pkg.sv", "build/eco/src/tb/eue_tb_if.sv", "build/eco/src/tb/eue_tb_env_pkg.sv", "build/eco/src/tb/eue_tb.sv", "lp/tb/eue_gate_watch.sv", "tests/watch/eue_gate_watch_bind.sv"]
+inc = ["build/eco/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +eco=workload +cases=build/eco/src/tests/cases", "+test=reset_core +eco=reset_core", "+test=reset_both", "+test=scan_start"]

@@ -91,3 +91,12 @@ reason = "every register is a 32-bit word, so the byte-address bits 1 and 0 are 
 start = "build/sp/eue_top/6_final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the top is the spare-cell top's layout unchanged, with the changed tile in all four places"
+
+# The clock-gate watch of lp/tb judges every clock gate with the kit's cell,
+# which the bench's own gate model cannot, on runs with rest, resets and scan
+[[extra_bench]]
+top = "eue_tb"
+files = ["build/mo/src/tb/eue_tb_pkg.sv", "build/mo/src/tb/eue_tb_if.sv", "build/mo/src/tb/eue_tb_env_pkg.sv", "build/mo/src/tb/eue_tb.sv", "lp/tb/eue_gate_watch.sv", "tests/watch/eue_gate_watch_bind.sv"]
+inc = ["build/mo/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +eco=workload +mo=workload +cases=build/mo/src/tests/cases", "+test=reset_core +eco=reset_core", "+test=reset_both", "+test=scan_start"]

@@ -90,3 +90,12 @@ reason = "every register is a 32-bit word, so the byte-address bits 1 and 0 are 
 start = "build/eue_top_eco/6_final.def"
 keep = ["outline", "pins", "pin_order"]
 reason = "the spare-cell revision is laid out again on the ECO revision's outline, pins and partition and macro places, so that the chip's floorplan keeps the footprint"
+
+# The clock-gate watch of lp/tb judges every clock gate with the kit's cell,
+# which the bench's own gate model cannot, on runs with rest, resets and scan
+[[extra_bench]]
+top = "eue_tb"
+files = ["build/sp/src/tb/eue_tb_pkg.sv", "build/sp/src/tb/eue_tb_if.sv", "build/sp/src/tb/eue_tb_env_pkg.sv", "build/sp/src/tb/eue_tb.sv", "lp/tb/eue_gate_watch.sv", "tests/watch/eue_gate_watch_bind.sv"]
+inc = ["build/sp/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +eco=workload +cases=build/sp/src/tests/cases", "+test=reset_core +eco=reset_core", "+test=reset_both", "+test=scan_start"]
