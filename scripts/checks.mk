@@ -31,7 +31,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# The released netlists and final layouts: 800 MHz of release 1.1, the 900 MHz grade of release 1.2,
+# The released partitions' netlists and final layouts: 800 MHz of release 1.1, the 900 MHz grade of release 1.2,
 # the spare-cell revision and the change of release 1.4, the area recovery of release 1.5
 RELEASE_HASHES ?= flow/release_800.sha256 flow/release_900.sha256 flow/release_spare.sha256 flow/release_area.sha256
 check-release:
