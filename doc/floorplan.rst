@@ -277,7 +277,10 @@ the east end the inputs of ``u_tile1`` and ``u_tile3``, under those tiles'
 message pins. In the top region the gather crossbar sits
 between the two pairs, with the APB logic above them and the loader below.
 
-Every macro has a 1 um halo, and the rows are cut back to it. A strip of rows
+Every macro has a 1 um halo in the partitions and a 2 um halo at the top, and
+the rows are cut back to it. At the top, 1 um left one M2 track of overflow at
+node bank 2's south-west corner, where the top's own logic crowds below the
+macro, whatever share of M2 global routing held back (R23, R32). A strip of rows
 under 5 um between a macro and the core's edge is cut too, because it would
 only draw buffers and sideways wires into a gap that routes poorly. The row
 cutter goes by each macro's own halo and can leave such a strip, so the
@@ -288,8 +291,8 @@ vertical pin layer, so that the router takes no jogs there. Each pin channel of
 the tile and the top carries a soft placement blockage. Global placement then leaves the channel to
 pin access, while repair and legalization may still put buffers there, such as
 the hold buffers that the macro inputs will need. The partitions at the top
-also have a 1 um halo, so the channels keep 8 um of rows for the message
-register stage.
+have the same 2 um halo, so the 10 um channels keep 5.7 um of rows for the
+message register stage.
 
 Pins
 ----

@@ -558,9 +558,6 @@ these settings:
      - ``BUFx4f`` leaves in clusters of up to 30 within 60 um, 12 ps of hold
        margin
      - +10.1 ps of hold at the fast corner, against +4.6 ps (R23)
-   * - top
-     - 2 um macro halo
-     - one M2 track of overflow at node bank 2's south-west corner (R23)
 
 The latch of each SRAM gate borrows in every cycle, since the enable is
 launched by the edge that opens it. The timer gives its D pin zero setup

@@ -37,6 +37,12 @@ The other targets are:
      - the ECO on the routed tile, and the top merged with the ECO tile
    * - ``make equivalence-eue_tile EQ_NETLIST=NAME``
      - proves a netlist of the tile equal to its RTL, in two steps
+   * - ``make equivalence-tops``
+     - proves the routed top of the base revision, the grade, the low-power
+       implementation, the spare-cell revision and the area recovery equal
+       to its RTL, in two steps (``equivalence-top``,
+       ``equivalence-top-GRADE``); the ECO and the changed top are the base
+       and the spare-cell top's layouts
    * - ``make grade-900``
      - lays out every level of the ECO revision's 900 MHz grade in
        ``build/g900``
@@ -100,12 +106,11 @@ The other targets are:
        ``signoff/pending``, or a top whose partition has one, runs without
        them
    * - ``make check-release``
-     - compares the netlists and final layouts of the five 800 MHz
-       configurations, the three grade configurations, the spare-cell
-       revision and the change, and the area recovery with
-       ``flow/release_800.sha256``, ``flow/release_900.sha256``,
-       ``flow/release_spare.sha256`` and ``flow/release_area.sha256`` (30
-       files)
+     - compares the partitions' netlists and final layouts of the 800 MHz
+       configurations, the grade, the spare-cell revision and the change, and
+       the area recovery with ``flow/release_800.sha256``,
+       ``flow/release_900.sha256``, ``flow/release_spare.sha256`` and
+       ``flow/release_area.sha256`` (20 files)
    * - ``make equivalence-900``, ``make equivalence-lp``
      - proves the grade's or the low-power implementation's placed tile equal
        to its RTL, in two steps
