@@ -95,6 +95,19 @@ equivalence-bad:
 	fi; \
 	echo "eqcheck: the proof fails on the changed gate, as it must"
 
+# The routed top with one gate changed must fail in the same way
+EQ_TOP_BAD_NETLIST = $(BUILD)/eue_top/bad_equivalence/6_final_one_gate.v
+
+.PHONY: equivalence-top-bad
+equivalence-top-bad:
+	@mkdir -p $(dir $(EQ_TOP_BAD_NETLIST))
+	@awk -f tests/cases/bad_equivalence/one_gate.awk $(BUILD)/eue_top/6_final.v > $(EQ_TOP_BAD_NETLIST)
+	@output=$$($(call eq_run,eue_top,$(EQ_TOP_BAD_NETLIST)) 2>&1); status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ] || ! echo "$$output" | grep -q 'step B: exit 1 .* counterexample in'; then \
+	  echo "eqcheck: the top's proof did not fail on the changed gate with a counterexample (exit $$status)"; exit 1; \
+	fi; \
+	echo "eqcheck: the top's proof fails on the changed gate, as it must"
+
 FORCE:
 
 # Testbench runs in the simulator
