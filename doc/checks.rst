@@ -95,9 +95,9 @@ Checks
      - registers on either side of a partition boundary within 40 ps in
        every mode and corner
    * - ``check-release``
-     - the netlists and final layouts of the five 800 MHz configurations,
-       of the three 900 MHz grade configurations, of the spare-cell
-       revision and the metal-only change, and of the area recovery
+     - the partitions' netlists and final layouts of the 800 MHz
+       configurations, the 900 MHz grade, the spare-cell revision and the
+       metal-only change, and the area recovery
      - each file's sha256 equals the one in ``flow/release_800.sha256``,
        taken from a rebuild of release 1.1, in ``flow/release_900.sha256``,
        taken from release 1.2's build (R21), in
@@ -146,6 +146,13 @@ Checks
      - both steps of each proof end with exit 0, with the unused spare flops
        left unread in step B and the changed tile's three used spare flops
        named after their registers (``build/mo/eue_tile/mo_registers.map``)
+   * - ``equivalence-tops``
+     - each top's RTL, synthesized netlist and ``6_final.v``, in the base
+       build and in ``build/g900``, ``build/lp``, ``build/sp`` and
+       ``build/ar``, with the partitions and SRAMs as boxes compared at
+       their pins
+     - both steps of each proof end with exit 0, with the spare-cell top's
+       unused spare flops left unread
 
 Four-state simulation
 ---------------------
@@ -332,7 +339,8 @@ it does not read (``tests/cases/bad_area_table``).
 Two more failure cases, which ``make own-checks-bad`` also runs, belong to
 checks that CI runs. ``make equivalence-bad`` turns one gate of the placed
 tile netlist into another (``tests/cases/bad_equivalence``) and passes only
-when the equivalence proof fails with a counterexample. ``make
+when the equivalence proof fails with a counterexample, and ``make
+equivalence-top-bad`` does the same with the routed top's netlist. ``make
 bench-watch-bad`` builds the testbench with one RTL file replaced from
 ``tests/cases/bad_clock_gate``, ``bad_gate_reset`` and ``bad_sram_enable``
 in turn, and passes only when the clock-gate or SRAM watch fails the run

@@ -13,7 +13,7 @@ FLAT_CORNERS := slow fast
 OWN_CHECKS := check-fourstate $(addprefix check-scan-shift-,$(CHECK_LEVELS)) check-slvt check-outline \
   $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split check-views
 BAD_CHECKS := check-fourstate-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
-  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad check-flat-margin-bad equivalence-bad bench-watch-bad check-release-bad \
+  check-clock-skew-bad check-ir-split-bad check-flat-timing-bad check-flat-margin-bad equivalence-bad equivalence-top-bad bench-watch-bad check-release-bad \
   check-views-bad
 
 include scripts/bench.mk
