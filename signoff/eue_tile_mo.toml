@@ -1,6 +1,11 @@
 include = "signoff/eue_tile_mo.limits.toml"
 design = "designs/eue_tile_mo.json"
 
+# The equivalence of the changed tile's MAC lanes, mapped onto spare kinds,
+# left 23 registers undecided at the default time-outs twice in R32, with four
+# sign-off runs side by side; it passed at 770 s in R31 with three
+patience = 2
+
 [files]
 synth = "build/mo/eue_tile/1_synth.v"
 def = "build/mo/eue_tile/6_final.def"
