@@ -69,7 +69,9 @@ check-outline:
 # The partitions' and the top's timing views in corner order, each written without a driving cell
 VIEW_FOLDERS = $(CHECK_BUILD)/eue_tile/views $(CHECK_BUILD)/eue_agg/views $(CHECK_BUILD)/eue_top/views \
   $(CHECK_BUILD)/eue_top/balance
-check-views:
+# No layout stage needs the base top's views, so the check asks for them. The
+# ECO revision's folder of links takes the same top.
+check-views: $(if $(filter build build/eco_view,$(CHECK_BUILD)),views-eue_top)
 	$(CHECK_PYTHON) scripts/check_views.py $(VIEW_FOLDERS)
 
 check-views-bad:
