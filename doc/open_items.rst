@@ -20,6 +20,31 @@ M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build, in
 R28 and in R31, and counted the same 184 changes each time.
 
+No release of the mended tops
+-----------------------------
+
+The mend of the APB crossing changed every top's own logic, and R32 laid the
+tops out again and signed off every configuration in whole runs of the
+development build. No ``make release`` from a clean checkout has been run on
+it, so release 1.5's tops no longer match the RTL and the tops' recorded
+hashes were taken out of ``flow/release_*.sha256``.
+
+Tops at a release
+-----------------
+
+Mutant 15 of the draw (the bridge's clear of ``request_seen`` when a cut-off
+access ends, stuck) survives at every top, because after the mend only an APB
+reset under its 4-cycle minimum, or a ``clk`` stopped through it, lets the
+request rise again before the core side has ended the access. With it, the
+base, ECO, grade, spare-cell, changed and area-recovery tops catch 25 of 30
+mutants by the locked testbench alone, which binds at a release, under the bar
+of 26. The clock-gate watch of ``tests/watch``, an extra bench of each top,
+catches mutant 27 and brings them to 26 of 30 in whole runs. A release of
+these tops would therefore end FAIL on the mutant bar. A row in
+``signoff/pending`` does not help: it makes the top run without the release
+bars, where the extra bench counts, the item passes, and the sign-off command
+fails the row as one under which nothing fails.
+
 Thin hold in the spare-cell partitions
 --------------------------------------
 
@@ -35,10 +60,10 @@ The change's logic has no mutant of its own
 The sign-off command's draw of 30 mutants fell in inherited logic at the
 changed tile and top, so the select, its register and its read-back are judged
 by the revision-3 bench's own cases and by four faults planted in copies of
-the changed RTL (R26), not by the mutant count. The changed top catches 26 of
-30 and 14 of 20 in control, at both bars (R26, R28), and the spare-cell top 26
-of 30 in R28 (27 in R27): the draw differs between runs, and R28's mutant 27
-is an input clock gate's enable stuck at 1 in the aggregator, power only.
+the changed RTL (R26), not by the mutant count. The changed tile catches 26
+of 30 and 19 of 20. The changed and the spare-cell top catch 25 of 30 by the
+top-level testbench and 26 with the clock-gate watch (R32, *Tops at a
+release*).
 
 Spares at the top above 2%
 --------------------------
@@ -116,12 +141,29 @@ Low-power top mutants
 ---------------------
 
 By the top-level testbench alone the top of the low-power implementation
-catches 24 of 30 mutants, under the bar of 26. The project's gate watches
-bring it to 27 of 30 as an extra bench, which the sign-off command counts only
-outside the release bars. Two survivors of the top-level testbench are in the
+catches 23 of 30 mutants, under the bar of 26 (24 before R32, whose mend left
+mutant 15 of the draw without a test, as at every top). The project's gate
+watches bring it to 26 of 30 as an extra bench, which the sign-off command
+counts only outside the release bars. Two survivors of the top-level testbench are in the
 SRAM gate: its enable stuck at 1 (the SRAM clock runs every cycle, power only)
 and the macro's ``ce_in`` stuck at 1 (no clock edge reaches the macro while
 ``ce`` is low).
+
+Weight write answered just before a core reset
+----------------------------------------------
+
+Read from the RTL and not simulated: a weight write that the core domain
+answers in the last ``clk`` cycle before its logic enters reset can end
+without an error and still not reach the tiles, because the top's fill stage
+is reset one edge after the answer. The interface tells software to repeat a
+weight write that was in progress at a core reset, whatever its outcome.
+
+Interface figures derived from the RTL
+--------------------------------------
+
+The bound of six cycles by which two passes over one graph can differ in
+``PASS_CYCLES`` (interface, *Counters*) is derived from the gathers'
+round-robin arbiters, not measured. Runs have shown at most three.
 
 Low-power figures are estimates
 -------------------------------
@@ -243,11 +285,11 @@ Hold margin
 
 The smallest hold slack at FF of the 800 MHz levels is the tiles' own, +7.6 ps
 (+7.3 ps in the ECO tile), and flat timing across the hierarchy reads the same
-path at the same figure (R21). In the 900 MHz grade it is the aggregator's,
+path at the same figure (R21, R32). In the 900 MHz grade it is the aggregator's,
 +5.0 ps, on a scan path inside it, and flat timing reads the same. The top's
 inputs are padded to 15 ps on the extracted wires by a stage of their own
-(R17). The boundary clock spread is at most 31.8 ps at 800 MHz and 25.5 ps at
-900 MHz of 40 ps.
+(R17). The boundary clock spread of the tops laid out again in R32 is at most
+37.3 ps at 800 MHz (31.8 ps before) and @SPREAD900@ at 900 MHz, of 40 ps.
 
 Hand-off constraints
 --------------------
@@ -265,19 +307,23 @@ rising clock through a gate in shift mode (``doc/integration.rst``).
 Equivalence
 -----------
 
-The proof of a layout netlist runs in two steps (R12). Its first step lets the
-RTL's unknown at an entry of the tile's three-entry fill FIFO that the read
-pointer never reaches take any value, and its second step does not check clock
-and reset paths for glitches, because the scan chains add readers that the
-synthesized netlist lacks.
+The proof of a layout netlist runs in two steps (R12), for the tiles and,
+from R32, the routed tops. Its first step lets the RTL's unknowns take any
+value (at the tile, an entry of the three-entry fill FIFO that the read
+pointer never reaches) and pairs no registers one to one, and its second step
+does not check clock and reset paths for glitches, because the scan chains add
+readers that the synthesized netlist lacks. The tops' proofs compare the
+partitions and SRAMs at their pins alone.
 
 Clock-gate watches
 ------------------
 
 The clock-gate watches run in the project's own builds of the testbench
-(``make bench-watch``, in CI), not in the sign-off command's benches, which
-simulate the kit's clock-gate cell from the command's own model. The SRAM
-enable watches run in every bench.
+(``make bench-watch``, in CI), and in the sign-off runs of the low-power
+implementation and of every top as an extra bench (``lp/tb``,
+``tests/watch``), which the sign-off command counts outside the release bars
+only. The partitions' sign-off runs simulate the kit's clock-gate cell without
+a watch. The SRAM enable watches run in every bench.
 
 ECO configuration
 -----------------
@@ -298,6 +344,8 @@ Reproducibility
 R16 reproduced the layouts of R11 byte for byte at every level, R19 those of
 the tile and the aggregator again, and R21 the netlists and final layouts of
 all five 800 MHz configurations of R19, and the grade's final layouts of R20.
+R32 rebuilt the 20 recorded partition netlists and final layouts of releases
+1.1 to 1.5 byte for byte from an empty build folder; its tops are new.
 R25 reproduced all fifteen of those files and the low-power implementation's
 layouts of R24, and R27 all fifteen again and the spare-cell and changed
 layouts of R26, and R28 all 24 again. An earlier release run (R15) synthesized

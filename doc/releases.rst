@@ -45,6 +45,15 @@ one, runs without the release bars and is not signed off.
      - 37475c2
      - the area recovery, the released databases unchanged
 
+After release 1.5
+-----------------
+
+The mend of the APB crossing changed every top's own logic (R32). Every top
+was laid out again and every configuration signed off in whole runs of the
+development build, without the release bars. No release has been made of it
+yet, so release 1.5's tops no longer match the RTL, while its partitions do
+(``make check-release``, 20 files).
+
 Release 1.5
 -----------
 
