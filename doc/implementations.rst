@@ -20,11 +20,14 @@ its tile (revision 3, a feature select of pruning).
 800 MHz revisions
 -----------------
 
-The RTL of the base revision is frozen at commit fb9f91b (run record R07).
-Every level has a routed database and a GDS at full size: 4 x 19,431 placed
-cells in the tiles, 14,469 in the aggregator and 19,094 in the top, 111,287 in
-all, with 32 SRAM macros. The ECO adds 67 cells to each tile and moves none
-(at most 200 added or moved).
+The RTL of the base revision was frozen at commit fb9f91b (run record R07).
+Its top's own logic changed once since, with the mend of the APB crossing,
+and every top was laid out again in R32. Every level has a routed database and
+a GDS at full size: 4 x 19,431 placed cells in the tiles, 14,469 in the
+aggregator and 18,799 in the top, 110,992 in all, with 32 SRAM macros. The ECO
+adds 67 cells to each tile and moves none (at most 200 added or moved). The
+partitions' figures below are R21's, which every release and R32 reproduced
+byte for byte, and the tops' figures are R32's.
 
 The ECO tile's routed, patched netlist is proved equal to the changed RTL in
 two steps (``make equivalence-eue_tile`` with the ECO files, R12). The same
@@ -32,8 +35,10 @@ two-step proof covers the placed base tile in every CI run, the grade's placed
 tile (``make equivalence-900``, R20), the low-power implementation's
 (``make equivalence-lp``, R24, R25), the placed spare-cell tile against the
 ECO RTL (``make equivalence-sp``) and the routed changed tile against the
-changed RTL (``make equivalence-mo``, R26, R27, R28). Unused spare flops are
-left unread in each proof.
+changed RTL (``make equivalence-mo``, R26, R27, R28). ``make
+equivalence-tops`` proves the routed top of the base revision, the grade, the
+low-power implementation, the spare-cell revision and the area recovery equal
+to its RTL (R32). Unused spare flops are left unread in each proof.
 
 The worst setup path across the hierarchy at SS lies inside each tile, from
 ``u_requant.stage0_multiplier[11]`` to ``stage1_high[30]``, at +29.8 ps in
@@ -50,7 +55,8 @@ The grade changes the core period to 1.111 ns and the SRAM power for the IR
 analysis by 900/800; every other target is the 800 MHz one. The partition port
 budgets take 60% of the period (666.6 ps at 900 MHz), and the hold window of
 -55 ps stays. The 800 MHz figures are those of the ECO revision
-(``eue_tile_eco``, ``eue_agg``, ``eue_top_eco``), all from run R21.
+(``eue_tile_eco``, ``eue_agg``, ``eue_top_eco``), from run R21 for the
+partitions and R32 for the tops.
 
 .. list-table::
    :header-rows: 1
@@ -67,29 +73,29 @@ budgets take 60% of the period (666.6 ps at 900 MHz), and the hold window of
      - +20.1 ps
      - +41.6 ps
      - +19.9 ps
-     - +136.6 ps
-     - +85.8 ps
+     - +133.4 ps
+     - +142.0 ps
    * - hold slack at FF
      - +7.3 ps
      - +7.3 ps
      - +9.7 ps
      - +5.0 ps
-     - +10.1 ps
-     - +10.5 ps
+     - +9.1 ps
+     - +11.2 ps
    * - SLVT share (own check)
      - 4.1%
      - 7.8%
      - 0.1%
      - 17.2%
-     - 4.9%
-     - 7.1%
+     - 5.1%
+     - 8.0%
    * - placed cells
      - 19,485
      - 19,272
      - 14,469
      - 15,915
-     - 19,094
-     - 18,070
+     - 18,799
+     - 18,524
    * - utilization, final
      - 56.4%
      - 56.6%
@@ -116,16 +122,17 @@ budgets take 60% of the period (666.6 ps at 900 MHz), and the hold window of
      -
      -
      -
-     - 111,503
-     - 111,073
+     - 111,208
+     - 111,527
 
-In run R21's own checks at 900 MHz, flat timing across the hierarchy reads
+In run R32's own checks at 900 MHz, flat timing across the hierarchy reads
 setup +34.0 ps at SS (inside each tile, ``u_requant.stage0_multiplier[11]`` to
 ``stage1_high[18]``) and hold +5.0 ps at FF (inside the aggregator, as in its
-own run), the boundary clock spread is at most 25.5 ps, and the IR drop of the
+own run), the boundary clock spread is at most 25.0 ps, and the IR drop of the
 top with its worst partition is 2.63%. Mutants and coverage equal the ECO
 revision's at 800 MHz, since the RTL is the same: 26 of 30 and 19 of 20 in the
-tile, 27 and 17 in the aggregator, 26 and 15 at the top. The grade's tile grew
+tile, 27 and 17 in the aggregator, 26 and 17 at the top with the clock-gate
+watch (25 of 30 by the top-level bench alone). The grade's tile grew
 by 24 um2 of cell area over the ECO tile, of the 170 um2 that the utilization
 target leaves. Run R20 records how the grade was laid out: synthesis at
 1.111 ns met the period, the partitions' input pins became the binding paths
@@ -152,8 +159,10 @@ less ``power_mw`` and 10% less standard-cell power
 (``power_mw - macro_power_mw``) than the ECO revision at every level,
 utilization within 56% +-2 in each partition, and, as the project's own bars,
 +10 ps of setup at SS and +5 ps of hold at FF (specification, section
-*Low-power implementation*). The ECO revision's figures are from run R21, the
-low-power implementation's from run R24; power is at the typical corner on the
+*Low-power implementation*). The partitions' figures are from run R21 for the
+ECO revision and from run R24 for the low-power implementation, which every
+release since and R32 rebuilt byte for byte; both tops' figures are from R32,
+which laid them out again with the mended APB crossing; power is at the typical corner on the
 workload, and every SRAM figure is an estimate on the kit's SRAM model, which
 has no enable-dependent power.
 
@@ -172,8 +181,8 @@ has no enable-dependent power.
      - 17.083 mW, -40.9% (24.579)
      - 26.078 mW
      - 17.750 mW, -31.9% (22.166)
-     - 162.943 mW
-     - 98.232 mW, -39.7% (138.501)
+     - 162.860 mW
+     - 98.310 mW, -39.6% (138.501)
    * - SRAMs (Liberty and the limits' fixed figures)
      - 24.741 mW
      - 14.062 mW, -43.2%
@@ -221,14 +230,14 @@ has no enable-dependent power.
      - 3.021 mW, -27.7% (3.758)
      - 0.947 mW
      - 0.830 mW, -12.4% (0.852)
-     - 2.060 mW
-     - 1.346 mW, -34.7% (1.854)
+     - 1.978 mW
+     - 1.424 mW, -28.0% (1.854)
    * - setup at SS, ``setup_slack_ns`` (goal +10 ps)
      - +29.8 ps
      - 0 ps, not met
      - +41.6 ps
      - 0 ps, not met
-     - +136.6 ps
+     - +133.4 ps
      - 0 ps, not met
    * - setup at SS, SRAM gates' clock-gating checks
      -
@@ -236,35 +245,35 @@ has no enable-dependent power.
      -
      - +44.0 ps
      -
-     - +370.2 ps
+     - +350.0 ps
    * - hold at FF (goal +5 ps)
      - +7.3 ps
      - +7.4 ps
      - +9.7 ps
      - +10.1 ps
-     - +10.1 ps
-     - +8.4 ps
+     - +9.1 ps
+     - +9.0 ps
    * - SLVT share (own check)
      - 4.1%
      - 3.4%
      - 0.1%
      - 0.5%
-     - 4.9%
-     - 4.4%
+     - 5.1%
+     - 5.4%
    * - placed cells
      - 19,485
      - 19,122
      - 14,469
      - 14,735
-     - 19,094
-     - 17,378
+     - 18,799
+     - 17,425
    * - cell area
      - 3,193.6 um2
      - 3,122.3 um2
      - 2,021.7 um2
      - 1,965.2 um2
-     - 2,585.8 um2
-     - 2,390.7 um2
+     - 2,575.0 um2
+     - 2,392.7 um2
    * - utilization (54 to 58%)
      - 56.4%
      - 55.7%
@@ -288,9 +297,9 @@ at the falling edge of the SRAM's own clock and counts the clock-gate cells,
 and a gate whose clock rests low, or another gate cell, fails it (design
 review L6, L7). The goal is listed in ``signoff/pending`` at each level.
 Across the hierarchy, flat timing counts a borrowing latch at the end of its
-borrowed path and reads +32.4 ps of setup at SS and +7.4 ps of hold at FF, the
-boundary clock spread is at most 29.8 ps, and the IR drop of the top with its
-worst partition is 1.43% (R25, own checks).
+borrowed path and reads +31.3 ps of setup at SS and +7.4 ps of hold at FF, the
+boundary clock spread is at most 31.9 ps, and the IR drop of the top with its
+worst partition is 1.43% (R32, own checks).
 
 R22 records where the power of release 1.2 went, R23 how each change was
 judged by the sign-off command's power check and what was not kept (a
@@ -318,9 +327,10 @@ AOI22, OAI22, AO22, XOR2 and scan flops with a tie cell, within 20 um of every
 register, placed in a stage of their own between placement and the clock tree
 (specification, section *Spare cells*). Each tile's ``CAPS`` revision field
 comes from a kept high and low tie cell for each bit. The ECO revision's
-figures are from run R21, the spare-cell revision's from run R26, whose
-layouts the release runs R27 and R28 rebuilt byte for byte with the same
-figures (but for the top's mutants in R28, 26 of 30 against 27).
+partitions' figures are from run R21, the spare-cell revision's from run R26,
+whose layouts the release runs R27, R28 and R31 and R32 rebuilt byte for
+byte; both tops' figures are from R32, which laid them out again with the
+mended APB crossing.
 
 .. list-table::
    :header-rows: 1
@@ -337,15 +347,15 @@ figures (but for the top's mutants in R28, 26 of 30 against 27).
      - 19,521
      - 14,469
      - 13,917
-     - 19,094
-     - 19,530
+     - 18,799
+     - 19,392
    * - spare cells (clusters)
      -
      - 489 (23)
      -
      - 308 (28)
      -
-     - 493 (29)
+     - 578 (34)
    * - spares by kind
      -
      - 86 AOI22, 83 INV, 52 NAND2, 52 NOR2, 48 SDFH, 46 BUFx2, 39 OAI22, 27
@@ -354,7 +364,7 @@ figures (but for the top's mutants in R28, 26 of 30 against 27).
      - 56 INV, 28 each of SDFH, BUFx2, NAND2, NOR2, AOI22, OAI22, AO22, XOR2
        and TIELO
      -
-     - 87 INV, 58 each of SDFH, BUFx2, NAND2, NOR2 and AOI22, 29 each of
+     - 102 INV, 68 each of SDFH, BUFx2, NAND2, NOR2 and AOI22, 34 each of
        OAI22, AO22, XOR2 and TIELO
    * - spare area
      -
@@ -362,21 +372,21 @@ figures (but for the top's mutants in R28, 26 of 30 against 27).
      -
      - 37.6 um2, 2.06%
      -
-     - 62.2 um2, 2.38%
+     - 72.9 um2, 2.63%
    * - farthest register from a cluster (at most 20 um)
      -
      - 16.9 um
      -
      - 14.7 um
      -
-     - 15.8 um
+     - 17.9 um
    * - cell area
      - 3,193.6 um2
      - 3,228.2 um2
      - 2,021.7 um2
      - 2,005.2 um2
-     - 2,585.8 um2
-     - 2,646.5 um2
+     - 2,575.0 um2
+     - 2,651.2 um2
    * - utilization (54 to 58%)
      - 56.4%
      - 56.7%
@@ -389,29 +399,29 @@ figures (but for the top's mutants in R28, 26 of 30 against 27).
      - +28.5 ps
      - +41.6 ps
      - +62.5 ps
-     - +136.6 ps
-     - +162.3 ps
+     - +133.4 ps
+     - +167.7 ps
    * - hold at FF
      - +7.3 ps
      - +4.0 ps
      - +9.7 ps
      - +4.1 ps
-     - +10.1 ps
-     - +9.4 ps
+     - +9.1 ps
+     - +9.5 ps
    * - ``power_mw`` (the top's with its partitions)
      - 28.917 mW
      - 28.975 mW
      - 26.078 mW
      - 26.158 mW
-     - 162.943 mW
-     - 163.338 mW
+     - 162.860 mW
+     - 163.444 mW
    * - clock power
      - 1.188 mW
      - 1.216 mW
      - 0.428 mW
      - 0.462 mW
-     - 0.941 mW
-     - 0.971 mW
+     - 0.858 mW
+     - 1.067 mW
    * - flops behind a clock gate
      - 73.9%
      - 73.2%
@@ -428,16 +438,19 @@ figures (but for the top's mutants in R28, 26 of 30 against 27).
      - 1.96%
 
 The spare-cell revision has 19,521 placed cells in each tile, 13,917 in the
-aggregator and 19,530 in the top, 111,531 in all, 2,757 of them spares. The
+aggregator and 19,392 in the top, 111,393 in all, 2,842 of them spares. The
 spare-cell levels are synthesized and placed again from the ECO RTL with the
 revision ties, so their other cells differ from the ECO revision's, whose tile
-was an ECO of the base tile. The spare flops add 48, 28 and 58 sinks to the
-ungated clock trees. The top needs 29 clusters to reach every register of its
-own, many of which stand in the channels, so its spares take 2.38% of its own
-standard-cell area, above the 2% of the plan. Across the hierarchy, flat
-timing reads +66.3 ps of setup at SS and +4.0 ps of hold at FF (the tile's own
-path to an SRAM data pin), the boundary clock spread is at most 29.0 ps of 40,
-and the top with its worst partition drops 2.43% of 3% (R26, own checks). The
+was an ECO of the base tile. The spare flops add 48, 28 and 68 sinks to the
+ungated clock trees. The top laid out again in R32 needs 34 clusters to reach
+every register of its own, many of which stand in the channels, so its spares
+take 2.63% of its own standard-cell area, above the 2% of the plan. Across the
+hierarchy, flat timing reads +66.3 ps of setup at SS and +4.0 ps of hold at FF
+(the tile's own path to an SRAM data pin), the top with its worst partition drops
+2.43% of 3%, and the boundary clock spread misses: 50.5 ps between
+``u_tile2``'s message link registers and the aggregator's input FIFO at the
+slow corner, 43.2 ps in shift mode, against 40 ps (R32, own checks; 29.0 ps on
+R26's top). The
 placed spare-cell tile is proved equal to the ECO revision's RTL in two steps,
 with its unused spare flops left unread (``make equivalence-sp``).
 
@@ -450,7 +463,8 @@ in slot 2 (``FEATURE``), ``CAPS`` 0x0000_0310 (specification, section
 spares alone (``eue_tile_mo``), and the top keeps the spare-cell top's layout
 with the changed tile in all four places (``eue_top_mo``, its DEF equal to the
 spare-cell top's by hash). ``doc/metal_only_spares.rst`` lists each used spare
-and its new function. Figures are from run R26, equal in R27 and R28.
+and its new function. Figures are from run R26, equal in R27, R28, R31 and
+R32; the top is R32's new spare-cell top.
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +515,7 @@ in: M1 is the same. Both ``eue_tile_mo`` and ``eue_top_mo`` therefore end
 SIGNOFF OPEN.
 
 The spare cells of the spare-cell top and of the changed tile, with the spares
-that the change uses in red, are drawn by ``make picture-spares`` from R27's
+that the change uses in red, are drawn by ``make picture-spares`` from R32's
 final layouts.
 
 .. figure:: images/eue_top_sp_spares.png
@@ -521,10 +535,10 @@ Area recovery
 The area recovery is the ECO revision at 800 MHz laid out again for die area
 (``eue_tile_ar``, ``eue_agg_ar``, ``eue_top_ar``), from the ECO revision's RTL
 unchanged, on outlines fixed from its trial (specification, section *Area
-recovery*). The ECO revision's figures are from run R21, which R28 and R31 rebuilt
-byte for byte; the area recovery's are from release 1.5's run R31 (commit
-37475c2), whose tile and aggregator equal R29's byte for byte, and whose top
-equals R30's, laid out again with the aggregator's clock trim offset.
+recovery*). The partitions' figures are from run R21 for the ECO revision
+and from release 1.5's run R31 (commit 37475c2) for the area recovery, which
+R32 rebuilt byte for byte; both tops' figures are from R32, which laid them
+out again with the mended APB crossing.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +557,8 @@ equals R30's, laid out again with the aggregator's clock trim offset.
      - 2,993.9 (-6.3%)
      - 2,021.7
      - 1,789.1 (-11.5%)
-     - 2,585.8
-     - 2,071.1 (-19.9%)
+     - 2,575.0
+     - 2,084.9 (-19.0%)
    * - die (um)
      - ceiling 10,790 / 13,890 / 77,650 um2
      - 151.794 x 73
@@ -575,40 +589,40 @@ equals R30's, laid out again with the aggregator's clock trim offset.
      - 19,541
      - 14,469
      - 13,430
-     - 19,094
-     - 14,575
+     - 18,799
+     - 14,679
    * - setup at SS
      - +10 ps
      - +29.8 ps
      - +36.0 ps
      - +41.6 ps
      - +43.6 ps
-     - +136.6 ps
-     - +115.3 ps
+     - +133.4 ps
+     - +133.4 ps
    * - hold at FF
      - +3 ps
      - +7.3 ps
      - +7.4 ps
      - +9.7 ps
      - +7.6 ps
-     - +10.1 ps
-     - +10.2 ps
+     - +9.1 ps
+     - +7.8 ps
    * - ``power_mw`` (typical)
      - the ECO revision's at most
      - 28.917 mW
      - 28.483 mW
      - 26.078 mW
      - 26.040 mW
-     - 162.943 mW
-     - 160.826 mW
+     - 162.860 mW
+     - 160.855 mW
    * - clock tree power
      -
      - 1.188 mW
      - 0.957 mW
      - 0.428 mW
      - 0.386 mW
-     - 0.941 mW
-     - 0.690 mW
+     - 0.858 mW
+     - 0.720 mW
    * - IR drop
      - 0.6% a partition
      - 0.39%
@@ -623,24 +637,26 @@ equals R30's, laid out again with the aggregator's clock trim offset.
      - 26, 19
      - 27, 17 (28, 18 with its unit bench)
      - 27, 17 by the top-level bench (28, 18 with its unit bench)
-     - 26, 15
-     - 26, 15
+     - 26, 17 with the clock-gate watch (25 of 30 by the top-level bench)
+     - 26, 17 with the clock-gate watch (25 of 30 by the top-level bench)
    * - coverage, lines and branches
      - 90%
      - 100%, 99.5%
      - 100%, 99.5%
      - 100%, 98.6%
      - 100%, 100%
-     - 98.1%, 97.1%
-     - 98.1%, 97.1%
+     - 97.8%, 96.8%
+     - 97.8%, 96.8%
 
-The placed cells of the whole block are 4 x 19,541 + 13,430 + 14,575 =
-106,169 (111,503 in the ECO revision). The tile has more cells than the ECO
+The placed cells of the whole block are 4 x 19,541 + 13,430 + 14,679 =
+106,273 (111,208 in the ECO revision). The tile has more cells than the ECO
 revision's in less area, since the small gates take the place of larger
-ones. The own checks pass (R31): the boundary clock spread within 31.5 ps
-(``top / u_agg`` at the slow corner, limit 40 ps; 48.5 ps in R29 before the
-top's clock trim offset of R30), flat timing +53.0 ps of setup and +7.4 ps of
-hold, the IR split 2.488% together, SLVT 5.8 / 0.2 / 0.5% of cells.
+ones. The own checks pass (R32): the boundary clock spread within 30.5 ps
+(``u_agg / u_tile2`` at the slow corner, limit 40 ps; 48.5 ps in R29 before
+the top's clock trim offset of R30, whose 25.6 ps R32 kept for the new top),
+flat timing +53.0 ps of setup and +7.4 ps of hold, the IR split 2.488%
+together, SLVT 5.8 / 0.2 / 0.1% of cells. The scan shift check passed once it
+followed the clock inverters that the top's repair put on two scan outputs.
 
 Area by class
 ~~~~~~~~~~~~~

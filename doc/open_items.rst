@@ -29,6 +29,19 @@ development build. No ``make release`` from a clean checkout has been run on
 it, so release 1.5's tops no longer match the RTL and the tops' recorded
 hashes were taken out of ``flow/release_*.sha256``.
 
+Boundary clock spread of the spare-cell top
+-------------------------------------------
+
+The spare-cell top laid out again in R32, which the changed top shares, misses
+the specification's 40 ps between registers across a partition boundary:
+``u_tile2``'s message link registers and the aggregator's input FIFO ready
+registers lie 50.5 ps apart at the slow corner in function mode and 43.2 ps in
+shift mode (``make own-checks-sp``). The aggregator's registers come late, as
+in the area recovery's R29 top, whose cure was a measured offset for the
+aggregator in the top's clock trim. The same pair reads 37.3 ps at the base
+top. The sign-off command does not measure this spread, so both tops still
+end SIGNOFF PASS and OPEN. No fix was tried in R32.
+
 Tops at a release
 -----------------
 
@@ -68,9 +81,9 @@ release*).
 Spares at the top above 2%
 --------------------------
 
-The top needs 29 clusters to have one within 20 um of each of its own
-registers, many of which stand in the channels, so its spares take 2.38% of
-its own standard-cell area.
+The top laid out again in R32 needs 34 clusters to have one within 20 um of
+each of its own registers, many of which stand in the channels, so its spares
+take 2.63% of its own standard-cell area (2.38% on R26's top).
 
 No noise cures in the area recovery
 -----------------------------------
@@ -132,9 +145,9 @@ Low-power setup goal not met
 ``setup_slack_ns`` is 0 at every level of the low-power implementation, at the
 D pin of an SRAM gate latch, which borrows in every cycle. The goal of +10 ps
 stays as the project set it and is listed in ``signoff/pending``, so those
-three configurations end OPEN, not signed off. The gates keep +44 to +370 ps
+three configurations end OPEN, not signed off. The gates keep +44 to +350 ps
 at their clock-gating checks, and flat timing, which counts a borrowing latch
-at the end of its borrowed path, reads +32.4 ps. The flow's setup repair also
+at the end of its borrowed path, reads +31.3 ps (R32). The flow's setup repair also
 reads the latch ends as missing its margin and works on them without gain.
 
 Low-power top mutants

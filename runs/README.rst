@@ -415,6 +415,15 @@ that stage.
      - 0
      - 0
      - as R21, R24, R26, R29 and R30
+   * - R32
+     - all nineteen, the seven tops laid out again
+     - whole runs in the development build after the mend of the APB crossing, PASS at fourteen, OPEN at the three low-power ones and the two metal-only ones; every own check passed after two fixes of the checks; no release
+     - partitions as R21, R24, R26 and R29; tops +133.4 (base, ECO, area recovery), +142.0 (900), 0 (low power), +167.7 (spare cells)
+     - 0
+     - partitions as before; tops +9.1, +11.2, +9.0, +9.5, +7.8
+     - 0
+     - 0
+     - partitions as before; tops 79,615.9 (77,585.4 area recovery)
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
