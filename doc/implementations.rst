@@ -46,7 +46,7 @@ both revisions. The worst hold path at FF lies inside each tile too, from
 ``u_requant.g_result[2].layer2_words[25]`` to ``layer1_words[25]`` at +7.6 ps,
 and in the ECO tile from ``u_requant.g_result[0].layer1_words[67]`` to
 ``u_params.shift2[4]`` at +7.3 ps. These are the own flat timing check's
-figures of run R21 (commit 90cb3a3), which R25, R27 and R28 reproduced.
+figures of run R21 (commit 90cb3a3), which R25, R27, R28 and R32 reproduced.
 
 900 MHz grade
 -------------

@@ -18,7 +18,7 @@ spare-cell and the changed tile's GDS layer by layer and finds M1 and every
 base layer the same, and V1 and M2 to M6 changed; the DEF layer check finds no
 M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build, in
-R28 and in R31, and counted the same 184 changes each time.
+R28, R31 and R32, and counted the same 184 changes each time.
 
 No release of the mended tops
 -----------------------------

@@ -171,108 +171,108 @@ eue_tile_sp,synth_cells,15723
 eue_tile_sp,timed_endpoints,19988
 eue_tile_sp,wire_length_um,109679
 eue_top,bench_edge_cycles,7.999
-eue_top,cell_area_um2,2585.81
+eue_top,cell_area_um2,2575.03
 eue_top,core_area_um2,79615.9
 eue_top,die_area_um2,79615.9
 eue_top,excepted_endpoints,372
 eue_top,exceptions,20
-eue_top,hold_slack_ns,0.0101
+eue_top,hold_slack_ns,0.009129
 eue_top,max_delays_ns,11.25
 eue_top,period_ns,1.25
-eue_top,power_mw,161.153
-eue_top,setup_slack_ns,0.136623
-eue_top,synth_cells,11253
+eue_top,power_mw,161.071
+eue_top,setup_slack_ns,0.133396
+eue_top,synth_cells,11269
 eue_top,timed_endpoints,15738
-eue_top,wire_length_um,241787
+eue_top,wire_length_um,245601
 eue_top_900,bench_edge_cycles,7.999
 eue_top_900,bench_edge_cycles_pruned,8
-eue_top_900,cell_area_um2,2559.26
+eue_top_900,cell_area_um2,2598.56
 eue_top_900,core_area_um2,79615.9
 eue_top_900,die_area_um2,79615.9
 eue_top_900,excepted_endpoints,372
 eue_top_900,exceptions,20
-eue_top_900,hold_slack_ns,0.010545
+eue_top_900,hold_slack_ns,0.011177
 eue_top_900,max_delays_ns,11.111
 eue_top_900,period_ns,1.111
-eue_top_900,power_mw,182.361
-eue_top_900,setup_slack_ns,0.085825
-eue_top_900,synth_cells,11183
+eue_top_900,power_mw,182.43
+eue_top_900,setup_slack_ns,0.141969
+eue_top_900,synth_cells,11344
 eue_top_900,timed_endpoints,15738
-eue_top_900,wire_length_um,243276
+eue_top_900,wire_length_um,245960
 eue_top_ar,bench_edge_cycles,7.999
 eue_top_ar,bench_edge_cycles_pruned,8
-eue_top_ar,cell_area_um2,2071.06
+eue_top_ar,cell_area_um2,2084.91
 eue_top_ar,core_area_um2,77585.4
 eue_top_ar,die_area_um2,77585.4
 eue_top_ar,excepted_endpoints,372
 eue_top_ar,exceptions,20
-eue_top_ar,hold_slack_ns,0.010239
+eue_top_ar,hold_slack_ns,0.007838
 eue_top_ar,max_delays_ns,11.25
 eue_top_ar,period_ns,1.25
-eue_top_ar,power_mw,160.826
-eue_top_ar,setup_slack_ns,0.115266
-eue_top_ar,synth_cells,10468
+eue_top_ar,power_mw,160.855
+eue_top_ar,setup_slack_ns,0.133433
+eue_top_ar,synth_cells,10475
 eue_top_ar,timed_endpoints,15738
-eue_top_ar,wire_length_um,234515
+eue_top_ar,wire_length_um,236650
 eue_top_eco,bench_edge_cycles,7.999
 eue_top_eco,bench_edge_cycles_pruned,8
-eue_top_eco,cell_area_um2,2585.81
+eue_top_eco,cell_area_um2,2575.03
 eue_top_eco,core_area_um2,79615.9
 eue_top_eco,die_area_um2,79615.9
 eue_top_eco,excepted_endpoints,372
 eue_top_eco,exceptions,20
-eue_top_eco,hold_slack_ns,0.0101
+eue_top_eco,hold_slack_ns,0.009129
 eue_top_eco,max_delays_ns,11.25
 eue_top_eco,period_ns,1.25
-eue_top_eco,power_mw,162.943
-eue_top_eco,setup_slack_ns,0.136623
-eue_top_eco,synth_cells,11253
+eue_top_eco,power_mw,162.86
+eue_top_eco,setup_slack_ns,0.133396
+eue_top_eco,synth_cells,11269
 eue_top_eco,timed_endpoints,15738
-eue_top_eco,wire_length_um,241787
+eue_top_eco,wire_length_um,245601
 eue_top_lp,bench_edge_cycles,7.999
 eue_top_lp,bench_edge_cycles_pruned,8
-eue_top_lp,cell_area_um2,2390.73
+eue_top_lp,cell_area_um2,2392.65
 eue_top_lp,core_area_um2,79615.9
 eue_top_lp,die_area_um2,79615.9
 eue_top_lp,excepted_endpoints,372
 eue_top_lp,exceptions,20
-eue_top_lp,hold_slack_ns,0.008409
+eue_top_lp,hold_slack_ns,0.008973
 eue_top_lp,max_delays_ns,11.25
 eue_top_lp,period_ns,1.25
-eue_top_lp,power_mw,98.2318
+eue_top_lp,power_mw,98.3101
 eue_top_lp,setup_slack_ns,0
-eue_top_lp,standard_cell_power_mw,1.34602
-eue_top_lp,synth_cells,9075
+eue_top_lp,standard_cell_power_mw,1.42368
+eue_top_lp,synth_cells,9114
 eue_top_lp,timed_endpoints,15900
-eue_top_lp,wire_length_um,242766
+eue_top_lp,wire_length_um,242927
 eue_top_mo,bench_edge_cycles,7.999
 eue_top_mo,bench_edge_cycles_pruned,8
 eue_top_mo,bench_edge_cycles_selected,8
-eue_top_mo,cell_area_um2,2646.47
+eue_top_mo,cell_area_um2,2651.15
 eue_top_mo,core_area_um2,79615.9
 eue_top_mo,die_area_um2,79615.9
 eue_top_mo,excepted_endpoints,372
 eue_top_mo,exceptions,20
-eue_top_mo,hold_slack_ns,0.009372
+eue_top_mo,hold_slack_ns,0.009468
 eue_top_mo,max_delays_ns,11.25
 eue_top_mo,period_ns,1.25
-eue_top_mo,power_mw,164.126
-eue_top_mo,setup_slack_ns,0.162312
-eue_top_mo,synth_cells,11385
-eue_top_mo,timed_endpoints,15854
-eue_top_mo,wire_length_um,243522
+eue_top_mo,power_mw,164.233
+eue_top_mo,setup_slack_ns,0.167638
+eue_top_mo,synth_cells,11400
+eue_top_mo,timed_endpoints,15874
+eue_top_mo,wire_length_um,247382
 eue_top_sp,bench_edge_cycles,7.999
 eue_top_sp,bench_edge_cycles_pruned,8
-eue_top_sp,cell_area_um2,2646.47
+eue_top_sp,cell_area_um2,2651.15
 eue_top_sp,core_area_um2,79615.9
 eue_top_sp,die_area_um2,79615.9
 eue_top_sp,excepted_endpoints,372
 eue_top_sp,exceptions,20
-eue_top_sp,hold_slack_ns,0.009372
+eue_top_sp,hold_slack_ns,0.009468
 eue_top_sp,max_delays_ns,11.25
 eue_top_sp,period_ns,1.25
-eue_top_sp,power_mw,163.338
-eue_top_sp,setup_slack_ns,0.162312
-eue_top_sp,synth_cells,11385
-eue_top_sp,timed_endpoints,15854
-eue_top_sp,wire_length_um,243522
+eue_top_sp,power_mw,163.444
+eue_top_sp,setup_slack_ns,0.167698
+eue_top_sp,synth_cells,11400
+eue_top_sp,timed_endpoints,15874
+eue_top_sp,wire_length_um,247382

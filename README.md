@@ -17,59 +17,72 @@ was made (revision 3), and in an area recovery on smaller outlines.
 <img src="doc/images/eue_top_final.png" width="400" alt="Final layout of eue_top">
 
 The picture (`flow/picture.tcl`, 800 pixels) shows the final layout of the
-800 MHz top of R21, which the ECO revision's top shares: the four tiles in
+800 MHz top of R32, which the ECO revision's top shares: the four tiles in
 two rows, and the top region and the aggregator in the band between them. The
 other tops are in `doc/implementations.rst`, the partitions in
 `doc/floorplan.rst`.
 
 ## Status
 
-Release 1.5 is commit 37475c2. Run R31, one `make release` from a clean
-checkout, gave SIGNOFF PASS with the release bars at the fourteen released
-configurations: both 800 MHz revisions, the 900 MHz grade, the spare-cell
-revision and the area recovery. The low-power implementation and the
-metal-only change are not signed off. They end SIGNOFF OPEN on their rows in
-`signoff/pending`. The 800 MHz figures below come from run R21 (commit
-90cb3a3), and every release since rebuilt those layouts byte for byte. Each
-release's run, wall time and hash comparison are in `doc/releases.rst`.
+Run R32 (commit c61bb9e) laid every top out again with the mended APB
+crossing, in which an APB reset ends a tile-window read held by a pass or a
+drain at once, and signed off every configuration in whole runs of the
+development build: SIGNOFF PASS at fourteen configurations, and SIGNOFF OPEN
+at the low-power implementation and the metal-only change, on their rows in
+`signoff/pending`, as before. The routed tops are proved equal to the mended
+RTL. Every own check passed on the base, ECO, grade, low-power and area-
+recovery builds. The spare-cell top, which the changed top shares, misses the
+40 ps boundary clock spread (50.5 ps, open items), and the changed build's own
+checks had not ended when this was written. The partitions did not change and
+came out byte for byte those of the releases. No top had an ECO or a metal-
+only change of its own, so every script and patch of the earlier changes still
+builds a configuration. The run record is `runs/32_apb_reset_mend.rst`.
+
+No release has been made of the mended tops. Release 1.5 (commit 37475c2, run
+R31) is the last one, and its tops predate the mend. A release of the mended
+tops would end FAIL on the mutant bar, since the locked testbench alone
+catches 25 of 30 mutants at every top but the low-power one, under the bar of
+26 (open items). Top figures below are R32's, partition figures R21's, which
+every release and R32 reproduced. Each release's run, wall time and hash
+comparison are in `doc/releases.rst`.
 
 The area recovery (`eue_*_ar`) is the ECO revision's RTL with 6.3%, 11.5% and
-19.9% less cell area at tile, aggregator and top and a 2.6% smaller die
-(R29 to R31, `doc/implementations.rst`).
+19.0% less cell area at tile, aggregator and top and a 2.6% smaller die
+(R29 to R32, `doc/implementations.rst`).
 
-| configuration | level | verdict (R31) |
+| configuration | level | verdict (R32, whole runs) |
 |---|---|---|
-| `eue_tile` | base tile | SIGNOFF PASS, release |
-| `eue_agg` | aggregator of both 800 MHz revisions | SIGNOFF PASS, release |
-| `eue_top` | base top | SIGNOFF PASS, release |
-| `eue_tile_eco` | ECO tile | SIGNOFF PASS, release |
-| `eue_top_eco` | top with four ECO tiles | SIGNOFF PASS, release |
-| `eue_tile_900` | tile at 900 MHz | SIGNOFF PASS, release |
-| `eue_agg_900` | aggregator at 900 MHz | SIGNOFF PASS, release |
-| `eue_top_900` | top at 900 MHz | SIGNOFF PASS, release |
+| `eue_tile` | base tile | SIGNOFF PASS |
+| `eue_agg` | aggregator of both 800 MHz revisions | SIGNOFF PASS |
+| `eue_top` | base top | SIGNOFF PASS |
+| `eue_tile_eco` | ECO tile | SIGNOFF PASS |
+| `eue_top_eco` | top with four ECO tiles | SIGNOFF PASS |
+| `eue_tile_900` | tile at 900 MHz | SIGNOFF PASS |
+| `eue_agg_900` | aggregator at 900 MHz | SIGNOFF PASS |
+| `eue_top_900` | top at 900 MHz | SIGNOFF PASS |
 | `eue_tile_lp` | low-power tile | SIGNOFF OPEN: the setup goal at the SRAM gate latches |
 | `eue_agg_lp` | low-power aggregator | SIGNOFF OPEN: as the tile |
 | `eue_top_lp` | low-power top | SIGNOFF OPEN: as the tile, and its partitions open |
-| `eue_tile_sp` | spare-cell tile | SIGNOFF PASS, release |
-| `eue_agg_sp` | spare-cell aggregator | SIGNOFF PASS, release |
-| `eue_top_sp` | spare-cell top | SIGNOFF PASS, release |
+| `eue_tile_sp` | spare-cell tile | SIGNOFF PASS |
+| `eue_agg_sp` | spare-cell aggregator | SIGNOFF PASS |
+| `eue_top_sp` | spare-cell top | SIGNOFF PASS; the own check of the boundary clock spread fails (50.5 ps) |
 | `eue_tile_mo` | changed tile | SIGNOFF OPEN: the `[frozen]` M1 item, a `tool:` row |
-| `eue_top_mo` | spare-cell top with four changed tiles | SIGNOFF OPEN: its partition open |
-| `eue_tile_ar` | area-recovery tile | SIGNOFF PASS, release |
-| `eue_agg_ar` | area-recovery aggregator | SIGNOFF PASS, release |
-| `eue_top_ar` | area-recovery top | SIGNOFF PASS, release |
+| `eue_top_mo` | spare-cell top with four changed tiles | SIGNOFF OPEN: its partition open; the spare-cell top's spread miss |
+| `eue_tile_ar` | area-recovery tile | SIGNOFF PASS |
+| `eue_agg_ar` | area-recovery aggregator | SIGNOFF PASS |
+| `eue_top_ar` | area-recovery top | SIGNOFF PASS |
 
 ## Targets against results at 800 MHz
 
-Figures are the sign-off command's from run R21, or the project's own checks
-where marked. Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps
+Figures are the sign-off command's from run R21 (partitions) and R32 (tops),
+or the project's own checks where marked. Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps
 uncertainty, hold at FF with 10 ps. An ECO figure follows the base figure
 after a slash.
 
 | target | specification | tile | aggregator | top |
 |---|---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 at SS | +29.8 / +29.8 ps | +41.6 ps | +136.6 / +136.6 ps |
-| hold | slack >= 0 at FF | +7.6 / +7.3 ps | +9.7 ps | +10.1 / +10.1 ps |
+| core clock | 1.25 ns, setup slack >= 0 at SS | +29.8 / +29.8 ps | +41.6 ps | +133.4 / +133.4 ps |
+| hold | slack >= 0 at FF | +7.6 / +7.3 ps | +9.7 ps | +9.1 / +9.1 ps |
 | flat timing (own) | setup and hold >= 0 | | | setup +29.8 / +29.8 ps, hold +7.6 / +7.3 ps, inside each tile |
 | modes | func and shift timed | both | both | both |
 | throughput (bench) | at most 8.0 cycles an edge | | | 7.999 / 7.999 (8.000 with pruning) |
@@ -77,16 +90,16 @@ after a slash.
 | outline (goal on die area) | about 1.2:1, fixed at RTL freeze | 151.794 x 73 um | 160.326 x 88 um | 313.362 x 254.07 um, 1.233:1 |
 | channels (own) | at most 10 um | | | 9.77 to 9.94 um |
 | IR drop | 0.6% each partition, 2.4% top, 3% together | 0.39% / 0.39% | 0.28% | 1.93% / 1.96%; 2.32% / 2.35% together |
-| SLVT share (own) | at most 32% of cells | 4.1% / 4.1% | 0.1% | 4.9% |
+| SLVT share (own) | at most 32% of cells | 4.1% / 4.1% | 0.1% | 5.1% |
 | routing layers | partitions M1-M6, top M1-M7, M8-M9 power | met | met | met |
 | macro channel overflow (own) | none | 0 / 0 | 0 | 0 |
 | SRAM pin-access errors (own) | none | 0 / 0 | 0 | 0 |
-| boundary clock spread (own) | registers within 40 ps | | | at most 31.8 ps / 31.8 ps |
+| boundary clock spread (own) | registers within 40 ps | | | at most 37.3 ps / 37.2 ps |
 | scan (own) | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 / 3 x 1,178 + 1,186 | 4 x 627 | 24 chains, 0 mismatches in both |
 | ECO cells (goal) | at most 200 added or moved | 67 added, 0 moved | | |
-| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 | 27, 17 (28, 18 with its unit testbench, not counted at a release; R18) | 27, 15 / 26, 15 |
-| coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 98.1%, 97.0% / 98.1%, 97.1% |
-| cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 19,094; 111,287 in all / 111,503 |
+| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 | 27, 17 (28, 18 with its unit testbench, not counted at a release; R18) | 26, 16 / 26, 17 with the clock-gate watch; 25 of 30 by the locked testbench alone |
+| coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 97.8%, 96.8% / 97.8%, 96.8% |
+| cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 18,799; 110,992 in all / 111,208 |
 
 The worst paths, and the figures of the other implementations beside the ECO
 revision's, are in `doc/implementations.rst`.
@@ -95,22 +108,27 @@ revision's, are in `doc/implementations.rst`.
 
 In full in `doc/open_items.rst`, worst first:
 
+- [No release of the mended tops](doc/open_items.rst#no-release-of-the-mended-tops)
+- [Boundary clock spread of the spare-cell top](doc/open_items.rst#boundary-clock-spread-of-the-spare-cell-top) (50.5 ps against 40 ps)
+- [Tops at a release](doc/open_items.rst#tops-at-a-release) (25 of 30 mutants by the locked testbench, under a bar of 26)
 - [Frozen M1 of the changed tile](doc/open_items.rst#frozen-m1-of-the-changed-tile), a `tool:` row (184 VIA12 read as M1)
 - [Thin hold in the spare-cell partitions](doc/open_items.rst#thin-hold-in-the-spare-cell-partitions) (+4.0 ps)
 - [The change's logic has no mutant of its own](doc/open_items.rst#the-change-s-logic-has-no-mutant-of-its-own)
-- [Spares at the top above 2%](doc/open_items.rst#spares-at-the-top-above-2) (2.38%)
+- [Spares at the top above 2%](doc/open_items.rst#spares-at-the-top-above-2) (2.63%)
 - [No noise cures in the area recovery](doc/open_items.rst#no-noise-cures-in-the-area-recovery), crosstalk not analysed
 - [Thin margins of the area recovery](doc/open_items.rst#thin-margins-of-the-area-recovery)
 - [Measured clock trim offset of the area recovery](doc/open_items.rst#measured-clock-trim-offset-of-the-area-recovery)
 - [Sampled design-rule windows](doc/open_items.rst#sampled-design-rule-windows)
 - [Low-power setup goal not met](doc/open_items.rst#low-power-setup-goal-not-met) (0 ps against +10 ps)
-- [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (24 of 30 under a bar of 26)
+- [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (23 of 30 by the locked testbench, under a bar of 26)
+- [Weight write answered just before a core reset](doc/open_items.rst#weight-write-answered-just-before-a-core-reset), read from the RTL
+- [Interface figures derived from the RTL](doc/open_items.rst#interface-figures-derived-from-the-rtl)
 - [Low-power figures are estimates](doc/open_items.rst#low-power-figures-are-estimates)
 - [Mutant aim not reached](doc/open_items.rst#mutant-aim-not-reached)
 - [Hold margin](doc/open_items.rst#hold-margin) (+7.3 ps in the ECO tile, +5.0 ps at 900 MHz)
 - [Hand-off constraints](doc/open_items.rst#hand-off-constraints) (output paths up to 4.6 ps off)
-- [Equivalence](doc/open_items.rst#equivalence), proved in two steps with two relaxations
-- [Clock-gate watches](doc/open_items.rst#clock-gate-watches) outside sign-off
+- [Equivalence](doc/open_items.rst#equivalence) of tiles and tops, proved in two steps with two relaxations
+- [Clock-gate watches](doc/open_items.rst#clock-gate-watches), counted outside the release bars only
 - [ECO configuration](doc/open_items.rst#eco-configuration), 13 removed gates by name
 - [SRAM views](doc/open_items.rst#sram-views), typical only
 - [Reproducibility](doc/open_items.rst#reproducibility) of layouts between releases
@@ -123,8 +141,8 @@ The test command, which CI runs on every landing, is:
 
 Main targets: `synth-LEVEL`, `place-LEVEL`, `gds-LEVEL`, `eco-eue_tile`,
 `grade-900`, `grade-lp`, `grade-sp`, `mo-eue_tile`, `grade-ar`, `area-table`,
-`own-checks`, `signoff`, `release`, `check-release` and `handoff`, each
-described in `doc/usage.rst`.
+`equivalence-tops`, `own-checks`, `signoff`, `release`, `check-release` and
+`handoff`, each described in `doc/usage.rst`.
 
 ## What you need
 
