@@ -24,7 +24,7 @@ equal the sign-off command's ``cell_area_um2`` of R28 to the last digit
 Trials
 ------
 
-Synthesis of the ECO tile (gatesyn's area, SRAMs included, and its slack
+Synthesis of the ECO tile (the synthesis report's area, SRAMs included, and its slack
 estimate with ideal clocks):
 
 .. list-table::
