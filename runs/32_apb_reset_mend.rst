@@ -315,11 +315,10 @@ Results of the own checks on R32's layouts:
      - 2.43%
      - failed: the spread
    * - changed tile and top
-     - not ended
-     - the spare-cell top's
-     - not ended
-     - ``make own-checks-mo`` started at 00:16 and had not ended when this
-       record was written
+     - +66.3 / +4.0 ps
+     - 50.4 ps, ``u_agg / u_tile2``, slow (43.2 ps in shift)
+     - 2.44%
+     - failed: the spread; the spare, mask and top DEF checks passed
    * - area recovery (margins +10 / +3 ps)
      - +53.0 / +7.4 ps
      - 30.5 ps, ``u_agg / u_tile2``, slow
