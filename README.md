@@ -30,14 +30,14 @@ drain at once, and signed off every configuration in whole runs of the
 development build: SIGNOFF PASS at fourteen configurations, and SIGNOFF OPEN
 at the low-power implementation and the metal-only change, on their rows in
 `signoff/pending`, as before. The routed tops are proved equal to the mended
-RTL. Every own check passed on the base, ECO, grade, low-power and area-
-recovery builds. The spare-cell top misses the 40 ps boundary clock spread
-(50.5 ps, open items), and the changed top, which shares its layout, misses it
-the same way (50.4 ps); every other own check of both builds passed. The
-partitions did not change and came out byte for byte those of the releases. No
-top had an ECO or a metal- only change of its own, so every script and patch
-of the earlier changes still builds a configuration. The run record is
-`runs/32_apb_reset_mend.rst`.
+RTL. Every own check passed on the base, ECO, grade, low-power and
+area-recovery builds. The spare-cell top misses the 40 ps boundary clock
+spread (50.5 ps, open items), and the changed top, which shares its layout,
+misses it the same way (50.4 ps); every other own check of both builds passed.
+The partitions did not change and came out byte for byte those of the
+releases. No top had an ECO or a metal-only change of its own, so every script
+and patch of the earlier changes still builds a configuration. The run record
+is `runs/32_apb_reset_mend.rst`.
 
 No release has been made of the mended tops. Release 1.5 (commit 37475c2, run
 R31) is the last one, and its tops predate the mend. A release of the mended
