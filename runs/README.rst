@@ -417,7 +417,7 @@ that stage.
      - as R21, R24, R26, R29 and R30
    * - R32
      - all nineteen, the seven tops laid out again
-     - whole runs in the development build after the mend of the APB crossing, PASS at fourteen, OPEN at the three low-power ones and the two metal-only ones; every own check passed after two fixes of the checks; no release
+     - whole runs in the development build after the mend of the APB crossing, PASS at fourteen, OPEN at the three low-power ones and the two metal-only ones; every own check passed after two fixes of the checks, but the boundary clock spread of the spare-cell and changed tops (50.5 ps); no release
      - partitions as R21, R24, R26 and R29; tops +133.4 (base, ECO, area recovery), +142.0 (900), 0 (low power), +167.7 (spare cells)
      - 0
      - partitions as before; tops +9.1, +11.2, +9.0, +9.5, +7.8
