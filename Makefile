@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/murphi/model.mk
 include tests/agg/agg.mk
+include tests/bridge/bridge.mk
 include eco/eco.mk
 include flow/eco.mk
 include lp/lp.mk
@@ -84,7 +85,7 @@ signoff-early: place-eue_tile place-eue_agg place-eue_top
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-ci: tools-present model-test test-agg bench-watch eco-test lp-bench mo-test signoff-function flow-ci equivalence-placed signoff-early check-floorplan
+ci: tools-present model-test test-agg test-bridge test-bridge-bad bench-watch eco-test lp-bench mo-test signoff-function flow-ci equivalence-placed signoff-early check-floorplan
 	@echo "ci: all checks passed"
 
 # Whole sign-off runs of both revisions
