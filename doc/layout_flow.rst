@@ -118,8 +118,9 @@ each brings the two closer. The log tells the offset before and after
 7.4 ps after 1 buffers``). A partition that comes late is only reported. Flat
 timing across the levels is the final check of the spread. A level's settings
 may give an instance an offset in ps (``balance_offsets``), by which its port
-registers count later than the estimate reads them; only the area recovery's
-top sets one (section *Area recovery*).
+registers count later than the estimate reads them; the area recovery's top
+and the spare-cell top set them (sections *Area recovery* and *Spare-cell
+revision*).
 
 The partitions are trimmed in the order of ``partitions`` in the level's
 settings, the tiles first. A partition that is already trimmed counts across
@@ -598,6 +599,14 @@ the tile's groups, the aggregator's smaller clusters (one cell of each kind,
 since it needs 28 clusters to reach its registers), and at the top 15% of M2
 held back, against a one-track overflow beside a cluster in the channel
 between the aggregator and the south-east tile.
+
+The top's clock trim takes two offsets (``balance_offsets``), measured on the
+flat timing of the top that R32 laid out with the mended APB crossing: the
+aggregator's port registers count 18.2 ps later than the placement estimate
+reads them, and ``u_tile2``'s 3.9 ps earlier. Without them the trim gave the
+aggregator a buffer and ``u_tile2`` none, and the flat timing put the two
+50.5 ps apart at the slow corner. With them the trim gives ``u_tile2`` the
+buffer and the aggregator none (R33).
 
 Area recovery
 -------------

@@ -302,7 +302,7 @@ path at the same figure (R21, R32). In the 900 MHz grade it is the aggregator's,
 +5.0 ps, on a scan path inside it, and flat timing reads the same. The top's
 inputs are padded to 15 ps on the extracted wires by a stage of their own
 (R17). The boundary clock spread of the tops laid out again in R32 is at most
-37.3 ps at 800 MHz (31.8 ps before) and @SPREAD900@ at 900 MHz, of 40 ps.
+37.3 ps at 800 MHz (31.8 ps before) and 25.0 ps at 900 MHz, of 40 ps.
 
 Hand-off constraints
 --------------------
