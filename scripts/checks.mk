@@ -32,8 +32,10 @@ own-checks:
 	echo "own checks passed"
 
 # The released partitions' netlists and final layouts: 800 MHz of release 1.1, the 900 MHz grade of release 1.2,
-# the spare-cell revision and the change of release 1.4, the area recovery of release 1.5
-RELEASE_HASHES ?= flow/release_800.sha256 flow/release_900.sha256 flow/release_spare.sha256 flow/release_area.sha256
+# the spare-cell revision and the change of release 1.4, the area recovery of release 1.5; and the five
+# laid-out tops of release 1.6
+RELEASE_HASHES ?= flow/release_800.sha256 flow/release_900.sha256 flow/release_spare.sha256 flow/release_area.sha256 \
+  flow/release_tops.sha256
 check-release:
 	sha256sum --check --strict $(RELEASE_HASHES)
 
