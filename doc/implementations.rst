@@ -328,9 +328,10 @@ register, placed in a stage of their own between placement and the clock tree
 (specification, section *Spare cells*). Each tile's ``CAPS`` revision field
 comes from a kept high and low tie cell for each bit. The ECO revision's
 partitions' figures are from run R21, the spare-cell revision's from run R26,
-whose layouts the release runs R27, R28 and R31 and R32 rebuilt byte for
-byte; both tops' figures are from R32, which laid them out again with the
-mended APB crossing.
+whose layouts the release runs R27, R28, R31, R32 and R33 rebuilt byte for
+byte; the ECO top's figures are from R32, which laid it out again with the
+mended APB crossing (R33 rebuilt it byte for byte), and the spare-cell top's
+from release 1.6 (R33), laid out again with its clock trim offsets.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +349,7 @@ mended APB crossing.
      - 14,469
      - 13,917
      - 18,799
-     - 19,392
+     - 19,395
    * - spare cells (clusters)
      -
      - 489 (23)
@@ -386,7 +387,7 @@ mended APB crossing.
      - 2,021.7 um2
      - 2,005.2 um2
      - 2,575.0 um2
-     - 2,651.2 um2
+     - 2,652.9 um2
    * - utilization (54 to 58%)
      - 56.4%
      - 56.7%
@@ -400,14 +401,14 @@ mended APB crossing.
      - +41.6 ps
      - +62.5 ps
      - +133.4 ps
-     - +167.7 ps
+     - +175.9 ps
    * - hold at FF
      - +7.3 ps
      - +4.0 ps
      - +9.7 ps
      - +4.1 ps
      - +9.1 ps
-     - +9.5 ps
+     - +9.3 ps
    * - ``power_mw`` (the top's with its partitions)
      - 28.917 mW
      - 28.975 mW
@@ -421,7 +422,7 @@ mended APB crossing.
      - 0.428 mW
      - 0.462 mW
      - 0.858 mW
-     - 1.067 mW
+     - 1.066 mW
    * - flops behind a clock gate
      - 73.9%
      - 73.2%
@@ -438,7 +439,7 @@ mended APB crossing.
      - 1.96%
 
 The spare-cell revision has 19,521 placed cells in each tile, 13,917 in the
-aggregator and 19,392 in the top, 111,393 in all, 2,842 of them spares. The
+aggregator and 19,395 in the top, 111,396 in all, 2,842 of them spares. The
 spare-cell levels are synthesized and placed again from the ECO RTL with the
 revision ties, so their other cells differ from the ECO revision's, whose tile
 was an ECO of the base tile. The spare flops add 48, 28 and 68 sinks to the
@@ -447,10 +448,11 @@ every register of its own, many of which stand in the channels, so its spares
 take 2.63% of its own standard-cell area, above the 2% of the plan. Across the
 hierarchy, flat timing reads +66.3 ps of setup at SS and +4.0 ps of hold at FF
 (the tile's own path to an SRAM data pin), the top with its worst partition drops
-2.43% of 3%, and the boundary clock spread misses: 50.5 ps between
-``u_tile2``'s message link registers and the aggregator's input FIFO at the
-slow corner, 43.2 ps in shift mode, against 40 ps (R32, own checks; 29.0 ps on
-R26's top). The
+2.43% of 3%, and the boundary clock spread is at most 31.4 ps, between the
+top's and the aggregator's registers at the slow corner (R33, own checks). The
+top laid out again in R32 missed it, 50.5 ps between ``u_tile2``'s message
+link registers and the aggregator's input FIFO, until the top's clock trim took
+two offsets measured on that layout (R33). The
 placed spare-cell tile is proved equal to the ECO revision's RTL in two steps,
 with its unused spare flops left unread (``make equivalence-sp``).
 

@@ -2,8 +2,9 @@ Open items
 ==========
 
 ``signoff/pending`` holds the low-power implementation's setup goal at each of
-its three levels and the changed tile's ``[frozen]`` M1 item, a ``tool:`` row,
-and nothing else. The items below are open, worst first, and each gives the run
+its three levels, the changed tile's ``[frozen]`` M1 item, a ``tool:`` row, and
+the project row ``release-mutants-tops`` for the tops' mutant count under the
+release bars, and nothing else. The items below are open, worst first, and each gives the run
 that measured its figures.
 
 Frozen M1 of the changed tile
@@ -20,43 +21,41 @@ M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build, in
 R28, R31 and R32, and counted the same 184 changes each time.
 
-No release of the mended tops
------------------------------
-
-The mend of the APB crossing changed every top's own logic, and R32 laid the
-tops out again and signed off every configuration in whole runs of the
-development build. No ``make release`` from a clean checkout has been run on
-it, so release 1.5's tops no longer match the RTL and the tops' recorded
-hashes were taken out of ``flow/release_*.sha256``.
-
-Boundary clock spread of the spare-cell top
--------------------------------------------
-
-The spare-cell top laid out again in R32, which the changed top shares, misses
-the specification's 40 ps between registers across a partition boundary:
-``u_tile2``'s message link registers and the aggregator's input FIFO ready
-registers lie 50.5 ps apart at the slow corner in function mode and 43.2 ps in
-shift mode (``make own-checks-sp``). The aggregator's registers come late, as
-in the area recovery's R29 top, whose cure was a measured offset for the
-aggregator in the top's clock trim. The same pair reads 37.3 ps at the base
-top. The sign-off command does not measure this spread, so both tops still
-end SIGNOFF PASS and OPEN. No fix was tried in R32.
-
 Tops at a release
 -----------------
 
-Mutant 15 of the draw (the bridge's clear of ``request_seen`` when a cut-off
-access ends, stuck) survives at every top, because after the mend only an APB
-reset under its 4-cycle minimum, or a ``clk`` stopped through it, lets the
-request rise again before the core side has ended the access. With it, the
-base, ECO, grade, spare-cell, changed and area-recovery tops catch 25 of 30
-mutants by the locked testbench alone, which binds at a release, under the bar
-of 26. The clock-gate watch of ``tests/watch``, an extra bench of each top,
-catches mutant 27 and brings them to 26 of 30 in whole runs. A release of
-these tops would therefore end FAIL on the mutant bar. A row in
-``signoff/pending`` does not help: it makes the top run without the release
-bars, where the extra bench counts, the item passes, and the sign-off command
-fails the row as one under which nothing fails.
+Release 1.6 (R33) ended SIGNOFF FAIL at the base, ECO, 900 MHz, spare-cell and
+area-recovery tops on the mutant bar alone: under the release bars only the
+testbench counts, and it catches 25 of the 30 mutants drawn, under the bar of
+26. These tops are not signed off in that release. In whole runs, which count
+the clock-gate watch of ``tests/watch`` as an extra bench, they caught 26 and
+ended SIGNOFF PASS in R32 (the spare-cell top on its layout before the trim
+offsets). The miss stands in ``signoff/pending`` as the project
+row ``release-mutants-tops``, with a key that has no colon, so the command
+still judges these tops with the release bars (a row under the command's own
+key would make ``make release`` run them without the bars, where the item
+passes and the command fails the row as one under which nothing fails).
+
+The survivors are 15, 17, 23, 24 and 27. Mutant 15 is the bridge's clear of
+``request_seen`` when a cut-off access ends. It changes an output only if a
+new request rises before the cut-off access has ended. At the top a request
+rises again only after an APB reset, which lasts at least 4 ``pclk`` cycles
+(32 ``clk`` cycles), while since the mend of R32 the core side ends a cut-off
+access within a few ``clk`` cycles of the request's fall; so no legal input
+reaches it, and before the mend ``reset_apb`` caught it. Mutant 27, an
+aggregator input gate's enable stuck at 1, only opens a gate more often; the
+watch catches it. 17, 23 and 24 are described under *Mutant aim not reached*.
+
+Three attempts were made (R33): 1,080 runs of the testbench with other seeds
+against the five survivors caught none; ``patience = 4`` at the top left the
+proofs that replace a mutant that changes no output at their 20 s limit, with
+the same five survivors; and the unit testbench of the crossing's core side
+(``tests/bridge``), which catches the missing clear, could not count as an
+extra bench of a top, because the command mutates the top as one flattened
+module, so it runs in CI. The testbench may not be changed, nor the design or
+the draw. The low-power top runs without the release bars, since its
+partitions have rows, and catches 26 with its own watches; by the testbench
+alone it catches 23 (*Low-power top mutants*).
 
 Thin hold in the spare-cell partitions
 --------------------------------------
@@ -107,8 +106,8 @@ adds a few cells or a little switching would miss them. The tile's outline is
 56.0% gives 147.852 um and 10,793 um2, 3 um2 over it, so the tile stands at
 56.06% (R29, R31).
 
-Measured clock trim offset of the area recovery
------------------------------------------------
+Measured clock trim offsets
+---------------------------
 
 The area recovery's boundary clock spread read 48.5 ps in R29, against the
 specification's 40 ps, and was closed in R30 (worst 31.5 ps, ``top / u_agg``
@@ -124,6 +123,14 @@ error was traced in part (the aggregator's short clock branch at the top gains
 less from routing than the tiles' long ones, 10.4 against 16.6 to 18.9 ps); the
 rest, in how the partitions' registers arrive in the flat timing against their
 views' insertion figures, is not separated.
+
+The spare-cell top, laid out again in R32 with the mended crossing, missed the
+spread in the same way (50.5 ps between ``u_tile2`` and the aggregator at the
+slow corner; the changed top shares its layout). R33 measured the same
+disagreement on it, 18.2 ps at the aggregator, and 3.9 ps the other way at
+``u_tile2``, which had sat at the edge of taking a buffer; the two offsets in
+its top settings brought the spread to 31.4 ps at the slow corner (R33). Both tops' offsets carry the
+same weakness: they are figures of one layout, which no stage measures again.
 
 Sampled design-rule windows
 ---------------------------
@@ -292,6 +299,13 @@ changes:
      - an input clock gate inverts its reset
      - power only in operation. During a reset, ``msg_ready`` may stay high
        while the tile is in reset too
+   * - top
+     - 15 (from R32)
+     - the bridge keeps ``request_seen`` when a cut-off access ends
+     - the next request is never taken, but only if it rose before the
+       cut-off access ended, which no APB reset of its minimum length allows
+       since the mend (*Tops at a release*). The unit testbench of
+       ``tests/bridge`` catches it
 
 Hold margin
 -----------

@@ -44,15 +44,51 @@ one, runs without the release bars and is not signed off.
      - R31
      - 37475c2
      - the area recovery, the released databases unchanged
+   * - 1.6
+     - R33
+     - d564d5a
+     - the mended APB crossing in every top (laid out again in R32), the
+       spare-cell top's clock trim offsets; FAIL at five tops on the mutant
+       bar alone, the partitions' databases unchanged
 
-After release 1.5
------------------
+Release 1.6
+-----------
 
-The mend of the APB crossing changed every top's own logic (R32). Every top
-was laid out again and every configuration signed off in whole runs of the
-development build, without the release bars. No release has been made of it
-yet, so release 1.5's tops no longer match the RTL, while its partitions do
-(``make check-release``, 20 files).
+Release 1.6 releases every configuration with the mended APB crossing, in
+which an APB reset ends a tile-window read held by a pass or a drain at once
+(R32), and the spare-cell top with two measured clock trim offsets, which
+closed its boundary clock spread (R33). The partitions are those of releases
+1.1 to 1.5.
+
+Run R33, one ``make release`` from a clean checkout of commit d564d5a with an
+empty build folder and an empty home folder (three sign-off runs side by side,
+5 jobs each), ended with exit 2 after 5 h 50 min 19 s of wall time, from the
+five failing tops' runs; every later step ran and passed.
+
+With the release bars only the testbench counts, and it catches 25 of the 30
+mutants at the base, ECO, 900 MHz, spare-cell and area-recovery tops, under
+the bar of 26. These five tops ended SIGNOFF FAIL on that check alone, and are
+not signed off in this release. The miss stands in ``signoff/pending`` as a
+project row with its cause and the three attempts made (open items, *Tops at a
+release*); in whole runs, which count the clock-gate watch, the same tops
+ended SIGNOFF PASS in R32 (the spare-cell top on its layout before the trim
+offsets).
+
+SIGNOFF PASS with the release bars at ``eue_tile``, ``eue_agg``,
+``eue_tile_eco``, ``eue_tile_900``, ``eue_agg_900``, ``eue_tile_sp``,
+``eue_agg_sp``, ``eue_tile_ar`` and ``eue_agg_ar``; SIGNOFF FAIL, on the
+mutant check alone, at ``eue_top``, ``eue_top_eco``, ``eue_top_900``,
+``eue_top_sp`` and ``eue_top_ar``; SIGNOFF OPEN, without the release bars, at
+the three low-power configurations (their setup goal) and at ``eue_tile_mo``
+and ``eue_top_mo`` (the ``tool:`` row). ``make check-release`` found the 20
+recorded partition netlists and final layouts equal; the five laid-out tops
+equal the development build byte for byte and are recorded from this run in
+``flow/release_tops.sha256`` (30 files from now on). Every own check passed on
+all seven builds, the spare-cell top's boundary clock spread at 31.4 ps (50.5
+ps in R32), and every tile and top proof ended with exit 0. ``make handoff``'s
+targets ran on the same build as the runs ended: 231 files, and all 84
+hand-off SDC sessions within 0.884 ps of their sign-off runs. Record:
+``runs/33_release_1_6.rst``.
 
 Release 1.5
 -----------

@@ -424,6 +424,15 @@ that stage.
      - 0
      - 0
      - partitions as before; tops 79,615.9 (77,585.4 area recovery)
+   * - R33
+     - all nineteen, the spare-cell top laid out again with two clock trim offsets
+     - release 1.6, one make release from a clean checkout of d564d5a: SIGNOFF PASS at the nine partitions without rows, FAIL at five tops on the mutant check alone (25 of 30 under the release bars), OPEN at the three low-power and two metal-only configurations; every own check passed, the spare-cell top's spread 31.4 ps; exit 2 after 5 h 50 min
+     - partitions and tops as R32, but the spare-cell top +175.9
+     - 0
+     - as R32, but the spare-cell top +9.3
+     - 0
+     - 0
+     - as R32
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
