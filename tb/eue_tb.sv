@@ -94,3 +94,53 @@ module eue_tb;
   end
 
 endmodule
+
+// Clock-gate watch on the kit's gate cell
+// The sign-off runs simulate the kit's own model of the gate cell, which has
+// none of the checks of tb/models/ICGx1_ASAP7_75t_R.sv, so the same two rules
+// are bound here to the cell of each eue_clock_gate (u_icg). The watch judges
+// only while no gate model of the testbench has joined gate_count, so that no
+// gate is judged twice, and it leaves out gates that synthesis adds.
+module eue_tb_gate_watch (
+  input logic clk,
+  input logic test_enable,
+  input logic gclk
+);
+
+  import eue_macro_watch_pkg::*;
+
+  bit judged;
+  bit crossing;
+  bit pulsed;
+
+  // Leave out the gates of the APB crossing, which ignore both resets
+  initial begin
+    judged = has_text($sformatf("%m"), "u_icg");
+    crossing = has_text($sformatf("%m"), "u_bridge") || has_text($sformatf("%m"), "u_apb");
+    pulsed = 1'b0;
+  end
+
+  always @(posedge gclk) begin
+    pulsed = 1'b1;
+  end
+
+  // Judge each cycle at the falling edge, after the gated edge has come or not
+  always @(negedge clk) begin
+    if (judged && gate_count == 0) begin
+      if (at_rest && pulsed && test_enable !== 1'b1) begin
+        watch_failed($sformatf("%m: gated clock pulsed at rest"));
+      end
+      if (core_gates_open && !pulsed && !crossing) begin
+        watch_failed($sformatf("%m: gated clock stopped in a core reset"));
+      end
+    end
+    pulsed = 1'b0;
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R eue_tb_gate_watch u_tb_gate_watch (
+  .clk         (CLK),
+  .test_enable (SE),
+  .gclk        (GCLK)
+);
