@@ -130,9 +130,9 @@ setup +34.0 ps at SS (inside each tile, ``u_requant.stage0_multiplier[11]`` to
 ``stage1_high[18]``) and hold +5.0 ps at FF (inside the aggregator, as in its
 own run), the boundary clock spread is at most 25.0 ps, and the IR drop of the
 top with its worst partition is 2.63%. Mutants and coverage equal the ECO
-revision's at 800 MHz, since the RTL is the same: 26 of 30 and 19 of 20 in the
-tile, 27 and 17 in the aggregator, 26 and 17 at the top with the clock-gate
-watch (25 of 30 by the top-level bench alone). The grade's tile grew
+revision's at 800 MHz, since the RTL is the same. By the testbench alone the
+tile catches 28 of 30 and 20 of 20, the aggregator 27 and 17 and the top 26
+and 17 (R34). The grade's tile grew
 by 24 um2 of cell area over the ECO tile, of the 170 um2 that the utilization
 target leaves. Run R20 records how the grade was laid out: synthesis at
 1.111 ns met the period, the partitions' input pins became the binding paths
@@ -305,10 +305,10 @@ R22 records where the power of release 1.2 went, R23 how each change was
 judged by the sign-off command's power check and what was not kept (a
 synthesis gate threshold of 8 bits, ``repair_timing -recover_power``, which
 changed no cell, and other leaf buffers and routing adjustments), and R24 the
-whole runs. The top's mutants with the top-level testbench alone are 24 of 30,
-under the bar of 26: two new mutants of the SRAM gate change no output. The
+whole runs. The top's mutants with the testbench alone are 24 of 30 (R34),
+under the bar of 26: two mutants of the SRAM gate change no output. The
 project's gate watches (``lp/tb``), run by the sign-off command as an extra
-bench outside the release bars, bring it to 27 of 30 and 17 of 20.
+bench outside the release bars, bring it to 26 of 30 and 17 of 20 (R34).
 
 
 .. figure:: images/eue_top_lp_final.png
@@ -633,14 +633,14 @@ out again with the mended APB crossing.
      - 0.29%
      - 1.96%
      - 2.06%
-   * - mutants, of 30 and of 20 in control
+   * - mutants, of 30 and of 20 in control (R34)
      - 26, 14
-     - 26, 19
-     - 26, 19
+     - 28, 20
+     - 28, 20
      - 27, 17 (28, 18 with its unit bench)
-     - 27, 17 by the top-level bench (28, 18 with its unit bench)
-     - 26, 17 with the clock-gate watch (25 of 30 by the top-level bench)
-     - 26, 17 with the clock-gate watch (25 of 30 by the top-level bench)
+     - 27, 17 (28, 18 with its unit bench)
+     - 26, 17
+     - 26, 17
    * - coverage, lines and branches
      - 90%
      - 100%, 99.5%

@@ -50,6 +50,48 @@ one, runs without the release bars and is not signed off.
      - the mended APB crossing in every top (laid out again in R32), the
        spare-cell top's clock trim offsets; FAIL at five tops on the mutant
        bar alone, the partitions' databases unchanged
+   * - 1.7
+     - R34
+     - b3857ca
+     - the testbench's watch on the kit's clock-gate cell; OPEN at every
+       configuration on the design check's reading of its bind, the
+       databases unchanged
+
+Release 1.7
+-----------
+
+Release 1.7 releases every configuration with the testbench's watch on the
+kit's clock-gate cell, which judges the clock-gate rules of the specification
+in sign-off runs. The RTL and databases are those of release 1.6. Nothing is
+signed off in it: the sign-off command's design check fails the watch's bind
+as the testbench reaching inside the design, at every configuration, and the
+testbench may not be changed, so the item stands in ``signoff/pending`` for
+all nineteen configurations (open items, *Testbench bind read as reaching
+inside the design*).
+
+A first start with the release bars, on commit 390d672, ended each of the
+five partitions that it finished with SIGNOFF FAIL on that item alone and
+could run no top, and was stopped after 64 minutes. Run R34, one ``make
+release`` from a clean checkout of commit b3857ca with an empty build folder
+and an empty home folder (three sign-off runs side by side, 5 jobs each),
+ran every configuration as a whole run without the release bars. Its
+nineteen sign-off runs took 4 h 53 min 42 s of wall time, and it was stopped
+at the start of its own checks. Its later steps ran by hand on the same
+build, as its last runs went on and, for the changed top, after its run.
+
+SIGNOFF OPEN at all nineteen configurations, on the testbench's bind alone at
+the nine partitions of the 800 MHz revisions, the grade, the spare-cell
+revision and the area recovery and at their five tops (which also count
+their partitions' open item), with the low-power setup goal at the three
+low-power configurations and the ``[frozen]`` M1 item of the ``tool:`` row at
+``eue_tile_mo``. The slack, IR and power figures equal
+R33's at every configuration. By the testbench alone the tiles catch 28 of 30
+mutants and 20 of 20 in control logic, the aggregators 27 and 17, the five
+tops 26 of 30 and 16 or 17 of 20, and the low-power top 24 and 17.
+``make check-release`` found the 30 recorded netlists and final layouts equal.
+Every own check passed on all seven builds, and every tile and top proof
+ended with exit 0. ``make handoff`` was not run on this build. Record:
+``runs/34_release_1_7.rst``.
 
 Release 1.6
 -----------

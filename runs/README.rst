@@ -433,6 +433,15 @@ that stage.
      - 0
      - 0
      - as R32
+   * - R34
+     - all nineteen, none laid out again
+     - release 1.7, one make release from a clean checkout of b3857ca after a first start on 390d672 that the design check stopped: SIGNOFF OPEN at all nineteen configurations, on the testbench's clock-gate bind (read as reaching inside the design) and the earlier open items; tops 26 of 30 by the testbench alone; every own check and proof passed, run by hand on its build, since the release was stopped after 4 h 54 min of sign-off runs
+     - as R33
+     - 0
+     - as R33
+     - 0
+     - 0
+     - as R33
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after
