@@ -131,8 +131,7 @@ signoff-run-eue_top_mo: grade-sp mo-eue_top signoff-run-eue_tile_mo signoff-run-
 signoff-run-eue_tile_ar signoff-run-eue_agg_ar: grade-ar
 signoff-run-eue_top_ar: grade-ar signoff-run-eue_tile_ar signoff-run-eue_agg_ar eco-eue_top
 
-# A level with rows in signoff/pending (a row's name may hold *), or a top
-# whose partition has one, runs
+# A level with rows in signoff/pending, or a top whose partition has one, runs
 # as a whole run without the release bars, since the command counts a
 # partition's pending item as failed at its top under those bars
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
@@ -140,8 +139,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	@echo "signoff: $* started $$(date +%H:%M:%S)"
 	@flags="$(SIGNOFF_FLAGS)"; \
 	for listed in $* $(PARTITIONS_$*); do \
-	  if awk -v level=$$listed '$$1 ~ /:/ { name = $$1; sub(/:.*/, "", name); gsub(/\*/, ".*", name); \
-	      if (level ~ "^" name "$$") found = 1 } END { exit !found }' signoff/pending; then \
+	  if grep -q "^$$listed:" signoff/pending; then \
 	    flags="$${flags//--release/}"; echo "signoff: $$listed has pending rows, so $* runs without the release bars"; \
 	  fi; \
 	done; \
