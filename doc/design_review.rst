@@ -613,11 +613,11 @@ Status of the covering runs
 Every testbench run named above passes on the RTL and on the synthesized and
 final netlists of each level, from random start states, in both revisions.
 The protocol models pass, and the aggregator's unit testbench covers the two
-clear counterexamples that the top cannot provoke. The sign-off command
-passed with its release bars on all five configurations of both revisions in
-release 1.5 (R31). In release 1.7 (R34) every configuration ends SIGNOFF OPEN
-on the design check's reading of the testbench's clock-gate bind, with every
-other check of these five passed, and the own checks pass on both revisions.
+clear counterexamples that the top cannot provoke. With its release bars the
+sign-off command passes the partitions of both revisions and fails both
+revisions' tops on the mutant check alone (25 of 30 by the testbench, under
+the bar of 26) in the run that the README names. The own checks passed on
+both revisions in R34, the last run whose record of them was read.
 
 For the ECO revision (E1 to E4), the ECO steps of the testbench pass on the
 ECO RTL, also in the four-state simulator, and so does the self-test of the

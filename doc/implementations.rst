@@ -130,9 +130,9 @@ setup +34.0 ps at SS (inside each tile, ``u_requant.stage0_multiplier[11]`` to
 ``stage1_high[18]``) and hold +5.0 ps at FF (inside the aggregator, as in its
 own run), the boundary clock spread is at most 25.0 ps, and the IR drop of the
 top with its worst partition is 2.63%. Mutants and coverage equal the ECO
-revision's at 800 MHz, since the RTL is the same. By the testbench alone the
-tile catches 28 of 30 and 20 of 20, the aggregator 27 and 17 and the top 26
-and 17 (R34). The grade's tile grew
+revision's at 800 MHz, since the RTL is the same: by the testbench alone 26 of
+30 and 19 of 20 in the tile, 27 and 17 in the aggregator, and 25 and 15 at the
+top, under the bar of 26 (R35). The grade's tile grew
 by 24 um2 of cell area over the ECO tile, of the 170 um2 that the utilization
 target leaves. Run R20 records how the grade was laid out: synthesis at
 1.111 ns met the period, the partitions' input pins became the binding paths
@@ -305,10 +305,10 @@ R22 records where the power of release 1.2 went, R23 how each change was
 judged by the sign-off command's power check and what was not kept (a
 synthesis gate threshold of 8 bits, ``repair_timing -recover_power``, which
 changed no cell, and other leaf buffers and routing adjustments), and R24 the
-whole runs. The top's mutants with the testbench alone are 24 of 30 (R34),
-under the bar of 26: two mutants of the SRAM gate change no output. The
-project's gate watches (``lp/tb``), run by the sign-off command as an extra
-bench outside the release bars, bring it to 26 of 30 and 17 of 20 (R34).
+whole runs. The top's mutants with the testbench alone are 23 of 30, under
+the bar of 26 (R35): two mutants of the SRAM gate change no output. The
+project's gate watches (``lp/tb``) run in the sign-off runs of the low-power
+levels as an extra bench, which counts only outside the release bars.
 
 
 .. figure:: images/eue_top_lp_final.png
@@ -328,10 +328,10 @@ register, placed in a stage of their own between placement and the clock tree
 (specification, section *Spare cells*). Each tile's ``CAPS`` revision field
 comes from a kept high and low tie cell for each bit. The ECO revision's
 partitions' figures are from run R21, the spare-cell revision's from run R26,
-whose layouts the release runs R27, R28, R31, R32 and R33 rebuilt byte for
+whose layouts the release runs R27, R28 and R31 to R35 rebuilt byte for
 byte; the ECO top's figures are from R32, which laid it out again with the
-mended APB crossing (R33 rebuilt it byte for byte), and the spare-cell top's
-from release 1.6 (R33), laid out again with its clock trim offsets.
+mended APB crossing (R33 to R35 rebuilt it byte for byte), and the spare-cell
+top's from release 1.6 (R33), laid out again with its clock trim offsets.
 
 .. list-table::
    :header-rows: 1
@@ -633,14 +633,14 @@ out again with the mended APB crossing.
      - 0.29%
      - 1.96%
      - 2.06%
-   * - mutants, of 30 and of 20 in control (R34)
+   * - mutants by the testbench, of 30 and of 20 in control (R35)
      - 26, 14
-     - 28, 20
-     - 28, 20
+     - 26, 19
+     - 26, 19
      - 27, 17 (28, 18 with its unit bench)
      - 27, 17 (28, 18 with its unit bench)
-     - 26, 17
-     - 26, 17
+     - 25, 15 (missed)
+     - 25, 15 (missed)
    * - coverage, lines and branches
      - 90%
      - 100%, 99.5%

@@ -1,30 +1,11 @@
 Open items
 ==========
 
-``signoff/pending`` holds the testbench's clock-gate bind at every
-configuration, the low-power implementation's setup goal at each of its three
-levels and the changed tile's ``[frozen]`` M1 item, a ``tool:`` row, and
-nothing else. The items below are open, worst first, and each gives the run
+``signoff/pending`` holds the low-power implementation's setup goal at each of
+its three levels, the changed tile's ``[frozen]`` M1 item, a ``tool:`` row, and
+the project row ``release-mutants-tops`` for the tops' mutant count under the
+release bars, and nothing else. The items below are open, worst first, and each gives the run
 that measured its figures.
-
-Testbench bind read as reaching inside the design
--------------------------------------------------
-
-The testbench binds a watch to every ``ICGx1_ASAP7_75t_R`` cell, so that the
-sign-off runs, which simulate the kit's gate cell, judge the clock-gate rules
-of the specification (*Clock gates and SRAM enables*) as the testbench's own
-gate model does elsewhere (``tb/README.rst``, *Clock gates and SRAMs*). The
-sign-off command's design check fails the bind as a place where the bench
-reaches inside the design (``bench/inside``), which its bench rules forbid,
-at every configuration. The testbench is locked and may not be changed, and
-without the bind no sign-off run judges the gates, so the item stands in
-``signoff/pending`` as one row for all nineteen configurations
-(``eue_*:design:bench/inside``). Every configuration therefore runs as a whole
-run without the release bars, and none is signed off while the row stands.
-
-The first start of release 1.7 (R34) ran with the release bars and ended
-each of the five partitions that it finished with SIGNOFF FAIL on this item
-alone. No top ran, since a top's run waits until its partitions' runs pass.
 
 Frozen M1 of the changed tile
 -----------------------------
@@ -38,7 +19,41 @@ spare-cell and the changed tile's GDS layer by layer and finds M1 and every
 base layer the same, and V1 and M2 to M6 changed; the DEF layer check finds no
 M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build, in
-R28, R31, R32 and R34, and counted the same 184 changes each time.
+R28, R31, R32, R34 and R35, and counted the same 184 changes each time.
+
+Tops at a release
+-----------------
+
+Release 1.8 (R35) ends SIGNOFF FAIL at the base, ECO, 900 MHz, spare-cell and
+area-recovery tops on the mutant bar alone, with every other check passed:
+under the release bars only the testbench counts, and it catches 25 of the 30
+mutants drawn, under the bar of 26. These tops are not signed off. The ECO
+revision's top is one of them, so the ECO revision does not pass sign-off at
+every level and the job is not done. The miss stands in ``signoff/pending`` as
+the project row ``release-mutants-tops``, with a key that has no colon, so the
+command still judges these tops with the release bars (a row under the
+command's own key would make ``make release`` run them without the bars).
+
+The survivors are 15, 17, 23, 24 and 27. Mutant 15 is the bridge's clear of
+``request_seen`` when a cut-off access ends. It changes an output only if a
+new request rises before the cut-off access has ended. At the top a request
+rises again only after an APB reset, which lasts at least 4 ``pclk`` cycles
+(32 ``clk`` cycles), while since the mend of R32 the core side ends a cut-off
+access within a few ``clk`` cycles of the request's fall; so no legal input
+reaches it, and before the mend ``reset_apb`` caught it. Mutant 27, an
+aggregator input gate's enable stuck at 1, only opens a gate more often, which
+no port shows. 17, 23 and 24 are described under *Mutant aim not reached*.
+
+Three attempts were made (R33): 1,080 runs of the testbench with other seeds
+against the five survivors caught none; ``patience = 4`` at the top left the
+proofs that replace a mutant that changes no output at their 20 s limit, with
+the same five survivors; and the unit testbench of the crossing's core side
+(``tests/bridge``), which catches the missing clear, could not count as an
+extra bench of a top, because the command mutates the top as one flattened
+module, so it runs in CI. The testbench may not be changed, nor the design or
+the draw, and the bar stays. The low-power top runs without the release bars,
+since its partitions have rows; by the testbench alone it catches 23
+(*Low-power top mutants*).
 
 Thin hold in the spare-cell partitions
 --------------------------------------
@@ -56,8 +71,8 @@ The sign-off command's draw of 30 mutants fell in inherited logic at the
 changed tile and top, so the select, its register and its read-back are judged
 by the revision-3 bench's own cases and by four faults planted in copies of
 the changed RTL (R26), not by the mutant count. By the testbench alone the
-changed tile catches 28 of 30 and 20 of 20, and the changed and the
-spare-cell top 26 of 30 and 17 of 20 (R34).
+changed tile catches 26 of 30 and 19 of 20, and the changed and the spare-cell
+top 25 of 30 (R35, *Tops at a release*).
 
 Spares at the top above 2%
 --------------------------
@@ -142,15 +157,14 @@ reads the latch ends as missing its margin and works on them without gain.
 Low-power top mutants
 ---------------------
 
-By the testbench alone the top of the low-power implementation catches 24 of
-30 mutants, under the bar of 26 at a release, and 17 of 20 in control logic
-(R34). The project's gate watches (``lp/tb``) bring it to 26 of 30 as an
-extra bench, which the sign-off command counts only outside the release bars.
-Two survivors of the testbench are in the SRAM gate: its enable stuck at 1
-(the SRAM clock runs every cycle, power only) and the macro's ``ce_in`` stuck
-at 1 (no clock edge reaches the macro while ``ce`` is low). Mutant 15 of the
-draw, in the APB crossing, is one of the survivors of every top (*Mutant aim
-not reached*).
+By the testbench alone the top of the low-power implementation catches 23 of
+30 mutants, under the bar of 26 (R35; 24 before R32, whose mend left mutant 15
+of the draw without a test, as at every top). The project's gate watches
+catch 26 of 30 as an extra bench, which the sign-off command counts only
+outside the release bars. Two survivors of the testbench are in the
+SRAM gate: its enable stuck at 1 (the SRAM clock runs every cycle, power only)
+and the macro's ``ce_in`` stuck at 1 (no clock edge reaches the macro while
+``ce`` is low).
 
 Weight write answered just before a core reset
 ----------------------------------------------
@@ -178,17 +192,16 @@ clock energy.
 Mutant aim not reached
 ----------------------
 
-The aim of 28 of 30 and 17 of 20 is reached at every tile by the testbench
-alone (28 and 20), and at the aggregators with their unit testbench as an
-extra bench (28 and 18), which counts only outside the release bars; by the
-testbench alone they catch 27 and 17 (R34). The tops catch 26 of 30 and 16 or
-17 of 20 by the testbench alone, the low-power top 24 and 17 (R34). A
-side-by-side simulation of the original and each mutated design, compared at
-every output of the mutated partition and every pin of the top in every cycle
-of the twelve runs (R18), found no survivor that changes a value that the
-interface states. ``patience = 4`` changed no verdict (R18, and again at the
-top in R33). 1,080 runs of the testbench with other seeds against the tops'
-survivors of R33 caught none (R33). The survivors and what each changes:
+The aim of 28 of 30 and 17 of 20 is reached only at the aggregator, with its
+unit testbench as an extra bench, in runs without the release bars (28 and 18,
+R18). The release bars count the testbench alone: 26 and 19 at the tiles, 27
+and 17 at the aggregators, and 25 of 30 at the tops, under the bar of 26
+(R35, *Tops at a release*). A side-by-side simulation of the
+original and each mutated design, compared at every output of the mutated
+partition and every pin of the top in every cycle of the twelve runs (R18),
+found no survivor that changes a value that the interface states.
+``patience = 4`` changed no verdict (R18). The survivors and what each
+changes:
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +210,18 @@ survivors of R33 caught none (R33). The survivors and what each changes:
      - mutant
      - change
      - what changes, and why no stated rule shows it
+   * - tile
+     - 2, 94
+     - requantization stage clock-gate enable stuck at 1
+     - power only: no tile output changes, since the stage registers take
+       extra values only while their valid bits are low and every reader
+       waits for ``result_valid``. The gate watch of ``make bench-watch``
+       catches it, but the sign-off command simulates the kit's clock-gate
+       cell from its own model
+   * - tile
+     - 26
+     - MAC group clock-gate enable stuck at 1
+     - power only, as above
    * - tile, top
      - 11, 24
      - ``fill_idle`` ignores a waiting fill command
@@ -229,6 +254,11 @@ survivors of R33 caught none (R33). The survivors and what each changes:
      - an input FIFO not reset
      - ``msg_ready[1]`` stays high during a core reset, while the tiles are
        in reset too and offer nothing. The unit testbench catches it
+   * - top ECO
+     - 27
+     - an input's clock-gate enable held
+     - power only. The top's base run set it aside as such, its ECO run did
+       not
    * - aggregator, top
      - 90, 17, 23
      - arbiter pointers
@@ -259,16 +289,21 @@ survivors of R33 caught none (R33). The survivors and what each changes:
        ``counts``). The operands are in place by the cycle in which layer 1
        reads them, even with all four tiles on one node bank
    * - top
+     - 106
+     - a layer-1 result clock gate ignores its reset
+     - power only: the registers behind that gate have no reset
+   * - top
+     - 107
+     - an input clock gate inverts its reset
+     - power only in operation. During a reset, ``msg_ready`` may stay high
+       while the tile is in reset too
+   * - top
      - 15 (from R32)
      - the bridge keeps ``request_seen`` when a cut-off access ends
      - the next request is never taken, but only if it rose before the
-       cut-off access ended. At the top a request rises again only after an
-       APB reset, which lasts at least 4 ``pclk`` cycles (32 ``clk`` cycles),
-       while since the mend of R32 the core side ends a cut-off access within
-       a few ``clk`` cycles of the request's fall. The unit testbench of
-       ``tests/bridge`` catches it, and runs in CI, since the command mutates
-       the top as one flattened module and an extra bench simulates the
-       bridge unmutated
+       cut-off access ended, which no APB reset of its minimum length allows
+       since the mend (*Tops at a release*). The unit testbench of
+       ``tests/bridge`` catches it
 
 Hold margin
 -----------
@@ -308,13 +343,12 @@ partitions and SRAMs at their pins alone.
 Clock-gate watches
 ------------------
 
-The testbench's bound watch judges the clock gates in every sign-off run, and
-its gate model in the project's own builds (``make bench-watch``, in CI). The
-low-power implementation's watches and the watch of ``tests/watch`` still run
-as extra benches of the low-power levels and of every top. The sign-off
-command counts extra benches only outside the release bars, and the design
-check fails the testbench's bind (*Testbench bind read as reaching inside the
-design*). The SRAM enable watches run in every bench.
+The clock-gate watches run in the project's own builds of the testbench
+(``make bench-watch``, in CI), and in the sign-off runs of the low-power
+implementation and of every top as an extra bench (``lp/tb``,
+``tests/watch``), which the sign-off command counts outside the release bars
+only. The partitions' sign-off runs simulate the kit's clock-gate cell without
+a watch. The SRAM enable watches run in every bench.
 
 ECO configuration
 -----------------

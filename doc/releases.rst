@@ -53,44 +53,54 @@ one, runs without the release bars and is not signed off.
    * - 1.7
      - R34
      - b3857ca
-     - the testbench's watch on the kit's clock-gate cell; OPEN at every
-       configuration on the design check's reading of its bind, the
-       databases unchanged
+     - a testbench with a bound clock-gate watch, since withdrawn; OPEN at
+       every configuration on the design check, the databases unchanged
+   * - 1.8
+     - R35
+     - 38052a3
+     - the testbench of release 1.6 again; FAIL at five tops on the mutant
+       bar alone, the databases unchanged
+
+Release 1.8
+-----------
+
+Release 1.8 releases every configuration with the testbench of release 1.6,
+with no watch bound into the design, and the RTL, scripts and databases of
+releases 1.6 and 1.7.
+
+Run R35, one ``make release`` from a clean checkout of commit 38052a3 with an
+empty build folder and an empty home folder (three sign-off runs side by
+side, 5 jobs each), from 07:26:52 to 10:14:47 (2 h 47 min 55 s), ending with
+exit 2 from the runs of the five failing tops.
+
+SIGNOFF PASS with the release bars at ``eue_tile``, ``eue_agg``,
+``eue_tile_eco``, ``eue_tile_900``, ``eue_agg_900``, ``eue_tile_sp``,
+``eue_agg_sp``, ``eue_tile_ar`` and ``eue_agg_ar``; SIGNOFF FAIL, on the
+mutant check alone, at ``eue_top``, ``eue_top_eco``, ``eue_top_900``,
+``eue_top_sp`` and ``eue_top_ar``, where the testbench catches 25 of 30
+mutants under the bar of 26 (open items, *Tops at a release*); SIGNOFF OPEN,
+without the release bars, at the three low-power configurations (their setup
+goal) and at ``eue_tile_mo`` and ``eue_top_mo`` (the ``tool:`` row). The ECO
+revision's top fails, so the ECO revision is not signed off at every level.
+``make check-release`` found all 30 recorded files equal. The own checks and
+proofs ran, but their log was lost before it was read, so R35 records no
+result of them, and ``make handoff`` was not run. Record: ``runs/35_release_1_8.rst``.
 
 Release 1.7
 -----------
 
-Release 1.7 releases every configuration with the testbench's watch on the
-kit's clock-gate cell, which judges the clock-gate rules of the specification
-in sign-off runs. The RTL and databases are those of release 1.6. Nothing is
-signed off in it: the sign-off command's design check fails the watch's bind
-as the testbench reaching inside the design, at every configuration, and the
-testbench may not be changed, so the item stands in ``signoff/pending`` for
-all nineteen configurations (open items, *Testbench bind read as reaching
-inside the design*).
-
-A first start with the release bars, on commit 390d672, ended each of the
-five partitions that it finished with SIGNOFF FAIL on that item alone and
-could run no top, and was stopped after 64 minutes. Run R34, one ``make
-release`` from a clean checkout of commit b3857ca with an empty build folder
-and an empty home folder (three sign-off runs side by side, 5 jobs each),
-ran every configuration as a whole run without the release bars. Its
-nineteen sign-off runs took 4 h 53 min 42 s of wall time, and it was stopped
-at the start of its own checks. Its later steps ran by hand on the same
-build, as its last runs went on and, for the changed top, after its run.
-
-SIGNOFF OPEN at all nineteen configurations, on the testbench's bind alone at
-the nine partitions of the 800 MHz revisions, the grade, the spare-cell
-revision and the area recovery and at their five tops (which also count
-their partitions' open item), with the low-power setup goal at the three
-low-power configurations and the ``[frozen]`` M1 item of the ``tool:`` row at
-``eue_tile_mo``. The slack, IR and power figures equal
-R33's at every configuration. By the testbench alone the tiles catch 28 of 30
-mutants and 20 of 20 in control logic, the aggregators 27 and 17, the five
-tops 26 of 30 and 16 or 17 of 20, and the low-power top 24 and 17.
-``make check-release`` found the 30 recorded netlists and final layouts equal.
-Every own check passed on all seven builds, and every tile and top proof
-ended with exit 0. ``make handoff`` was not run on this build. Record:
+Release 1.7 ran every configuration with a locked testbench that bound a
+clock-gate watch to the kit's gate cell; that testbench has since been
+withdrawn. The sign-off command's design check failed the bind as the bench
+reaching inside the design, at every configuration, so the item stood in
+``signoff/pending`` for all nineteen and nothing was signed off. Run R34, one
+``make release`` from a clean checkout of commit b3857ca, ran every
+configuration without the release bars, and every one ended SIGNOFF OPEN,
+with every other check passed but the rows of the low-power setup goal and of
+the changed tile. Its nineteen sign-off runs took 4 h 53 min 42 s of wall
+time, and it was stopped at the start of its own checks, which ran by hand on
+the same build and passed, as did ``make check-release`` (30 files equal) and
+every proof. ``make handoff`` was not run on that build. Record:
 ``runs/34_release_1_7.rst``.
 
 Release 1.6

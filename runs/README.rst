@@ -442,6 +442,15 @@ that stage.
      - 0
      - 0
      - as R33
+   * - R35
+     - all nineteen, none laid out again
+     - release 1.8, one make release from a clean checkout of 38052a3 with the testbench of release 1.6 again: SIGNOFF PASS at the nine partitions without rows, FAIL at five tops, the ECO top among them, on the mutant check alone (25 of 30 under the release bars), OPEN at the three low-power and two metal-only configurations; 30 recorded files equal; the own checks and proofs ran, their results lost with the log
+     - as R33
+     - 0
+     - as R33
+     - 0
+     - 0
+     - as R33
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

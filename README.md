@@ -17,68 +17,71 @@ was made (revision 3), and in an area recovery on smaller outlines.
 <img src="doc/images/eue_top_final.png" width="400" alt="Final layout of eue_top">
 
 The picture (`flow/picture.tcl`, 800 pixels) shows the final layout of the
-800 MHz top of R32, which R33 and R34 rebuilt byte for byte and the ECO
+800 MHz top of R32, which R33 to R35 rebuilt byte for byte and the ECO
 revision's top shares: the four tiles in two rows, and the top region and the
 aggregator in the band between them. The other tops are in `doc/implementations.rst`, the
 partitions in `doc/floorplan.rst`.
 
 ## Status
 
-Nothing is signed off. Release 1.7 (commit b3857ca, run R34) is one `make
-release` from a clean checkout with the testbench's watch on the kit's
-clock-gate cell, which judges the clock-gate rules of the specification in
-sign-off runs. It was stopped after its sign-off runs, and its later steps
-ran by hand on the same build. The sign-off command's design check fails that bind as the
-testbench reaching inside the design, at every configuration, and the
-testbench may not be changed. The item stands in `signoff/pending` for all
-nineteen configurations, so each ran as a whole run without the release bars
-and ended SIGNOFF OPEN, with every other check passed but the low-power setup
-goal and the changed tile's `tool:` row, which are open as in every release
-since theirs. A first start with the release bars ended each partition it
-finished SIGNOFF FAIL on that item alone.
+Release 1.8 (commit 38052a3, run R35) is one `make release` from a clean
+checkout, with the release bars at every configuration that has no row in
+`signoff/pending`, at the original targets. Its RTL, scripts, layouts and
+testbench are those of release 1.6.
 
-The RTL and layouts are those of release 1.6, and the recorded netlists and
-layouts came out byte for byte (30 files). With the watch, the testbench alone
-catches 28 of 30 mutants at every tile and 26 of 30 at every top but the
-low-power one (24), where 26 is the bar at a release; the tops caught 25 in
-release 1.6. Every own check passed on all seven builds, and every routed top
-and tile is proved equal to its RTL. Partition figures below are R21's, which every
-release reproduced byte for byte, and top figures R34's, equal to R33's. The
-run record is `runs/34_release_1_7.rst`; every release's run, wall time and
-hash comparison are in `doc/releases.rst`.
+Signed off (SIGNOFF PASS with the release bars): the nine partitions
+`eue_tile`, `eue_agg`, `eue_tile_eco`, `eue_tile_900`, `eue_agg_900`,
+`eue_tile_sp`, `eue_agg_sp`, `eue_tile_ar` and `eue_agg_ar`.
+
+Not signed off: the base, ECO, 900 MHz, spare-cell and area-recovery tops end
+SIGNOFF FAIL on the mutant check alone, with every other check passed. At a
+release only the testbench counts, and it catches 25 of the 30 mutants drawn
+at these tops, under the bar of 26. The ECO revision's top `eue_top_eco` is
+one of them, so the ECO revision does not pass sign-off at every level and
+the job is not done. No survivor changes a value that the interface states at
+the ports, and the testbench, the design, the draw and the bar may not be
+changed (open items, *Tops at a release*). The low-power configurations (their
+setup goal) and the changed tile and top (the `[frozen]` M1 item, a `tool:`
+row) end SIGNOFF OPEN on their rows in `signoff/pending`, which run them
+without the release bars.
+
+The recorded netlists and layouts came out byte for byte (30 files). The own
+checks of the seven builds and the proofs of the routed tops ran after the
+sign-off runs, but their log was lost with the machine before it was read, so
+R35 records no result of them. Partition figures below are R21's, which every release
+reproduced byte for byte, and top figures R35's. The run record is
+`runs/35_release_1_8.rst`; every release's run, wall time and hash comparison
+are in `doc/releases.rst`.
 
 The area recovery (`eue_*_ar`) is the ECO revision's RTL with 6.3%, 11.5% and
 19.0% less cell area at tile, aggregator and top and a 2.6% smaller die
 (R29 to R32, `doc/implementations.rst`).
 
-| configuration | level | verdict (release 1.7, R34) |
+| configuration | level | verdict (release 1.8, R35) |
 |---|---|---|
-| `eue_tile` | base tile | SIGNOFF OPEN: the testbench's bind |
-| `eue_agg` | aggregator of both 800 MHz revisions | SIGNOFF OPEN: the testbench's bind |
-| `eue_top` | base top | SIGNOFF OPEN: the testbench's bind, and its partitions open |
-| `eue_tile_eco` | ECO tile | SIGNOFF OPEN: the testbench's bind |
-| `eue_top_eco` | top with four ECO tiles | SIGNOFF OPEN: as the base top |
-| `eue_tile_900` | tile at 900 MHz | SIGNOFF OPEN: the testbench's bind |
-| `eue_agg_900` | aggregator at 900 MHz | SIGNOFF OPEN: the testbench's bind |
-| `eue_top_900` | top at 900 MHz | SIGNOFF OPEN: as the base top |
-| `eue_tile_lp` | low-power tile | SIGNOFF OPEN: the testbench's bind, the setup goal at the SRAM gate latches |
+| `eue_tile` | base tile | SIGNOFF PASS |
+| `eue_agg` | aggregator of both 800 MHz revisions | SIGNOFF PASS |
+| `eue_top` | base top | SIGNOFF FAIL: mutants only, 25 of 30 |
+| `eue_tile_eco` | ECO tile | SIGNOFF PASS |
+| `eue_top_eco` | top with four ECO tiles | SIGNOFF FAIL: mutants only, 25 of 30 |
+| `eue_tile_900` | tile at 900 MHz | SIGNOFF PASS |
+| `eue_agg_900` | aggregator at 900 MHz | SIGNOFF PASS |
+| `eue_top_900` | top at 900 MHz | SIGNOFF FAIL: mutants only, 25 of 30 |
+| `eue_tile_lp` | low-power tile | SIGNOFF OPEN: the setup goal at the SRAM gate latches |
 | `eue_agg_lp` | low-power aggregator | SIGNOFF OPEN: as the tile |
 | `eue_top_lp` | low-power top | SIGNOFF OPEN: as the tile, and its partitions open |
-| `eue_tile_sp` | spare-cell tile | SIGNOFF OPEN: the testbench's bind |
-| `eue_agg_sp` | spare-cell aggregator | SIGNOFF OPEN: the testbench's bind |
-| `eue_top_sp` | spare-cell top | SIGNOFF OPEN: as the base top |
-| `eue_tile_mo` | changed tile | SIGNOFF OPEN: the testbench's bind, the `[frozen]` M1 item, a `tool:` row |
-| `eue_top_mo` | spare-cell top with four changed tiles | SIGNOFF OPEN: as the base top |
-| `eue_tile_ar` | area-recovery tile | SIGNOFF OPEN: the testbench's bind |
-| `eue_agg_ar` | area-recovery aggregator | SIGNOFF OPEN: the testbench's bind |
-| `eue_top_ar` | area-recovery top | SIGNOFF OPEN: as the base top |
-
-Every configuration ran without the release bars, as the row of the
-testbench's bind in `signoff/pending` makes it.
+| `eue_tile_sp` | spare-cell tile | SIGNOFF PASS |
+| `eue_agg_sp` | spare-cell aggregator | SIGNOFF PASS |
+| `eue_top_sp` | spare-cell top | SIGNOFF FAIL: mutants only, 25 of 30 |
+| `eue_tile_mo` | changed tile | SIGNOFF OPEN: the `[frozen]` M1 item, a `tool:` row |
+| `eue_top_mo` | spare-cell top with four changed tiles | SIGNOFF OPEN: its partition open |
+| `eue_tile_ar` | area-recovery tile | SIGNOFF PASS |
+| `eue_agg_ar` | area-recovery aggregator | SIGNOFF PASS |
+| `eue_top_ar` | area-recovery top | SIGNOFF FAIL: mutants only, 25 of 30 |
 
 ## Targets against results at 800 MHz
 
-Figures are the sign-off command's from run R21 (partitions) and R34 (tops),
+Figures are the sign-off command's from run R21 (partitions) and R35 (tops),
 or the project's own checks where marked. Setup is at SS, 0.63 V, 100 C with 5% OCV and 35 ps
 uncertainty, hold at FF with 10 ps. An ECO figure follows the base figure
 after a slash.
@@ -101,7 +104,7 @@ after a slash.
 | boundary clock spread (own) | registers within 40 ps | | | at most 37.3 ps / 37.2 ps |
 | scan (own) | full scan, 4 chains a partition, 24 at the top | 4 x 1,178 / 3 x 1,178 + 1,186 | 4 x 627 | 24 chains, 0 mismatches in both |
 | ECO cells (goal) | at most 200 added or moved | 67 added, 0 moved | | |
-| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 28, 20 / 28, 20 (R34) | 27, 17 (28, 18 with its unit testbench, not counted at a release; R34) | 26, 16 / 26, 17 by the testbench alone (R34) |
+| mutants caught | 85% of 30, 70% of 20 in control (aim 28 of 30, 17 of 20) | 26, 19 / 26, 19 (R35) | 27, 17 (28, 18 with its unit testbench, not counted at a release; R35) | 25, 14 / 25, 15 (R35): under the bar of 26, missed |
 | coverage | 90% of lines and branches | 100%, 99.5% / 100%, 99.5% | 100%, 98.6% | 97.8%, 96.8% / 97.8%, 96.8% |
 | cells | about 119,000 placed, 32 macros | 19,431 (x4) / 19,485 (x4) | 14,469 | 18,799; 110,992 in all / 111,208 |
 
@@ -112,7 +115,7 @@ revision's, are in `doc/implementations.rst`.
 
 In full in `doc/open_items.rst`, worst first:
 
-- [Testbench bind read as reaching inside the design](doc/open_items.rst#testbench-bind-read-as-reaching-inside-the-design): the design check fails at every configuration, so nothing is signed off
+- [Tops at a release](doc/open_items.rst#tops-at-a-release): release 1.8 FAIL at five tops, the ECO revision's among them, on the mutant bar alone (25 of 30 by the testbench, under a bar of 26), so the job is not done
 - [Frozen M1 of the changed tile](doc/open_items.rst#frozen-m1-of-the-changed-tile), a `tool:` row (184 VIA12 read as M1)
 - [Thin hold in the spare-cell partitions](doc/open_items.rst#thin-hold-in-the-spare-cell-partitions) (+4.0 ps)
 - [The change's logic has no mutant of its own](doc/open_items.rst#the-change-s-logic-has-no-mutant-of-its-own)
@@ -122,7 +125,7 @@ In full in `doc/open_items.rst`, worst first:
 - [Measured clock trim offsets](doc/open_items.rst#measured-clock-trim-offsets) of the area-recovery and spare-cell tops
 - [Sampled design-rule windows](doc/open_items.rst#sampled-design-rule-windows)
 - [Low-power setup goal not met](doc/open_items.rst#low-power-setup-goal-not-met) (0 ps against +10 ps)
-- [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (24 of 30 by the testbench alone, under a bar of 26)
+- [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (23 of 30 by the testbench, under a bar of 26)
 - [Weight write answered just before a core reset](doc/open_items.rst#weight-write-answered-just-before-a-core-reset), read from the RTL
 - [Interface figures derived from the RTL](doc/open_items.rst#interface-figures-derived-from-the-rtl)
 - [Low-power figures are estimates](doc/open_items.rst#low-power-figures-are-estimates)
