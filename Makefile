@@ -85,7 +85,7 @@ signoff-early: place-eue_tile place-eue_agg place-eue_top
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
-ci: tools-present model-test test-agg test-bridge test-bridge-bad bench-watch eco-test lp-bench mo-test signoff-function flow-ci equivalence-placed signoff-early check-floorplan
+ci: tools-present model-test fourstate-ci test-agg test-bridge test-bridge-bad bench-watch eco-test lp-bench mo-test signoff-function flow-ci equivalence-placed signoff-early check-floorplan
 	@echo "ci: all checks passed"
 
 # Whole sign-off runs of both revisions

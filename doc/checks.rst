@@ -64,8 +64,8 @@ Checks
    * - ``check-fourstate``
      - the top RTL, then every level's ``6_final.v`` (or, until all three
        exist, ``1_synth.v``) with the ASAP7 cell models
-     - no control output unknown at any clock edge after reset, and
-       ``STATUS`` reports the pass done
+     - no control output unknown at any clock edge after reset, no unknown
+       bit in 52 register reads, and ``STATUS`` reports the pass done
    * - ``check-scan-shift-LEVEL``
      - the level's ``6_final.v``, with the partitions' ``6_final.v`` at the
        top
@@ -164,8 +164,17 @@ cycles, and starts with every register unknown. It then waits for
 the edges of ``tests/cases/small3``, and starts the pass. From the release
 of the resets on, it checks ``nl_ready``, ``el_ready``, ``rs_valid``,
 ``ed_valid``, ``apb_pready`` and ``apb_pslverr`` at every edge of ``clk`` and
-``pclk``. Data outputs and ``scan_out`` are not checked. The netlist run uses
-the cell models without their timing blocks.
+``pclk``. Once after the resets and once after the pass, it reads every
+readable address of the register map (0x000 to 0x020), the 16 slots of the
+tile window and one address of the weight window, and fails if a read returns
+an unknown bit in ``apb_prdata`` or ``apb_pslverr``. These reads show a
+register, or a counter's input, that nothing drives: ``STALL_CYCLES`` adds
+the OR of the four tiles' stall flags in every cycle, so an undriven flag
+makes it unknown from the end of the resets on. Other data outputs and ``scan_out`` are not checked.
+The netlist run uses the cell models without their timing blocks.
+
+``make ci`` runs the four-state run of the top RTL and both of its bad inputs
+(``make fourstate-ci``); the netlist runs are part of ``make own-checks``.
 
 Scan shift simulation
 ---------------------
@@ -335,6 +344,13 @@ taps and tie cells) and by unit, and fails on a missing netlist, a cell that
 the kit's LEF files do not size, a cell of no known class or a module cut
 off. ``area-table-bad`` gives it a netlist with a cell from a library that
 it does not read (``tests/cases/bad_area_table``).
+
+``check-fourstate-bad`` gives the four-state run a top whose control output
+is unknown after reset (``tests/cases/bad_fourstate``).
+``check-fourstate-stall-bad`` makes, at build time, a copy of
+``rtl/eue_tile_control.sv`` without its assignment of ``stall_now``, runs the
+top RTL with that copy, and passes only when the run fails with an unknown
+read of ``STALL_CYCLES`` (0x01C) after the resets.
 
 Two more failure cases, which ``make own-checks-bad`` also runs, belong to
 checks that CI runs. ``make equivalence-bad`` turns one gate of the placed

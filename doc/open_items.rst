@@ -182,6 +182,21 @@ The bound of six cycles by which two passes over one graph can differ in
 ``PASS_CYCLES`` (interface, *Counters*) is derived from the gathers'
 round-robin arbiters, not measured. Runs have shown at most three.
 
+Stall counter seen only at zero
+-------------------------------
+
+No run was seen to make an array stall at the top. Every ``STALL_CYCLES``
+that the testbench prints (runs ``workload``, ``counts``, ``saturation`` and
+``iterations``, ``make bench-watch`` on the RTL of commit 38052a3) reads 0;
+the other runs do not read it. The operands are in place before layer 1 reads
+them, even with all four tiles on one node bank (mutant 103 below), and the
+aggregator never lowers ``msg_ready`` during a pass (mutant 94), so neither
+condition of a tile's stall flag was seen true. Whether a stall can be
+reached from the pins is not proven. The four-state run fails when the flag
+is left undriven (``check-fourstate-stall-bad``), but a flag that stays 0
+when it should rise changes no value at the pins in any run, and no test
+checks a count above 0.
+
 Low-power figures are estimates
 -------------------------------
 

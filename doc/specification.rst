@@ -1443,7 +1443,8 @@ name, and the reference model of that revision writes the cases with a
 threshold. The *Wavellite-EUE ECO revision* document describes both.
 
 Beside the testbench, a four-state simulation runs from power-up through the
-first pass and fails if any control output is unknown after reset, and a scan
+first pass and fails if any control output is unknown after reset or any
+register read returns an unknown bit, and a scan
 simulation shifts a pattern through every chain.
 
 Before the aggregator's RTL, two Murphi models in ``model/murphi`` check the

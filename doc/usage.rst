@@ -5,7 +5,8 @@ The test command, which CI runs on every landing, is::
 
     make ci
 
-It runs the reference model's self-test, the aggregator's unit testbench, the
+It runs the reference model's self-test, the four-state run of the top RTL
+with its two bad inputs, the aggregator's unit testbench, the
 unit testbench of the register crossing's core side with its bad input, the
 testbench with its clock-gate and SRAM watches in Verilator, the ECO
 revision's model self-test and testbench, the low-power RTL's testbench with

@@ -78,13 +78,19 @@ def main():
 
     # Judge the log
     text = open(log).read()
-    unknown = re.findall(r"fourstate: unknown control output.*", text)
+    unknown = re.findall(r"fourstate: unknown (?:control output|read data).*", text)
     summary = re.search(r"fourstate: (\d+) clock edges checked, (\d+) with an unknown control output", text)
+    reads = re.search(r"fourstate: (\d+) register reads, (\d+) with unknown data", text)
     done = re.search(r"fourstate: STATUS done", text)
     passed = re.search(r"^fourstate: PASS$", text, flags=re.M)
-    ok = result.returncode == 0 and summary and int(summary.group(2)) == 0 and done and passed and not unknown
+    ok = (result.returncode == 0 and summary and int(summary.group(2)) == 0 and reads and int(reads.group(2)) == 0
+          and done and passed and not unknown)
     if summary:
         print(f"fourstate: {summary.group(1)} edges checked, {summary.group(2)} with an unknown control output")
+    if reads:
+        print(f"fourstate: {reads.group(1)} register reads, {reads.group(2)} with unknown data")
+    else:
+        print("fourstate: no count of register reads in the log")
     for line in unknown[:5]:
         print(line)
     print(f"{'PASS' if ok else 'FAIL'} fourstate/{arguments.design}: simulator exit {result.returncode}, "

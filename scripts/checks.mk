@@ -12,13 +12,13 @@ FLAT_CORNERS := slow fast
 
 OWN_CHECKS := check-fourstate $(addprefix check-scan-shift-,$(CHECK_LEVELS)) check-slvt check-outline \
   $(addprefix check-route-,$(CHECK_LEVELS)) check-flat-timing check-clock-skew check-ir-split check-views
-BAD_CHECKS := check-fourstate-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
+BAD_CHECKS := check-fourstate-bad check-fourstate-stall-bad check-scan-shift-bad check-slvt-bad check-outline-bad check-route-bad \
   check-clock-skew-bad check-ir-split-bad check-flat-timing-bad check-flat-margin-bad equivalence-bad equivalence-top-bad bench-watch-bad check-release-bad \
   check-views-bad
 
 include scripts/bench.mk
 
-.PHONY: own-checks own-checks-bad check-release $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist \
+.PHONY: own-checks own-checks-bad check-release $(OWN_CHECKS) $(BAD_CHECKS) check-fourstate-rtl check-fourstate-netlist fourstate-ci \
   $(addprefix check-slvt-,$(CHECK_LEVELS))
 
 # Run every check, and fail at the end if any failed
@@ -129,6 +129,24 @@ expect_miss = output=$$($(1) 2>&1); status=$$?; echo "$$output" | tail -n 12; \
 check-fourstate-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_fourstate.py rtl --work $(CHECK_WORK)/bad \
 	  --files tests/cases/bad_fourstate/eue_top.sv,unknown control output)
+
+# The tile's pass control without its assignment of stall_now, made from the
+# RTL at build time: the stall flag is then never driven, and the four-state
+# run must read STALL_CYCLES as unknown from the end of the resets on
+STALL_BAD_WORK := $(CHECK_WORK)/bad/stall
+check-fourstate-stall-bad:
+	@mkdir -p $(STALL_BAD_WORK)
+	@awk '/^  assign stall_now = / { removed++; next } { print } \
+	  END { if (removed != 1) { print "check-fourstate-stall-bad: found " removed + 0 " assignments of stall_now, expected 1" > "/dev/stderr"; exit 1 } }' \
+	  rtl/eue_tile_control.sv > $(STALL_BAD_WORK)/eue_tile_control.sv
+	@sed 's#^rtl/eue_tile_control.sv$$#$(STALL_BAD_WORK)/eue_tile_control.sv#' rtl/eue_top.f > $(STALL_BAD_WORK)/eue_top.f
+	@grep -q '^$(STALL_BAD_WORK)/eue_tile_control.sv$$' $(STALL_BAD_WORK)/eue_top.f \
+	  || { echo "check-fourstate-stall-bad: rtl/eue_tile_control.sv is not in rtl/eue_top.f"; exit 1; }
+	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_fourstate.py rtl --work $(STALL_BAD_WORK) \
+	  --files $$(cat $(STALL_BAD_WORK)/eue_top.f),unknown read data after the resets at 0x01c)
+
+# The four-state run of the RTL, and its two bad inputs, on every landing
+fourstate-ci: check-fourstate-rtl check-fourstate-bad check-fourstate-stall-bad
 
 check-scan-shift-bad:
 	@$(call expect_miss,$(CHECK_PYTHON) scripts/check_scan_shift.py eue_tile --work $(CHECK_WORK)/bad \

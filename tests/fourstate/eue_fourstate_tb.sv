@@ -1,4 +1,7 @@
 // Four-state bench for the first pass
+// Checks that no control output is unknown at any clock edge from the end of
+// the resets, and that no register read over APB, after the resets and after
+// the pass, returns an unknown bit of data or error.
 
 `timescale 1ns/1ps
 
@@ -83,6 +86,9 @@ module eue_fourstate_tb;
   int          edge_checks;
   logic [31:0] read_data;
   logic        read_error;
+  int          register_reads;
+  int          unknown_reads;
+  logic        pass_done;
 
   // Run both clocks
   initial begin
@@ -153,6 +159,27 @@ module eue_fourstate_tb;
     apb_penable = 1'b0;
   endtask
 
+  // Read every readable address of the register map and the tile window,
+  // and one address of the weight window, which answers with an error
+  task automatic read_registers(input string when);
+    logic [11:0] addresses [26];
+    for (int index = 0; index < 9; index++) begin
+      addresses[index] = 12'(4 * index);
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      addresses[9 + slot] = 12'h100 + 12'(4 * slot);
+    end
+    addresses[25] = 12'h800;
+    foreach (addresses[index]) begin
+      apb_access(1'b0, addresses[index], '0);
+      register_reads++;
+      if ($isunknown({read_data, read_error})) begin
+        unknown_reads++;
+        $error("fourstate: unknown read data %s at 0x%03h: prdata %b pslverr %b", when, addresses[index], read_data, read_error);
+      end
+    end
+  endtask
+
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
     apb_access(1'b1, address, data);
     if (read_error !== 1'b0) begin
@@ -209,6 +236,9 @@ module eue_fourstate_tb;
     checking = 1'b0;
     unknown_count = 0;
     edge_checks = 0;
+    register_reads = 0;
+    unknown_reads = 0;
+    pass_done = 1'b0;
 
     // Read the case
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -241,6 +271,7 @@ module eue_fourstate_tb;
     while (read_data[0] !== 1'b1) begin
       apb_access(1'b0, 12'h004, '0);
     end
+    read_registers("after the resets");
 
     // Load weights, counts, node states and edges
     $display("fourstate: loading 512 weight words");
@@ -271,17 +302,21 @@ module eue_fourstate_tb;
         end
         polls++;
       end
-      if (read_data[4] !== 1'b1) begin
+      pass_done = read_data[4] === 1'b1;
+      if (!pass_done) begin
         $error("fourstate: pass not done after %0d STATUS reads (STATUS %b)", polls, read_data[4:0]);
       end else begin
         $display("fourstate: STATUS done after %0d reads at %0t", polls, $time);
       end
     end
 
+    read_registers("after the pass");
+
     // Report
     repeat (8) @(posedge pclk);
     $display("fourstate: %0d clock edges checked, %0d with an unknown control output", edge_checks, unknown_count);
-    if (unknown_count == 0 && read_data[4] === 1'b1) begin
+    $display("fourstate: %0d register reads, %0d with unknown data", register_reads, unknown_reads);
+    if (unknown_count == 0 && unknown_reads == 0 && register_reads == 52 && pass_done) begin
       $display("fourstate: PASS");
     end else begin
       $error("fourstate: FAIL");

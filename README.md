@@ -128,6 +128,7 @@ In full in `doc/open_items.rst`, worst first:
 - [Low-power top mutants](doc/open_items.rst#low-power-top-mutants) (23 of 30 by the testbench, under a bar of 26)
 - [Weight write answered just before a core reset](doc/open_items.rst#weight-write-answered-just-before-a-core-reset), read from the RTL
 - [Interface figures derived from the RTL](doc/open_items.rst#interface-figures-derived-from-the-rtl)
+- [Stall counter seen only at zero](doc/open_items.rst#stall-counter-seen-only-at-zero): no run stalls an array at the top
 - [Low-power figures are estimates](doc/open_items.rst#low-power-figures-are-estimates)
 - [Mutant aim not reached](doc/open_items.rst#mutant-aim-not-reached)
 - [Hold margin](doc/open_items.rst#hold-margin) (+7.3 ps in the ECO tile, +5.0 ps at 900 MHz)
