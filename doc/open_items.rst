@@ -19,7 +19,7 @@ spare-cell and the changed tile's GDS layer by layer and finds M1 and every
 base layer the same, and V1 and M2 to M6 changed; the DEF layer check finds no
 M1 wire changed. ``eue_tile_mo`` and ``eue_top_mo`` end SIGNOFF OPEN, not
 signed off. The check was tried again with signoff 1.6d on R27's build, in
-R28, R31, R32, R34 and R35, and counted the same 184 changes each time.
+R28, R31, R32 and R34 to R36, and counted the same 184 changes each time.
 
 Tops at a release
 -----------------
@@ -27,7 +27,8 @@ Tops at a release
 Release 1.8 (R35) ends SIGNOFF FAIL at the base, ECO, 900 MHz, spare-cell and
 area-recovery tops on the mutant bar alone, with every other check passed:
 under the release bars only the testbench counts, and it catches 25 of the 30
-mutants drawn, under the bar of 26. These tops are not signed off. The ECO
+mutants drawn, under the bar of 26. The stopped release run R36 gave the same
+verdicts at these five tops. These tops are not signed off. The ECO
 revision's top is one of them, so the ECO revision does not pass sign-off at
 every level and the job is not done. The miss stands in ``signoff/pending`` as
 the project row ``release-mutants-tops``, with a key that has no colon, so the

@@ -61,6 +61,16 @@ one, runs without the release bars and is not signed off.
      - the testbench of release 1.6 again; FAIL at five tops on the mutant
        bar alone, the databases unchanged
 
+After release 1.8
+-----------------
+
+Commit 5809206 adds register reads to the four-state run. Its ``make
+release`` (run R36) was stopped before its end, so it made no release:
+eighteen sign-off runs gave R35's verdicts and figures, and ``eue_top_mo``'s
+run, the own checks, ``make check-release`` and the proofs did not end. The
+four-state run of the final netlists passed on all seven builds, run by hand
+on the release's build. Record: ``runs/36_four_state_reads.rst``.
+
 Release 1.8
 -----------
 

@@ -14,7 +14,9 @@ the project's gate watches, revision 3's model self-tests and testbench, the
 design rules, testbench, coverage and mutants of the sign-off command on the
 RTL of every level, the tile's flow through placement and the equivalence
 proof of its placed netlist against the RTL, the early sign-off checks of
-every placed level, and the floorplan check. It took 16 min 42 s in a
+every placed level, and the floorplan check. It took 25 min 3 s in a
+rehearsal on a clean checkout of commit 5809206 with an empty home folder,
+beside the release run R36, and 16 min 42 s in a
 rehearsal on a clean checkout with an empty home folder (commit 32666b1), on a
 machine that the release run R31 shared, 19 min 33 s on commit 4f3caa7 beside
 R28, and 17 min 2 s alone on commit ec2db12. CI failed on commit

@@ -451,6 +451,15 @@ that stage.
      - 0
      - 0
      - as R33
+   * - R36
+     - all nineteen, none laid out again
+     - make release of 5809206, whose four-state run also reads the registers, stopped before its end: eighteen sign-off runs ended with R35's verdicts and figures, eue_top_mo's run and the later steps did not end; the four-state run of the final netlists passed on all seven builds, run by hand
+     - as R33
+     - 0
+     - as R33
+     - 0
+     - 0
+     - as R33
 
 Areas of R01 and R05 are cell and macro area; the others give the die area
 or the utilization of the core. R08's figures are the sign-off command's, after

@@ -53,6 +53,14 @@ reproduced byte for byte, and top figures R35's. The run record is
 `runs/35_release_1_8.rst`; every release's run, wall time and hash comparison
 are in `doc/releases.rst`.
 
+Since release 1.8, commit 5809206 has added register reads to the four-state
+run and put that run in `make ci` (the RTL and the layouts are unchanged). Its
+release run R36 was stopped before its end: eighteen of its nineteen
+sign-off runs gave R35's verdicts and figures, `eue_top_mo`'s run and the
+later steps did not end, and the four-state run of the final netlists,
+run by hand on its build, passed on all seven builds
+(`runs/36_four_state_reads.rst`).
+
 The area recovery (`eue_*_ar`) is the ECO revision's RTL with 6.3%, 11.5% and
 19.0% less cell area at tile, aggregator and top and a 2.6% smaller die
 (R29 to R32, `doc/implementations.rst`).
